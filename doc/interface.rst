@@ -90,13 +90,13 @@ Host ingress (north edge)
 
 A flit is four beats, beat 0 first, taken in four transfers with equal host_stream and host_ctrl. Idle cycles may lie between the beats of a flit, but the beats of two flits never interleave. The block counts beats from reset, so the first transfer after reset is beat 0 of a flit.
 
-Each stream owns four payload slots. The host starts with four slot credits for every stream and sends a stream flit only against one. A slot credit comes back on host_free_ when the slot is free again:
+Each stream owns four payload slots. The host starts with four slot credits for every stream and sends a stream flit only against one. A slot credit comes back on host_free\_ when the slot is free again:
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - host_free_ report
+     - host_free\_ report
    * - The last beat of a sent flit has been read from the payload memory
      - one for that stream
    * - A stream is disabled while it holds flits (after any pick that is already in flight has finished its read)
@@ -106,11 +106,11 @@ Each stream owns four payload slots. The host starts with four slot credits for 
    * - A flit arrives for a stream that holds four flits already, or for an invalid stream number
      - none, because the host sent without a credit
 
-A flit of the last two rows, and one for a disabled stream, is accepted and discarded. ERR.DISCARD is set and DISCARDS counts it. An invalid stream number is a local number at or above STREAMS_PER_SLICE (32 in this build, so every number is valid).
+A flit of the last two rows, and one that arrives for a disabled stream, is accepted and discarded. ERR.DISCARD is set and DISCARDS counts it. Flits that a stream held when it was disabled are dropped without an error and are not counted. An invalid stream number is a local number at or above STREAMS_PER_SLICE (32 in this build, so every number is valid).
 
 Control flits (host_ctrl high) go to the control queue, which holds 16 flits. A control beat is held, and host_ready falls, while the control queue has no room for it. Because host_ready covers one skid buffer for all beats, stream beats behind a held control beat wait too. No control flit is ever lost or overwritten. host_ready likewise falls while the slice of the next beat has no ingress credit.
 
-host_free_ reports made for different causes in the same cycle are queued inside the block and all come out, one per cycle. A report is never dropped.
+host_free\_ reports made for different causes in the same cycle are queued inside the block and all come out, one per cycle. A report is never dropped.
 
 Egress to the link layer (south edge)
 -------------------------------------
@@ -134,7 +134,7 @@ Egress to the link layer (south edge)
      - out
      - The beat is the header of a frame.
 
-A frame is six beats: header, payload beats 0 to 3 of one flit, and the credit slot. Frames follow each other without gaps while egr_ready is high and work is available, so the sustained rate is one frame every six cycles. The block sends a frame only for an eligible stream or a queued control flit. It never sends an empty frame.
+A frame is six beats: header, payload beats 0 to 3 of one flit, and the credit slot. Frames follow each other without gaps while egr_ready is high and work is available, so the sustained rate is one frame every six cycles. While egr_ready stays high, the header of a frame leaves at a fixed latency after its pick, at most 40 cycles, so frame slots show at egress as header times six cycles apart. The block sends a frame only for an eligible stream or a queued control flit. It never sends an empty frame.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -178,6 +178,8 @@ Each stream is one virtual channel of the link and has a link credit counter of 
 
 A credit return takes effect for eligibility within 8 cycles.
 
+A core reset also resets the credit exchange of every stream. The link layer resets its side with it: frames and credit returns in flight are dropped, and the link partner sends each stream's initial credits again, from E6 on. A credit return sampled before E6 is lost.
+
 Scheduling rules
 ----------------
 
@@ -201,15 +203,15 @@ A stream is eligible for a pick when all of these hold:
    * - the stream is not held by pacing
      - QOS streams only
 
-Remainder. At the start of each round the remainder of every stream is loaded with STREAM_RESV.RESV. Each frame sent for the stream takes one. A QOS stream therefore sends at most RESV flits a round. A service and the round's reload that meet in one cycle give RESV minus 1.
+Remainder. At the start of each round the remainder of every stream is loaded with STREAM_RESV.RESV. Each frame sent for the stream takes one. A QOS stream therefore sends at most RESV flits a round. A service and the round's reload that meet in one cycle give RESV minus 1. The remainder is 0 after reset and a write to STREAM_RESV does not load it, so a QOS stream configured after reset becomes eligible at the next round start, at most 2,048 frame slots later. ROUND tells software where the current round stands.
 
 Pacing. STREAM_CTRL.PACE is the interval P in picks. A QOS stream served in pick n is not eligible in picks n+1 to n+P-1 and is eligible again from pick n+P, if the other conditions hold. P of 0 or 1 means no pacing. A single QOS stream with P = 4 that is always backlogged and has credits is served in exactly one pick of every four, which is 512 flits a round.
 
-Priority. Each stream has a 16-bit priority, 0 after reset. It is cleared when the stream is served. Otherwise, once every frame slot, it grows by STREAM_CTRL.WEIGHT while the stream holds at least one complete flit, and saturates at 65,535. Software sets WEIGHT in proportion to the stream's reservation.
+Priority. Each stream has a 16-bit priority, 0 after reset. It is cleared when the stream is served. Otherwise, once every frame slot, it grows by STREAM_CTRL.WEIGHT while the stream holds at least one complete flit, whether or not the stream is eligible, and saturates at 65,535. Software sets WEIGHT in proportion to the stream's reservation.
 
 Selection. Among the eligible streams the one with the highest priority wins. Ties are broken by a rotating order: within a slice the stream nearest after the slice's last winner goes first, and among the slices the slice nearest after the last winning slice goes first. A control flit that is complete in the control queue wins over every stream.
 
-Picks overlap, because one pick takes ten cycles from the candidates' capture to the winner's updated state and a pick starts every six. A stream that was offered in pick n but whose outcome is not yet known when pick n+1 captures its candidates is judged for pick n+1 with its true state once that outcome is known: if it was served, with one flit, one credit and one unit of remainder fewer, pacing restarted and priority 0; if it was not, as it stands. A stream is never charged for a pick it lost. One backlogged stream alone, with credits and no pacing, fills every frame.
+Picks overlap, because a pick takes nine cycles from the candidates' capture to the winner's updated state, which the tenth cycle's candidates show, and a pick starts every six. A stream that was offered in pick n but whose outcome is not yet known when pick n+1 captures its candidates is judged for pick n+1 with its true state once that outcome is known: if it was served, with one flit, one credit and one unit of remainder fewer, pacing restarted and priority 0; if it was not, as it stands. A stream is never charged for a pick it lost. One backlogged stream alone, with credits and no pacing, fills every frame.
 
 Order. The flits of one stream leave in the order in which the host wrote them. Control flits leave in the order in which the host wrote them.
 
@@ -241,7 +243,7 @@ Requests that meet
      - The control flit wins the pick.
    * - The control queue full and a control beat offered
      - host_ready is low until a queue entry is free. The beat waits.
-   * - Two host_free_ reports in one cycle
+   * - Two host_free\_ reports in one cycle
      - Both come out, in consecutive cycles.
 
 AHB-Lite register interface (west edge)
@@ -284,7 +286,7 @@ AHB-Lite register interface (west edge)
      - out
      - Read data.
 
-A transfer is taken when ahb_hsel, ahb_hready and htrans NONSEQ or SEQ are sampled together. An access to a fab_clk register ends after one wait state. An access to a core_clk register crosses to core_clk and back and takes up to 16 fab_clk cycles. An access with hsize other than 2, to an unmapped address, or to a core_clk register while the core side is in reset or in memory BIST, ends with an ERROR response and has no effect. A write to a read-only register is ignored with OKAY. Unused bits read 0.
+A transfer is taken when ahb_hsel, ahb_hready and htrans NONSEQ or SEQ are sampled together. An access to a fab_clk register ends after one wait state. An access to a core_clk register crosses to core_clk and back and takes up to 16 fab_clk cycles. An access with hsize other than 2, to an unmapped or unaligned address, or to a core_clk register while the core side is in reset or in memory BIST, ends with an ERROR response and has no effect. An access to a core_clk register whose address phase falls between E1 and the fabric side seeing the core live may end with OKAY, carrying post-reset values, or with ERROR. A write pending when core_rst_n falls may end with OKAY or ERROR and never lands in the reset registers. A write to a read-only register is ignored with OKAY. Unused bits read 0.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -358,7 +360,7 @@ A transfer is taken when ahb_hsel, ahb_hready and htrans NONSEQ or SEQ are sampl
      - DESC_LO[s]
      - core_clk
      - RW
-     - Descriptor bits [31:0]. A write is staged and lands with the next DESC_HI write. A read returns the descriptor memory.
+     - Descriptor bits [31:0]. A write goes to one staging register that all streams share, and lands with the next DESC_HI write to any stream. A read returns the descriptor memory.
    * - 0x2004 + 8 s
      - DESC_HI[s]
      - core_clk
@@ -415,7 +417,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Instructions not 
 
 Macro numbers for FAIL: 4 s + b is payload bank b (0 to 3) of slice s, 16 the descriptor memory, 17 the control queue.
 
-Running the test: set MODE with START 0, then MODE and START together. While MODE is high the core logic is held in reset: host_ready, host_free_valid and egr_valid stay low and credit returns are ignored. The BIST runs March C- with a solid and a checkerboard background on all 18 macros in parallel at core_clk speed and ends within 12,000 core_clk cycles. DONE then reads 1 and each FAIL bit tells whether its macro failed. Clearing MODE, or tap_trst_n, aborts the test if it is still running and releases the core logic, which starts from its reset state as after a core reset (E1 is the first core_clk edge at which the cleared MODE is seen, about three core_clk cycles after Update-DR). The descriptor memory contents are lost after a BIST run.
+DONE and every FAIL bit read 0 before a test, while it runs, and after MODE falls. Running the test: set MODE with START 0, then MODE and START together. While MODE is high the core logic is held in reset: host_ready, host_free_valid and egr_valid stay low and credit returns are ignored. The BIST runs March C- with a solid and a checkerboard background on all 18 macros in parallel at core_clk speed and ends within 12,000 core_clk cycles. DONE then reads 1 and each FAIL bit tells whether its macro failed. Clearing MODE, or tap_trst_n, aborts the test if it is still running and releases the core logic, which starts from its reset state as after a core reset (E1 is the first core_clk edge at which the cleared MODE is seen, about three core_clk cycles after Update-DR). The descriptor memory contents are lost after a BIST run.
 
 Scan (west edge)
 ----------------
@@ -580,7 +582,7 @@ Slice timing. T is the core_clk edge at which a slice samples tick_frame high. T
    * - T+3 to T+5
      - max tree, two comparator levels an edge
    * - T+6
-     - merge with the stream held over from the previous pick, slice winner registered at the cand_ ports
+     - merge with the stream held over from the previous pick, slice winner registered at the cand\_ ports
    * - T+7
      - top registers the four winners
    * - T+8
@@ -594,7 +596,7 @@ Slice timing. T is the core_clk edge at which a slice samples tick_frame high. T
    * - T+12
      - next pick's merge step sees the update (the next pick's T is this pick's T+6)
 
-cand_ ports hold the result of a pick from the cycle after T+6 until the cycle after the next pick's T+6. gnt_valid must be sampled at T+9 of the pick it resolves, and exactly once a pick.
+cand\_ ports hold the result of a pick from the cycle after T+6 until the cycle after the next pick's T+6. gnt_valid must be sampled at T+9 of the pick it resolves, and exactly once a pick.
 
 A payload read for a pick won at T+9 may start with gnt_read sampled at edge R, R at or after T+11. pay_data then shows payload beat k in the cycle after edge R+3+k, for k from 0 to 3, and 0 in every other cycle. Two gnt_read pulses to one slice are at least six cycles apart.
 

@@ -1,0 +1,688 @@
+Hwange-TXS specification
+========================
+
+Hwange-TXS is the transmit QoS flit scheduler of one network port of the cluster interconnect adapter. It serves 128 connection streams, each a virtual channel of the link with credit-based flow control, and it shares the port among them in bandwidth rounds of 2,048 frame slots. Once every six cycles of core_clk it picks one eligible stream, or a queued host control flit, and sends one flit frame of six 256-bit beats to the link layer: a header, four payload beats and a credit slot. At 900 MHz this carries 153.6 Gb/s of payload. The streams are held in four slices of 32 streams. In each slice every stream has its own engine that keeps its counters in flops and raises its eligibility, and a pipelined bitonic max tree picks the slice winner. The top chooses among the four slice winners, builds the frame and drives the egress port. The eligibility rules follow the control mask, and the priority update and selection follow the priority module and the MAX bitonic network, of "A Hardware NIC Scheduler to Guarantee QoS on High Performance Servers" (Claver et al., ISPA 2006), section 4.
+
+The block is hardened in ASAP7 at 900 MHz as two levels. What is seen at its ports and registers is given in the interface specification (Hwange-TXS interface).
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Sign-off configuration
+     - Routing layers
+   * - Slice partition
+     - txs_slice
+     - u_slice0 to u_slice3, west to east
+     - signoff/txs_slice.toml
+     - M1 to M6
+   * - Top
+     - txs_top
+     - one
+     - signoff/txs_top.toml
+     - M1 to M7
+
+M8 and M9 carry power only. The number of streams in a slice is the package parameter STREAMS_PER_SLICE of txs_pkg. It is 32, and the architecture accepts 24 to 32. It is never overridden at an instance, because a hardened block is placed with its defaults. A global stream number is {slice[1:0], local[4:0]}. A local number at or above STREAMS_PER_SLICE is invalid, and the memories keep their size whatever the parameter is. The port rate does not depend on the parameter.
+
+Slice ports carry the prefixes ing\_, cand\_, gnt\_, pay\_, crd\_, tick\_, cfg\_, mbist\_ and scan\_. Top ports carry host\_, egr\_, crd\_, ahb\_, tap\_ and scan\_.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period in func and mbist
+     - Period in shift
+     - Setup uncertainty
+     - Logic
+   * - core_clk
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - 33 ps
+     - all logic except the two rows below
+   * - fab_clk
+     - 2.0 ns (500 MHz)
+     - 10 ns
+     - 60 ps
+     - AHB-Lite slave and the fabric side of the register crossing
+   * - tap_tck
+     - 20 ns
+     - 20 ns
+     - 60 ps
+     - TAP controller and its data registers
+
+The three clocks are asynchronous to each other. Hold uncertainty is 10 ps on every clock. Timing is signed off at SS (0.63 V, 100 C), hold also at FF, with 5% on-chip variation.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+   * - core_rst_n
+     - core_clk
+     - asynchronous into a two-stage reset synchronizer
+     - synchronous, first live edge E6
+   * - fab_rst_n
+     - fab_clk
+     - asynchronous into a two-stage reset synchronizer
+     - synchronous, first live edge F3
+   * - tap_trst_n
+     - tap_tck
+     - asynchronous
+     - asynchronous (TAP only)
+
+Every register outside the synchronizers and the TAP has a synchronous reset from its domain's synchronized reset, because no ASAP7 scan flop has an asynchronous reset. Every clock gate enable includes the domain's reset, so that gated registers see the reset edge. What each reset clears and the ports' behaviour during it are given in the interface specification (Clocks and resets).
+
+The core reset reaches the logic in steps. With E1 the first core_clk edge that samples core_rst_n high, the synchronizer output rises after E2. The top registers it once more for each slice, so each slice's rst_n is high after E3. The slice registers rst_n at its boundary (high after E4) and registers its functional reset once more before it fans out (high after E5), so the slice logic takes inputs from E6. The top's own functional logic is released from a reset delayed by the same number of stages, so it too is live from E6. host_ready, host_free_valid and egr_valid are also gated by the asynchronously asserted synchronizer output and by the synchronized BIST mode. They fall in the cycle in which a reset arrives or BIST is entered, so no transfer is accepted then.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Use
+     - Held by case analysis
+   * - func
+     - normal operation
+     - scan_mode 0, scan_en 0
+   * - shift
+     - scan shift at 100 MHz on core_clk and fab_clk
+     - scan_mode 1, scan_en 1
+   * - mbist
+     - memory BIST at 900 MHz
+     - scan_mode 0, scan_en 0, BIST mode 1
+
+The BIST mode is MBIST_CTRL.MODE of the TAP, forced to 0 in scan_mode and synchronized into core_clk. In mbist mode the case analysis is set on that synchronizer's output at the top, and on the input port mbist_mode at the slice. In func mode the BIST mode is deliberately not held. The functional reset of each slice is asserted while its registered rst_n is low or its registered mbist_mode is high, and the top's own is built the same way, so the paths from the BIST mode to the functional reset are timed in func mode at 900 MHz. This covers the release of the functional reset at BIST exit and the abort of the BIST controllers, which no mode would time if the bit were held in both.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - slice
+     - stream engines (32)
+     - configuration, link credits, bandwidth remainder, pacing, priority, slot occupancy and eligibility of one stream each
+   * - slice
+     - max tree and merge
+     - pipelined bitonic max tree from 32 to 1 with a rotating tie-break, then a merge with the stream held over from the previous pick
+   * - slice
+     - payload memory
+     - four 256x128 SRAMs in two bank pairs, each behind a wrapper with its BIST multiplexer
+   * - slice
+     - ingress writer
+     - eight-beat ingress buffer, writes beats into the payload memory, returns one ingress credit a beat
+   * - slice
+     - payload reader
+     - reads a granted flit as four beats onto pay_data
+   * - slice
+     - free-report arbiter
+     - sends the slot credits owed by the engines, one at a time
+   * - slice
+     - configuration port
+     - core_clk register access to the engines
+   * - slice
+     - slice BIST
+     - March C- controller for the four payload SRAMs
+   * - top
+     - ingress distributor
+     - host skid buffer, ingress credits of each slice, control flits to the control queue, slot credit reports to the host
+   * - top
+     - global pick
+     - maximum of the four slice winners with a rotating tie-break, issues the resolution, the grant and the read strobes
+   * - top
+     - credit-return decoder
+     - decodes crd_data and sends each credit return to the owning slice
+   * - top
+     - round timer
+     - frame ticks every six cycles and a round tick every 2,048 frame slots
+   * - top
+     - flit framer and egress buffer
+     - header from the descriptor memory, payload from the AND-OR chain, credit slot, egress beat buffer
+   * - top
+     - payload chain
+     - AND-OR chain that joins the four pay_data buses along the south band
+   * - top
+     - control queue
+     - 64x256 SRAM holding 16 host control flits of four beats
+   * - top
+     - register block
+     - AHB-Lite slave in fab_clk and the request and acknowledge crossing to core_clk
+   * - top
+     - MBIST sequencer
+     - starts the March controllers of the slices and of the two top memories, collects DONE and FAIL
+   * - top
+     - TAP
+     - IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS
+
+Stream engine
+~~~~~~~~~~~~~
+
+Each engine holds its stream's configuration (the fields of STREAM_CTRL and STREAM_RESV), an 8-bit link credit counter, a 12-bit bandwidth remainder, a pacing counter, a 16-bit priority, the occupancy of the stream's four payload slots with head and tail pointers, a count of slot credits owed to the host, and a pending flag. Its registers sit behind one clock gate, which is enabled by any event that changes the engine's state and by reset.
+
+The conditions for eligibility are listed in the interface specification (Scheduling rules). A flit counts as stored once its beat 3 has been written. The credit counter adds each credit return and takes one on service, and a return and a service in one cycle give count plus return minus 1. It saturates at 255 and pulses cfg_err[1]. The remainder is loaded from RESV by the frame tick of the first pick of a round, in time for that pick's capture, and counts down on service. The service of the previous round's last pick lands at T+5 of the new round's first pick, after the reload, so it is charged to the new round. A STREAM_RESV write does not load the remainder, so a QOS stream configured after reset or during a round waits for the next round tick, which can be up to 2,048 frame slots away. The priority is cleared on service and otherwise grows by WEIGHT with every frame tick, in time for that pick's capture, while a complete flit is stored, whether the stream is eligible or not, saturating at 65,535.
+
+The pacing rule is stated in picks. A QOS stream served in pick n with PACE = P of 2 or more is ineligible in picks n+1 to n+P-1 and eligible from pick n+P. The counter realizes it as follows. The service, which the engine applies at edge T+11 of pick n, loads the counter with P-1. Every frame tick counts it down by one in time for that pick's capture, and the stream is held while the counter is not 0. Pick n+1's count comes before the load, so pick n+1's merge sees P-1 and holds the stream. The count of pick n+k then takes it to P-k, which is 0 first at pick n+P. A PACE of 0 or 1 loads 0 and holds nothing.
+
+Max tree and merge
+~~~~~~~~~~~~~~~~~~
+
+At each pick's capture every engine presents a 22-bit key {eligible, priority[15:0], rank[4:0]}. The rank is 31 minus the stream's distance after the last stream that the slice served, so among equal priorities the stream nearest after that one has the largest key, and no two keys of a slice are equal. The slice pointer moves to the served stream at T+11, together with the engine update. The tree has five comparator levels, two in each pipeline stage except the last. Each node passes on the larger key and the 5-bit index that goes with it.
+
+The stream that the slice offered in the previous pick is pending at this capture, because that pick's resolution has not reached the slice yet. Its captured key has the eligible bit cleared, so it takes no part in the tree. One stage after the tree the merge compares the tree winner with the pending stream's key, which is built from the engine's registered state once the resolution has been applied. If the stream was served, that state has one flit, one credit and one unit of remainder fewer, pacing restarted and priority 0. If it was not served, the state is as it stands. The pending key carries the stream's present priority and its rank from the pointer as it stands at the merge, so a stream that was served ranks last. The tree winner keeps the priority and rank captured at T+2. The larger of the two keys is registered at the cand\_ ports. A stream is therefore never charged for a pick that it lost, and one backlogged stream alone can be served in every pick. The merge takes the pending key from registered state through one 32-to-1 select whose index was registered when the stream was offered, so the merge stage is one select and one comparison deep.
+
+Pick pipeline
+~~~~~~~~~~~~~
+
+A pick starts every six cycles with tick_frame. The winner's state is updated nine cycles after the candidates are captured, and the tenth cycle, which is the next pick's merge, shows the update, so the loop is ten cycles long. Edges are counted as in the interface specification (Slice partition ports), from the edge T at which the slice samples tick_frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Edge
+     - Level
+     - Pick n
+     - Pick n+1
+   * - 0
+     - T+2
+     - slice
+     - keys captured, pick n-1's offered stream masked
+     -
+   * - 1
+     - T+3
+     - slice
+     - tree levels 1 and 2
+     -
+   * - 2
+     - T+4
+     - slice
+     - tree levels 3 and 4
+     -
+   * - 3
+     - T+5
+     - slice
+     - tree level 5
+     -
+   * - 4
+     - T+6
+     - slice
+     - merge with pick n-1's pending stream, slice winner registered at cand\_, offered stream pending
+     - tick_frame registered at the slice boundary
+   * - 5
+     - T+7
+     - top
+     - four slice winners registered in the south band
+     - tick registered for each group of eight engines
+   * - 6
+     - T+8
+     - top
+     - global pick, gnt_valid and gnt_win registered
+     - keys captured, pick n's offered stream masked
+   * - 7
+     - T+9
+     - slice
+     - gnt_valid and gnt_win sampled at the boundary
+     - tree levels 1 and 2
+   * - 8
+     - T+10
+     - slice
+     - resolution registered for each group of eight engines
+     - tree levels 3 and 4
+   * - 9
+     - T+11
+     - slice
+     - served stream's state updated, pending flag cleared
+     - tree level 5
+   * - 10
+     - T+12
+     - slice
+     -
+     - merge with pick n's stream, judged with its true state
+
+The loop takes ten of the twelve cycles that two frames allow. The segment from the merge to the updated state (cycles 4 to 9) is fixed at five cycles, one less than a frame, because pick n+1's merge comes six cycles after pick n's and must see pick n's update. A register added on the cand\_ or gnt\_ path would break that, so every slice boundary path is a single register-to-register cycle split between the levels (see Slice port budgets). The two spare cycles can only go before the merge, in the tree.
+
+An earlier form of the design entered a pending stream in the next pick with its post-service state, whether it had been served or not. With that rule, four QOS streams of PACE 4, one in each slice, leave frames empty. All four are pending at the capture of pick n+1, the three that were not served enter it with their pacing reloaded, and no stream is eligible, so the port carries 76.8 Gb/s instead of filling every frame.
+
+Global pick
+~~~~~~~~~~~
+
+The top registers the four cand\_ outputs at T+7 and at T+8 registers the resolution. Among the valid candidates the highest cand_priority wins, and ties go to the slice nearest after the last winning slice. The top's pointer moves to the winning slice at T+8, and a control flit that wins moves no pointer. A complete control flit in the control queue wins over every stream, in which case no gnt_win is raised. A pick also serves nobody if the egress buffer cannot hold one more whole frame beyond the frames already committed, so egr_ready may fall on any beat without loss. gnt_valid goes to all four slices in every pick, and gnt_win to the winning slice only.
+
+Flit framer and egress buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a stream grant the framer reads the stream's 64-bit descriptor from the descriptor memory and builds the header beat, then takes the four payload beats from the end of the payload chain and adds the credit slot beat of zeros. For a control grant the header carries the control flag with a zero descriptor, and the four payload beats are read from the control queue. The header fields are those of the interface specification (Egress to the link layer). The frame sequence number counts every frame sent.
+
+The egress buffer is a FIFO of beats with their egr_sof flag, written by the framer and read by the egress port. A frame is committed to it at its pick. While egr_ready is high, frames follow each other back to back at one every six cycles. When egr_ready falls, egr_valid, egr_data and egr_sof hold until the beat is taken, and the picks stop serving once the buffer has no room for another whole frame.
+
+Payload chain
+~~~~~~~~~~~~~
+
+Each slice drives pay_data to zero except while it sends the four beats of a read. The top registers each slice's pay_data and combines the four buses in an AND-OR chain along the south band, from u_slice0 to u_slice3 and on to the egress buffer, with one register stage for each slice. Stage s registers the OR of stage s-1 and the registered pay_data of u_slice s, so a beat of u_slice0 passes four stages and a beat of u_slice3 one.
+
+The global pick issues gnt_read to the winning slice only. The read strobe of u_slice s is issued s cycles later than u_slice0's would be, so the strobe delay and the chain stages add up to the same number of cycles for every slice. Every flit therefore reaches the egress buffer at the same cycle after its pick, whichever slice holds it, and the header and credit slot of consecutive frames separate the payloads. Two payload beats never meet in one chain register. Note that the pay_data buses of two slices can both be non-zero in one cycle (the last beat of a u_slice3 flit and the first beat of the next flit from u_slice0), because they enter the chain at different stages. A slice reads for a pick that it won, with gnt_read sampled at T+11 or later, and shows payload beat k in the cycle after edge R+3+k for the edge R that samples gnt_read.
+
+Ingress
+~~~~~~~
+
+Host beats enter a two-entry skid buffer in the north strip. host_ready depends only on the room in that buffer, so it never depends on host_valid in the same cycle. The distributor counts beats from reset to number them within their flit. A stream beat leaves the skid buffer when its slice has an ingress credit. It is sent from one register stage on ing_data, ing_stream and ing_beat, which are shared by the four slices, with ing_valid raised for its slice only. Each slice starts with eight ingress credits, and each ing_credit pulse returns one.
+
+In the slice the beat enters the eight-beat ingress buffer. The writer writes it into its bank pair (see Memories) and pulses ing_credit as the beat leaves the buffer. A read has priority over a write to the same pair, so a displaced write waits in the buffer. The fate of a flit is decided when its beat 0 leaves the ingress buffer. A flit for a disabled valid stream is discarded, and its slot credit is owed to the host because the host spent a credit on it. A flit for a stream that holds four flits, or for an invalid local number, is discarded with no credit owed, because the host sent it without one. Every discarded flit pulses cfg_err[0] once, and its beats return their ingress credits as they leave the buffer. A discarded flit's beats are never written.
+
+A slot is freed, and a slot credit owed, once its beat 3 has been read. Each engine counts the slot credits it owes. The free-report arbiter sends them one at a time on ing_free_valid and ing_free_stream, round robin over the engines, and holds each until ing_free_ready. The distributor takes them round robin over the four slices and reports one a cycle on host_free_valid and host_free_stream. No report is ever dropped.
+
+Control queue
+~~~~~~~~~~~~~
+
+Control beats go from the skid buffer to the control queue, a 64x256 SRAM used as a ring of 16 flits of four beats. The distributor counts the free entries of the queue, including the beats in transit to it, and lets a control beat leave the skid buffer only when an entry is free for it. Otherwise the beat is held, the skid buffer fills and host_ready falls, so a control flit is never lost or overwritten. Stream beats behind a held control beat wait too. A flit becomes eligible for a pick when its four beats are in the queue, and CTRLQ reads the number of such flits. Control flits leave in the order in which they were written.
+
+Credit decoder
+~~~~~~~~~~~~~~
+
+The decoder registers crd_valid and crd_data and sends the stream number's local part and the count to the slice given by its upper two bits, on that slice's crd\_ port. A credit return for an invalid local number is dropped and sets ERR.CREDIT_DROP. With 32 streams in a slice every number is valid. Credit returns are added to a disabled stream's counter too, so the link credits survive a disable and a later enable. A return sampled by a slice at edge C counts for every pick whose T is C+2 or later.
+
+A core reset clears every link credit counter, and the link partner resets its side of the credit exchange with it and sends its credits again from E6, as the interface specification gives (Credit return). With a partner that keeps to the protocol a counter never exceeds the partner's buffer size, so the saturation at 255 and ERR.CREDIT_OVF are reached only through a partner fault.
+
+Round timer
+~~~~~~~~~~~
+
+The round timer raises tick_frame every six cycles from the top's first live cycle, and tick_round with every 2,048th tick_frame. The first tick after reset starts round 0. Both ticks go to all four slices from registers, so every slice samples them at the same edge T. The timer also feeds ROUND.
+
+Register block and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave runs on fab_clk and holds ID, SCRATCH and STATUS itself. An access to a core_clk register is passed to core_clk by a toggle request, with its address, write flag and data held stable until the acknowledge returns. The core side serves ERR, DISCARDS, FRAMES, ROUND and CTRLQ from the top's own registers, STREAM_CTRL, STREAM_RESV, STREAM_STAT and STREAM_PRIO through the cfg\_ port of the owning slice, and DESC_LO and DESC_HI through the descriptor memory. A DESC_HI write writes the whole 64-bit word in one SRAM write and yields to the framer's read, so a header never carries half an old descriptor. The acknowledge toggle carries the request's toggle back, so the fabric side drops a stale one. Each domain's reset reaches the other side through a reset synchronizer and resets both ends of the handshake. While the core side is in reset or in BIST, the fabric side ends a core-register access with an ERROR response, and the fab_clk registers stay accessible.
+
+Memory BIST
+~~~~~~~~~~~
+
+MBIST_CTRL.MODE is forced to 0 in scan_mode, synchronized into core_clk, and sent to the slices' mbist_mode through the same per-slice registers as rst_n. The top's own functional reset takes it with the same delay, so the top and the slices enter and leave the BIST hold at the same edge. While it is high the functional logic is held in reset and the SRAM wrappers give their ports to the BIST. A rising MBIST_CTRL.START seen while MODE is high is synchronized, and the sequencer then pulses mbist_start to the four slices and starts the top's two controllers. Each slice's controller runs March C- on its four payload SRAMs, and the top's run on the descriptor memory and the control queue. DONE is the AND of all done outputs. The DONE and FAIL bits return to tap_tck through a synchronizer on DONE, and the FAIL bits are captured only with the synchronized DONE. A fall of MODE, by a TAP write or by tap_trst_n, aborts every controller, and traffic restarts from the reset state.
+
+March C- makes ten operations a word for each background. With a solid and a checkerboard background a 256-word payload SRAM takes 5,120 operations, the descriptor memory 2,560 and the control queue 1,280, so at one operation a cycle the payload SRAMs set the run time, within the 12,000 cycles of the interface specification (Memory BIST and TAP).
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 on tap_tck with a 4-bit instruction register. Its instructions and data registers are listed in the interface specification (Memory BIST and TAP). tap_tdo changes on the falling edge of tap_tck. The TAP is reset by tap_trst_n and is not scanned.
+
+Scan
+~~~~
+
+The design has full mux-D scan. The flow swaps every flop except the reset synchronizer stages, the other synchronizer first stages and the TAP for an SDFH scan flop of matching drive, and stitches the chains by placement. SDFH has only an inverting output, so a chain of odd length returns its input inverted. Every chain stays within one clock domain and starts and ends at a top port. Clock gates are explicit ICG wrapper instances whose test enable is scan_en, so gated registers shift. scan_mode bypasses the reset synchronizers with the reset ports and forces the BIST mode to 0.
+
+Disable, reset and BIST exit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When STREAM_CTRL.EN is cleared the stream is offered in no new pick. A pick already in flight completes. If it serves the stream, the flit is sent in full and its slot is freed after its read. Then every other stored flit is discarded and its slot freed once, with one slot credit owed for each. A flit that arrives for the stream while it is disabled is discarded and its slot credit owed. The link credit counter keeps its value through the disable and goes on adding returns, so a stream enabled again resumes with the credits that its partner has returned.
+
+A core reset in mid-traffic clears the stream state, the stored flits and the control queue, and cuts short any frame on the egress port. The link layer discards a frame shorter than six beats. A configuration write that meets a pick in flight takes effect from the next capture, as the interface specification gives (Requests that meet). At BIST exit the functional logic leaves reset as after a core reset. Its first live edge is counted from the first core_clk edge that sees the cleared MODE.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Place
+     - Words x bits
+     - Size (um)
+     - Content
+   * - fakeram_256x128
+     - 16
+     - four in each slice
+     - 256 x 128
+     - 16.72 x 84.00
+     - payload, 32 streams of four 1,024-bit slots
+   * - fakeram7_128x64
+     - 1
+     - top, south band
+     - 128 x 64
+     - 16.72 x 21.60
+     - stream descriptor, 64 bits a stream
+   * - fakeram7_64x256
+     - 1
+     - top, west column
+     - 64 x 256
+     - 33.25 x 46.80
+     - control queue, 16 flits of four beats
+
+Each macro sits behind a wrapper module with its BIST multiplexer. The kit ships no behavioural model for the two top macros, and its model of fakeram_256x128 ORs a write into the old word, so the project keeps its own models of all three. The fakeram Liberty files are typical only. Their arcs carry a 10% derate in every corner, and every timing figure through a macro is an estimate.
+
+Bank-pair map. The four payload SRAMs of a slice form two bank pairs. In pair p, bank 2p holds bits [127:0] of a beat and bank 2p+1 bits [255:128]. Beat b of the flit in slot {stream, slot} is kept in pair (b mod 2) at address {stream[4:0], slot[1:0], b div 2}, which uses all 256 words. A flit is read as four beats in four cycles on alternating pairs. Bank b of slice s is macro 4s+b in MBIST_STATUS.
+
+Sizes and margins
+-----------------
+
+Payload rate
+~~~~~~~~~~~~
+
+A frame carries four payload beats of 256 bits in six cycles: 256 x 4 / 6 x 0.9 GHz = 153.6 Gb/s. This needs a frame in every slot, which the bench holds to at most 6.0 cycles per flit. An empty slot in every second frame halves the rate to 76.8 Gb/s.
+
+Pick loop
+~~~~~~~~~
+
+The loop from the registered candidate to the cycle that shows the winner's updated state takes 10 cycles (see Pick pipeline), against 12 for two frames. The segment from the merge to the update takes 5 cycles, which is the most it can take, because pick n+1's merge follows pick n's by 6 cycles.
+
+Bank-pair bandwidth
+~~~~~~~~~~~~~~~~~~~
+
+Each pair does one access a cycle, so a slice has 2 x 6 = 12 pair-cycles in a frame. A flit read takes 4 pair-cycles, two on each pair. At the sustained rate a slice writes at most one flit a frame, because the host sends only against slot credits that come back at the read rate, which adds 4 pair-cycles. That is 8 of 12, or 4 of 6 on each pair. In a burst the host can send one beat a cycle to one slice, and a frame then holds 6 writes and 4 reads, 10 of 12 pair-cycles and 5 of 6 on each pair. Reads always go first. The writer writes one beat a cycle in order and loses one cycle a frame to a read on the same pair, so it keeps five beats a frame, more than the four that a slice needs at the sustained rate.
+
+Ingress credits
+~~~~~~~~~~~~~~~
+
+A slice that holds every winner needs four beats a frame, which the one_slice run measures. The ingress credit loop runs from a beat leaving the skid buffer through the top's ing\_ register, the slice's boundary register and the write, to the slice's ing_credit register and the top's register of it. That is five cycles when no read displaces the write, and six with the one displaced cycle a frame. With C credits and a loop of L cycles a slice takes at most C / L beats a cycle. Eight credits over six cycles exceed one beat a cycle, so the credits never hold a slice below the host's one beat a cycle, even with two registers added (L = 8). Four credits would give 4 / 6 of a beat a cycle, exactly the four beats a frame needed, and one more register would drop that to 4 / 7, which is 131.7 Gb/s. The ingress buffer holds eight beats, one for each credit, so it never overflows.
+
+Slice area and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned value
+   * - cells
+     - 25,000, of which about 5,000 flops
+   * - standard-cell area with scan flops, taps and SRAM hold buffers
+     - about 4,300 um2
+   * - macros
+     - 4 x 1,404 um2 = 5,616 um2
+   * - core at 54% utilization
+     - (4,300 + 5,616) / 0.54 = about 18,360 um2
+   * - outline
+     - about 102 x 180 um
+
+Utilization is the standard cells with taps, plus the macros, over the core, measured on the routed slice without fill or decap. The outline is fixed at RTL freeze from the routed slice, and the figures above are estimates until then. The four macros take 4 x 16.72 = 66.9 um of the 102 um width and 84 um of the 180 um height.
+
+Top outline
+~~~~~~~~~~~
+
+Width: 4 slices x 102 um + 3 channels x 10 um + the 45 um west column = 483 um. Height: 180 um of slice + the 15 um north strip + the 50 um south band = 245 um. The ratio is 1.97, close to the 2:1 that the requirements ask for. The top outline follows the slice outline when that is fixed.
+
+Tree-stage timing
+~~~~~~~~~~~~~~~~~
+
+A tree stage holds two comparator levels on the 22-bit key, each also selecting the 5-bit index. At SS that is about 700 ps. With 105 ps of clock-to-output, 5% derate on both (40 ps), 40 ps of setup and 33 ps of uncertainty, the stage needs about 920 ps of the 1,111 ps period. The remaining 190 ps cover wire and clock skew. The placed slack is measured at sign-off.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice input is driven from a top register and every slice output is registered at the top, so each boundary path is one register-to-register cycle split between the levels. The slice is constrained with 40% of the period, 444 ps, outside it at every input and output, with a minimum delay of 0. That leaves 667 ps inside the slice for the boundary register and its buffering. The top is timed with the slice's own timing model, so its side of the split is checked there.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Delay outside
+     - Set by
+   * - host_valid, host_data, host_stream, host_ctrl
+     - in
+     - core_clk
+     - 500 ps
+     - requirements
+   * - crd_valid, crd_data
+     - in
+     - core_clk
+     - 555 ps
+     - requirements
+   * - egr_valid, egr_data, egr_sof
+     - out
+     - core_clk
+     - 444 ps
+     - requirements
+   * - ahb\_ inputs and outputs
+     - in, out
+     - fab_clk
+     - 800 ps
+     - requirements
+   * - host_ready, host_free_valid, host_free_stream
+     - out
+     - core_clk
+     - 500 ps
+     - this specification, as the host's inputs
+   * - egr_ready
+     - in
+     - core_clk
+     - 444 ps
+     - this specification, as the egress outputs
+   * - tap_tms, tap_tdi, tap_tdo
+     - in, out
+     - tap_tck
+     - 4 ns (20% of the period)
+     - this specification
+   * - scan_in, scan_out in shift
+     - in, out
+     - core_clk, fab_clk
+     - 2 ns (20% of 10 ns)
+     - this specification
+
+The core_clk and fab_clk budgets hold in func and mbist modes and the scan budgets in shift. Every minimum delay is 0. Inputs are driven by BUFx2_ASAP7_75t_R and outputs load 5 fF. The reset inputs are asynchronous and are bounded by their synchronizers' constraints, and scan_mode and scan_en are held by case analysis in every mode.
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail at 1.25 times peak power. Static drop is proportional to current, so this equals 3% / 1.25 = 2.4% at the peak workload's own power, which is the power that sign-off computes. The drops of the two levels add, so the 2.4% is split as 0.6% inside a slice, from its M6 power pins to its cells, and 1.8% at the top, from the bumps to the slice pins and to the top's own cells. The peak workload is the bench's workload run, and the slice takes its activity from u_slice3, the slice beside the keep-out.
+
+The models carry no power, so macro power for IR is the requirements' estimate: 5 mW per 256x128 macro (20 mW a slice, 80 mW in all) and 4 mW per 128x64 or 64x256 macro (8 mW at the top). Every IR figure that rests on them is an estimate. The drops themselves are measured at sign-off.
+
+At the top each slice instance is loaded with the current of its own sign-off run at the same workload, which is sign-off's default for a hardened block. The top's IR run at sign-off must fail if a slice instance draws no current, because the top grid without the slices' current passes 1.8% almost whatever it is.
+
+Cells and threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At most 35% of the cells of each level are SLVT. LVT and RVT are not restricted. The planned counts are 25,000 cells a slice and 12,000 of the top's own, about 112,000 placed instances with the 18 macros.
+
+Channels
+~~~~~~~~
+
+The slices stand 10 um apart, the most that the requirements allow. Top signals run in the north strip, the west column and the south band, so no signal bus has to pass between the slices.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 32 chains. Chains 0 to 23 are the slices' (six each, slice s owns chains 6s to 6s+5), 24 to 30 the top's core_clk flops and 31 the top's fab_clk flops. A chain holds at most about 1,200 flops. A slice's planned 5,000 flops give about 830 a chain, and the seven top core_clk chains take up to 8,400 flops. At 100 MHz a chain of 1,200 flops shifts in 12 us.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The four slices form one row, u_slice0 to u_slice3 from west to east, 10 um apart. A north strip about 15 um tall holds the host ingress pins and the distributor. A west column about 45 um wide holds the AHB-Lite pins, the register block and its crossing, the TAP, the MBIST sequencer, the reset synchronizers and the control queue SRAM, and carries control flits from the north strip to the framer. A south band about 50 um tall holds the registers of the slices' inputs and outputs, the global pick, the credit decoder, the round timer, the framer, the descriptor SRAM, the payload chain and the egress buffer, with the egr\_ and crd\_ pins on the south edge.
+
+The link PLL keep-out, 40 x 40 um, sits in the south-east corner of the top, inside the south band under u_slice3. It is a placement blockage and a routing blockage on M1 to M7, and no pin lies along it. In the corner it keeps every top net west of it. Centred under u_slice2 it would leave only the 10 um of band above it for every top net crossing it, about 386 horizontal tracks of payload chain and far-slice controls against about 342, before u_slice2's own pins turn into the gap. The egress pins and the end of the payload chain sit just west of the keep-out, with core_clk beside them. With the planned outline the keep-out spans x 443 to 483 um, and u_slice3 spans x 381 to 483 um, so 62 um of u_slice3's south edge lie west of the keep-out and its pins, kept within the west 60 um, clear it.
+
+.. list-table:: Top pins by side
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north
+     - host\_
+   * - south, just west of the keep-out
+     - egr\_, crd\_, core_clk
+   * - west
+     - ahb\_, tap\_, scan\_, fab_clk, core_rst_n, fab_rst_n
+   * - east
+     - none
+
+Slice
+~~~~~
+
+The four payload SRAMs stand along the north edge of the slice as two pairs. In each pair the west macro is placed MY and the east macro R0, so the two macros' pin edges face a shared channel that holds the pair's multiplexers. The engines fill the middle, and the max tree, the merge and the boundary registers lie along the south edge. The ing\_ pins are on the north edge, near the distributor, and all other signal pins on the south edge within its west 60 um, so that u_slice3's pins clear the keep-out. A script writes the pin order, and it holds for every instance.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Slice
+     - Top
+   * - M1, M2
+     - along the rows
+     - rails on every row
+     - rails on every row of its own logic
+   * - M5
+     - vertical
+     - straps over the whole slice, joined to the macros' M4 supply pins
+     - straps over its own logic and macros
+   * - M6
+     - horizontal
+     - straps, which are the slice's power pins
+     - straps over its own logic
+   * - M7
+     - vertical
+     - none
+     - straps that join M8 to the slices' M6 pins and to the top's M6 straps
+   * - M8
+     - horizontal
+     - none
+     - power only
+   * - M9
+     - vertical
+     - none
+     - power only, a strap of the bump's rail under each bump pad
+
+Core VDD and VSS come from bumps on a 50 um grid over the whole top, the first at (25, 25) um, with VDD and VSS alternating in a checkerboard. Each core bump feeds the M9 straps of its rail under its 16 um pad. A bump whose pad touches the keep-out feeds the PLL and is not a core source. On the planned outline the grid has 10 columns by 5 rows, and only the bump at (475, 25) um touches the keep-out, so the core has 49 bumps. The grid is checked against the IR budgets above, and the IR maps at 1.25 times peak power are part of the hand-off.
+
+Test
+----
+
+Scan covers every flop but the synchronizer stages and the TAP, on the 32 chains above, and is shifted at 100 MHz. A scan shift simulation through every chain runs on the final netlists.
+
+Memory BIST runs March C- with solid and checkerboard backgrounds on all 18 macros in parallel at core_clk speed. It is driven through the TAP, and MBIST_STATUS returns DONE and one FAIL bit per macro. It passes in simulation on the final netlists.
+
+The TAP gives IDCODE, BYPASS and the two MBIST registers. Its port budgets are in the table above.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model is a SystemVerilog package of classes written from the interface specification. It keeps each stream's flit queue, link credits, remainder, pacing and slot credits, the control queue, the register values and the frame numbering. It predicts what egress may and must carry and checks every frame against it: header fields, payload data and order for each stream, link credits never below zero, the remainder of each QOS stream in a round, the pacing distance and the descriptor.
+
+Bench runs
+~~~~~~~~~~
+
+The self-checking bench txs_tb instantiates txs_top as dut and runs once per plusargs entry (+test=NAME). Each run ends with BENCH PASS or BENCH FAIL. The slice is checked where it stands, as dut.u_slice3, so every slice sees real traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - workload
+     - all 128 streams eligible, full-rate ingress and egr_ready high, prints FIGURE cycles_per_flit (at most 6.0), and is the power workload of both levels
+   * - single_stream
+     - one backlogged stream alone fills every frame slot
+   * - slice_spread
+     - one backlogged stream per slice fills every frame, then four QOS streams of PACE 4, one per slice, fill every frame and are each served every fourth frame
+   * - paced_idle
+     - paced QOS streams on an idle port, PACE 4 alone gives 512 frames a round and PACE 2 one every second slot, RESV bounds the flits a round
+   * - alternate_ends
+     - winners alternate between u_slice0 and u_slice3, every egress beat checked against the model, frames back to back
+   * - disable_overfill
+     - a fifth flit without a credit is discarded and counted, a stream holding four flits is disabled under traffic and returns each slot credit once, a stream is disabled while its flit is in a pick, a flit to a disabled stream returns its credit, link credits survive disable and enable
+   * - one_slice
+     - all traffic in streams 0 to 31, at most 6.0 cycles per flit
+   * - core_reset
+     - core_rst_n pulsed under host traffic and credit returns, ports fall in the cycle the reset arrives, a beat and a credit return at E6 are taken, fab registers keep their values, a core-register access during reset gets ERROR
+   * - fab_reset
+     - fab_rst_n pulsed during a core-register read and write, the access at F3 completes correctly, traffic goes on
+   * - bist_tap
+     - IDCODE, BIST entered under the peak workload, tap_trst_n in mid-March, traffic after the abort, a full BIST run with no FAIL bit, traffic after exit
+   * - registers_ctrl
+     - the register map, ERROR responses, control flits in order and ahead of streams, the control queue filled while egr_ready is low with no flit lost, credit saturation and zero credits
+
+The runs must finish together in under 40 s in Verilator. They are kept short because mutant and gate runs repeat them. A four-state simulation in Icarus, in which no control output is unknown after reset, runs on the netlists at sign-off.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The credit exchange and the pick pipeline are checked with two Murphi models, model/murphi/credit.m and model/murphi/pick.m. make model builds each with rumur, compiles the generated C with -O2 -mcx16 and runs it on two threads in build/model/, outside CI. A run fails on any error and on a time-out after five minutes. The target also builds variants in which one rule is switched off, and each must fail with its named error, so the checks are known to catch the faults they are written for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - credit.m
+     - one stream, partner buffer of 3 slots
+     - 374
+     - 2,032
+     - under 1 s
+     - no error
+   * - pick.m
+     - 3 streams in 2 slices, 6 mixes of stream classes
+     - 2,067,899
+     - 14,182,057
+     - 135 s
+     - no error
+
+The credit model holds one stream engine and its link partner. The partner has a receive buffer of three slots and returns credits in messages of one to three, in order and with any delay. The engine's counter is reduced to 0 to 3. A pick captures the stream when it is enabled, holds a flit and has a credit, and later serves it or passes it over. Software can disable and enable the stream, and core reset can be asserted and released, at any time. A frame that finds the partner's buffer full, a return that would raise the counter above the buffer size, and a return that reaches the block in reset are errors. The model checks that the partner's buffer never overflows, that credits are conserved (counter, frames in flight, occupied slots, credits in flight and credits owed by the partner always add up to the buffer size), that no stream is served without a credit, and that a backlogged enabled stream can always be served again once disable and reset stop. It confirms the credit rules above, including a pick in flight at a disable, which takes its credit for the frame it sends. The link partner's rules at core reset come from this model. It leaves out frame contents and order, the other streams, control flits, the pick pipeline (a pick is one step that captures and one that serves or passes over) and counts above the buffer size.
+
+The pick model steps once per core_clk edge and follows the pick pipeline above, with two picks always in flight. It holds three streams, two in the first slice and one in the second, each with stored flits (0 to 2), link credits (0 to 1), remainder (RESV = 1), pacing counter (P of 1 to 3), priority (0 to 1, weight 1), two payload slots with their write order and the host's slot credits. It also holds the slice and top pointers, the cand\_ registers that mark the pending stream, and one payload reader per slice. At any edge a credit return, a host flit against a slot credit, or both can arrive. A round tick can come with any frame tick, and a complete control flit can win any global pick. The stream classes are set at reset from six mixes of paced, unpaced and best-effort streams. The model checks these properties:
+
+* A served stream is eligible on its true state, and is never served with no flit, no credit, or for a QOS stream no remainder.
+* The pacing judgement of every stream in every pick, the merge included, follows the rule in picks exactly.
+* When a stream is eligible on its true state at a pick's capture, that pick serves a stream or a control flit.
+* The grant goes to the stream that its slice offered, and no merge runs before the previous pick has updated its winner.
+* No slot is written while occupied, read twice or read empty. A slot is freed only after its fourth beat has been read, the flit count equals the full slots, and the host's slot credits equal the free slots.
+* Every stream can always be served again.
+
+The pick model leaves out stream disable and configuration writes (the credit model covers disable), control queue contents, egress back-pressure, ingress beats with their bank-pair conflicts and ingress credits (a flit arrives whole), more than three streams, priorities and weights above 1, and full-length rounds. The tie-break order is used but not checked, and starvation under a fixed priority pattern is not checked. Credits and remainder stop at 1 because a run with two of each did not end within five minutes. A back-to-back service of one stream is still reached, with a credit return at the edge of the first service.
+
+The models take the timing of the pointers, the pacing counter, the round reload and the priority growth as given in Units. They start every QOS stream with its remainder at RESV, which the block does only after the first round tick. The payload read starts at T+11, and its slot is freed at R+6, the edge at which the next read in that slice can start.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+
+   * - Variant
+     - Error
+     - Failing case
+     - Bench case
+   * - pick_post_service
+     - a pick with an eligible stream serves nobody
+     - Under the post-service rule a stream with two flits and one credit loses pick n to a control flit. Pick n+1 judges it as served, with no credit left, and offers nobody, so frame n+1 is empty.
+     - lost_pick_to_control, in registers_ctrl: a control flit wins pick n against a stream with one credit, and frame n+1 must carry the stream.
+   * - pick_post_service_slices
+     - a pick with an eligible stream serves nobody
+     - Under the post-service rule two QOS streams of P = 2 in two slices, each with flits and one credit, are both pending at pick n+1. The one that lost pick n is judged as served, and frame n+1 is empty.
+     - lost_pick_paced_slices, in slice_spread: one QOS stream of P = 2 in each slice, backlogged with credits, and no frame slot may be empty while a stream is eligible.
+   * - credit_early_return
+     - a credit return reaches the block in reset and is lost
+     - The partner returns credits before the block is live. A return sampled during core reset or at E5 is ignored.
+     - credit_return_reset_edges, in core_reset: returns at E5 and at E6, and STREAM_STAT must count only the second.
+   * - credit_link_kept
+     - credit conservation
+     - Frames, returns and the partner's owed credits are kept across a core reset while the counter is cleared, so credits are lost and the stream starves after enough resets.
+     - core_reset_credit_restart, in core_reset: the partner restarts its credit exchange after E6, and each stream's credits must equal the partner's free slots less the frames in flight.
+
+The traces of the variants are left in build/model/.
