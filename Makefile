@@ -1,0 +1,91 @@
+.DEFAULT_GOAL := ci
+
+THREADS ?= 4
+SIGNOFF_JOBS ?= $(THREADS)
+export THREADS
+
+include $(wildcard flow/*.mk)
+include $(wildcard model/model.mk)
+
+EARLY_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
+
+.PHONY: bench bench-slice bench-top mutants mutants-slice mutants-top
+.PHONY: early early-slice early-top floorplan-check ci signoff
+
+# testbench on the RTL
+bench: bench-slice bench-top
+
+bench-slice:
+	$(SIGNOFF) signoff/txs_slice.toml --only lock,design,bench --out build/signoff-bench/txs_slice
+
+bench-top:
+	$(SIGNOFF) signoff/txs_top.toml --only lock,design,bench --out build/signoff-bench/txs_top
+
+mutants: mutants-slice mutants-top
+
+mutants-slice:
+	$(SIGNOFF) signoff/txs_slice.toml --only mutants --out build/signoff-mutants/txs_slice
+
+mutants-top:
+	$(SIGNOFF) signoff/txs_top.toml --only mutants --out build/signoff-mutants/txs_top
+
+# constraints and taps before routing
+early: slice-place slice-views top-synth
+	$(MAKE) --no-print-directory early-slice early-top
+
+early-slice:
+	signoff run -j $(EARLY_JOBS) signoff/txs_slice.toml --early build/txs_slice/place.odb --out build/signoff-early/txs_slice
+
+early-top:
+	signoff run -j $(EARLY_JOBS) signoff/txs_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff-early/txs_top
+
+TOP_EARLY_INPUT = $(firstword $(wildcard build/txs_top/place.odb) build/txs_top/synth.v)
+
+# floorplan, pin, macro, layer and scan targets of the placed design
+floorplan-check:
+	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/ci_floorplan_check.tcl
+
+# continuous integration
+# Each step runs in a make call and log of its own and leaves a result file, so a failed step stops
+# nothing else. Steps wait for the steps whose output they read, and the rest run side by side.
+CI_STEPS = bench-slice bench-top slice-place early-slice slice-views top-synth top-floorplan early-top floorplan-check
+CI_JOBS ?= 4
+
+# mutants join once every bench run passes
+CI_MUTANTS ?= 0
+ifeq ($(CI_MUTANTS),1)
+CI_STEPS += mutants-slice mutants-top
+endif
+
+build/ci/steps/early-slice build/ci/steps/slice-views: build/ci/steps/slice-place
+build/ci/steps/early-top: build/ci/steps/top-synth build/ci/steps/slice-views
+build/ci/steps/top-floorplan: build/ci/steps/top-synth build/ci/steps/slice-views
+build/ci/steps/floorplan-check: build/ci/steps/slice-place build/ci/steps/top-floorplan
+build/ci/steps/mutants-slice: build/ci/steps/bench-slice
+build/ci/steps/mutants-top: build/ci/steps/bench-top
+
+build/ci/steps/%:
+	@echo "ci: $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > build/ci/logs/$*.log 2>&1; then result=passed; else result=failed; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$* $$result in $$seconds s" > $@; \
+	echo "ci: $* $$result in $$seconds s, log build/ci/logs/$*.log"; \
+	if [ $$result = failed ]; then tail -n 30 build/ci/logs/$*.log | sed "s|^|$*: |"; fi
+
+ci:
+	@rm -rf build/ci/steps build/ci/logs build/ci/summary
+	@mkdir -p build/ci/steps build/ci/logs
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix build/ci/steps/,$(CI_STEPS))
+	@cat $(addprefix build/ci/steps/,$(CI_STEPS))
+	@passed=$$(cat $(addprefix build/ci/steps/,$(CI_STEPS)) | grep -c ' passed '); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "$$passed passed, $$failed failed" > build/ci/summary; \
+	cat build/ci/summary; \
+	test $$failed -eq 0
+
+# full sign-off of both levels, the slice first because the top reads its run
+signoff: slice-place top-place
+	signoff run -j $(SIGNOFF_JOBS) signoff/txs_slice.toml
+	signoff run -j $(SIGNOFF_JOBS) signoff/txs_top.toml

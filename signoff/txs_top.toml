@@ -1,0 +1,119 @@
+include = ["signoff/txs_top.limits.toml", "signoff/txs_top.bumps.toml"]
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/txs_top/synth.v"
+odb = "build/txs_top/final.odb"
+gds = "build/txs_top/final.gds"
+
+# budgets of the specification's own, beside the locked ones
+[[timing.port]]
+name = ["host_ready", "host_free_*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["egr_ready"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["tap_tms", "tap_tdi", "tap_tdo"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# a floor for the functional ports in shift, which keep their budgets there, and one driver and load for every port
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txs_top_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/txs_top_mbist.sdc"]
+
+[[macro]]
+name = "txs_slice"
+lef = "build/txs_slice/views/txs_slice.lef"
+gds = "build/txs_slice/final.gds"
+lib = { SS = "build/txs_slice/views/txs_slice_SS.lib", TT = "build/txs_slice/views/txs_slice_TT.lib", FF = "build/txs_slice/views/txs_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement, so the RTL only declares the chain ports and ties the top's own scan_out bits low"
+
+[power]
+workload = "test=workload"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func", "mbist"]
+reason = "reset ports, asserted asynchronously and released through a two-stage reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "scan_mode takes the reset synchronizers out of the path, so the tester drives the resets directly and holds them during shift"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "the TAP reset clears the TAP asynchronously, as IEEE 1149.1 defines, and its release is harmless because the controller stays in Test-Logic-Reset while tap_tms is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.func_live_q*", "u_reset_control.u_fab_reset_sync.sync_q*"]
+modes = ["func", "mbist"]
+reason = "each side of the register crossing is reset from the other side's reset through a reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.toggle_q*", "u_register_core.ack_toggle_q*"]
+gated_by = ["u_reset_control.func_live_q*"]
+reason = "request and acknowledge toggles of the register crossing, whose core side is also cleared by the delayed functional reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.write_q*", "u_ahb_slave.addr_q*", "u_ahb_slave.wdata_q*", "u_register_core.ack_rdata_q*"]
+reason = "request fields and read data are held until the other side has seen the toggle, and are captured under its synchronized edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_ctrl_q*", "u_mbist_sequencer.done_q*"]
+reason = "BIST mode and start from the TAP into core_clk, and BIST done back into tap_tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_sequencer.fail_q*"]
+reason = "fail bits are stable once BIST done is set, and the TAP captures them only with its synchronized done"
