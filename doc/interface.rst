@@ -1,7 +1,7 @@
 Hwange-TXS interface
 ====================
 
-Hwange-TXS schedules the transmit side of one network port. The host writes flits for 128 connection streams into the block, the link partner returns link credits, and the block sends one flit frame every six cycles of core_clk to the link layer. This document gives what is seen at the ports and registers of txs_top, and at the ports of the slice partition txs_slice, fully enough to verify the block from.
+Hwange-TXS schedules the transmit side of one network port. The host writes flits for 96 connection streams (four slices of STREAMS_PER_SLICE = 24) into the block, the link partner returns link credits, and the block sends one flit frame every six cycles of core_clk to the link layer. This document gives what is seen at the ports and registers of txs_top, and at the ports of the slice partition txs_slice, fully enough to verify the block from.
 
 All core_clk ports are sampled and driven on the rising edge of core_clk. A transfer on a valid/ready pair takes place at a rising edge at which both are high. Unless a row says otherwise, outputs come from registers.
 
@@ -97,7 +97,7 @@ Each stream owns four payload slots. The host starts with four slot credits for 
 
    * - Event
      - host_free\_ report
-   * - The last beat of a sent flit has been read from the payload memory
+   * - A pick serves a stream flit (host_free_valid rises three edges after the slice applies the grant, before the flit is read)
      - one for that stream
    * - A stream is disabled while it holds flits (after any pick that is already in flight has finished its read)
      - one for every flit that it held
@@ -106,7 +106,7 @@ Each stream owns four payload slots. The host starts with four slot credits for 
    * - A flit arrives for a stream that holds four flits already, or for an invalid stream number
      - none, because the host sent without a credit
 
-A flit of the last two rows, and one that arrives for a disabled stream, is accepted and discarded. ERR.DISCARD is set and DISCARDS counts it. Flits that a stream held when it was disabled are dropped without an error and are not counted. An invalid stream number is a local number at or above STREAMS_PER_SLICE (32 in this build, so every number is valid).
+A flit of the last two rows, and one that arrives for a disabled stream, is accepted and discarded. ERR.DISCARD is set and DISCARDS counts it. Flits that a stream held when it was disabled are dropped without an error and are not counted. An invalid stream number is a local number at or above STREAMS_PER_SLICE, which is 24 in this build, so the port serves 96 streams and local numbers 24 to 31 of every slice are invalid. The STREAM_CTRL, STREAM_RESV, STREAM_STAT and STREAM_PRIO registers of an invalid stream read 0 and ignore writes.
 
 Control flits (host_ctrl high) go to the control queue, which holds 16 flits. A control beat is held, and host_ready falls, while the control queue has no room for it. Because host_ready covers one skid buffer for all beats, stream beats behind a held control beat wait too. No control flit is ever lost or overwritten. host_ready likewise falls while the slice of the next beat has no ingress credit.
 
@@ -211,7 +211,7 @@ Priority. Each stream has a 16-bit priority, 0 after reset. It is cleared when t
 
 Selection. Among the eligible streams the one with the highest priority wins. Ties are broken by a rotating order: within a slice the stream nearest after the slice's last winner goes first, and among the slices the slice nearest after the last winning slice goes first. A control flit that is complete in the control queue wins over every stream.
 
-Picks overlap, because a pick takes nine cycles from the candidates' capture to the winner's updated state, which the tenth cycle's candidates show, and a pick starts every six. A stream that was offered in pick n but whose outcome is not yet known when pick n+1 captures its candidates is judged for pick n+1 with its true state once that outcome is known: if it was served, with one flit, one credit and one unit of remainder fewer, pacing restarted and priority 0; if it was not, as it stands. A stream is never charged for a pick it lost. One backlogged stream alone, with credits and no pacing, fills every frame.
+Picks overlap, because a pick takes nine cycles from the candidates' capture to the winner's updated state, which the tenth cycle's candidates show, and a pick starts every six. A stream that was offered in pick n but whose outcome is not yet known when pick n+1 captures its candidates is judged for pick n+1 with its true state once that outcome is known: if it was served, with one flit, one credit and one unit of remainder fewer, pacing restarted and priority 0; if it was not, as it stands. A stream is never charged for a pick it lost. One backlogged stream alone, with credits and no pacing, fills every frame, provided the host answers a slot credit on host_free\_ with the flit's four beats in the next four cycles: the loop from a service through the slot credit, the refill and its storage to the capture of the pick four frames later fits in 24 cycles.
 
 Order. The flits of one stream leave in the order in which the host wrote them. Control flits leave in the order in which the host wrote them.
 
@@ -230,11 +230,13 @@ Requests that meet
    * - A configuration write to a stream that is being picked
      - The write applies from the next pick's capture. A pick already in flight completes with the state it captured, and its service is charged to the new configuration.
    * - STREAM_CTRL.EN cleared while the stream is offered in a pick in flight
-     - The pick completes. If it serves the stream, the flit is sent in full and its slot credit returned after its read. The stream's other flits are then discarded and their slot credits returned, once each.
+     - The pick completes. If it serves the stream, the flit is sent in full and its slot credit returned at the service. The stream's other flits are then dropped and their slot credits returned, once each.
+   * - A STREAM_CTRL write that clears EN while flits for the stream arrive
+     - The write applies at one edge between the AHB address phase and the end of the data phase. A flit whose beat 0 reaches the slice before that edge is stored, and one after it is discarded with its slot credit returned. Which flits sent during the transfer fall on either side is free.
    * - A descriptor write while the framer reads that descriptor
      - The header carries either the old or the new 64-bit descriptor, never a mix. Which one is free.
-   * - A host beat into a slot that is being read
-     - Cannot happen: a slot credit returns only after the last read of the slot.
+   * - A host beat into a slot whose old flit is still being read
+     - The slot credit returns at the service, before the read, so the host may refill the slot at once. The slice holds the new beat in its ingress buffer until the read of that slot has ended, and the read returns the old flit. No beat is lost.
    * - A host beat and a payload read on one bank pair
      - The read goes first and the beat waits in the slice's ingress buffer. No beat is lost.
    * - A round tick together with a grant
@@ -367,7 +369,7 @@ A transfer is taken when ahb_hsel, ahb_hready and htrans NONSEQ or SEQ are sampl
      - RW
      - Descriptor bits [63:32]. A write writes {this word, staged DESC_LO} to the descriptor memory.
 
-s is the global stream number, 0 to 127. The descriptor memory is not cleared by any reset, and its contents after power-up are unknown.
+s is the global stream number {slice, local}, 0 to 127, of which those with a local number below 24 are valid. The descriptor memory is not cleared by any reset, and its contents after power-up are unknown.
 
 Memory BIST and TAP (west edge)
 -------------------------------
@@ -446,7 +448,7 @@ Every flop is on a chain except the reset synchronizer stages, the other synchro
 Slice partition ports
 ---------------------
 
-txs_slice holds 32 streams, local numbers 0 to 31. All its ports are on core_clk. The top drives every slice input from a register and registers every slice output before use.
+txs_slice holds STREAMS_PER_SLICE streams (24), local numbers 0 to 23; local numbers 24 to 31 are invalid. All its ports are on core_clk. The top drives every slice input from a register and registers every slice output before use.
 
 .. list-table::
    :header-rows: 1

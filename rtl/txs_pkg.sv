@@ -23,9 +23,8 @@ package txs_pkg;
   localparam int WEIGHT_WIDTH = 8;
   localparam int PACE_WIDTH = 8;
 
-  // max tree key {eligible, priority, rank}
+  // distance from the last served stream in the rotating order
   localparam int RANK_WIDTH = 5;
-  localparam int KEY_WIDTH = 1 + PRIORITY_WIDTH + RANK_WIDTH;
 
   // slice configuration words
   localparam logic [1:0] WORD_CTRL = 2'd0;

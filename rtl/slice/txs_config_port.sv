@@ -25,15 +25,21 @@ module txs_config_port
   input  logic [STREAMS_PER_SLICE-1:0][31:0]    prio_word
 );
 
-  logic                   valid_q;
-  logic                   write_q;
-  logic [STREAM_BITS+1:0] addr_q;
-  logic [23:0]            wdata_q;
-  logic                   ack_q;
-  logic [31:0]            rdata_q;
+  localparam int NUMBERS = 2 ** STREAM_BITS;
 
-  logic [STREAM_BITS-1:0] stream;
-  logic [31:0]            word;
+  logic                        valid_q;
+  logic                        write_q;
+  logic [STREAM_BITS+1:0]      addr_q;
+  logic [23:0]                 wdata_q;
+  logic                        ack_q;
+  logic [31:0]                 rdata_q;
+
+  logic [STREAM_BITS-1:0]      stream;
+  logic [NUMBERS-1:0][31:0]    ctrl_any;
+  logic [NUMBERS-1:0][31:0]    resv_any;
+  logic [NUMBERS-1:0][31:0]    stat_any;
+  logic [NUMBERS-1:0][31:0]    prio_any;
+  logic [31:0]                 word;
 
   // A write reaches the engine at the edge that raises cfg_ack and counts
   // for every capture after it.
@@ -57,15 +63,20 @@ module txs_config_port
     end
   end
 
-  // read data
+  // read data, 0 for a local number without an engine
   assign stream = addr_q[STREAM_BITS+1:2];
+
+  assign ctrl_any = (32 * NUMBERS)'(ctrl_word);
+  assign resv_any = (32 * NUMBERS)'(resv_word);
+  assign stat_any = (32 * NUMBERS)'(stat_word);
+  assign prio_any = (32 * NUMBERS)'(prio_word);
 
   always_comb begin
     case (addr_q[1:0])
-      WORD_CTRL: word = ctrl_word[stream];
-      WORD_RESV: word = resv_word[stream];
-      WORD_STAT: word = stat_word[stream];
-      default:   word = prio_word[stream];
+      WORD_CTRL: word = ctrl_any[stream];
+      WORD_RESV: word = resv_any[stream];
+      WORD_STAT: word = stat_any[stream];
+      default:   word = prio_any[stream];
     endcase
   end
 

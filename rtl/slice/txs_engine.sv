@@ -43,6 +43,8 @@ module txs_engine
   output logic                          enabled,
   output logic                          full,
   output logic                          almost_full,
+  output logic                          slots_full,
+  output logic                          slots_almost_full,
   output logic [1:0]                    head,
   output logic [1:0]                    tail,
   output logic                          owes_report,
@@ -169,10 +171,11 @@ module txs_engine
     end
   end
 
-  // slots
+  // The slot credit of a served flit goes back at the service. Its slot
+  // stays occupied until the read has ended, so that a refill waits for it.
   assign flits_next = flits_q + 3'(stored) - 3'(served) - 3'(discard);
   assign occupied_next = occupied_q + 3'(stored) - 3'(read_done) - 3'(discard);
-  assign owed_next = owed_q + 3'(refused) + 3'(read_done) + 3'(discard) - 3'(report_taken);
+  assign owed_next = owed_q + 3'(refused) + 3'(served) + 3'(discard) - 3'(report_taken);
 
   // The key register holds the state after this edge. A capture at this
   // edge, or a merge one cycle later, therefore sees every update. Each
@@ -259,8 +262,10 @@ module txs_engine
   assign offered = offered_q;
   assign priority_value = priority_q;
   assign enabled = en_q;
-  assign full = occupied_q[2];
-  assign almost_full = occupied_q == 3'd3;
+  assign full = flits_q[2];
+  assign almost_full = flits_q == 3'd3;
+  assign slots_full = occupied_q[2];
+  assign slots_almost_full = occupied_q == 3'd3;
   assign head = head_q;
   assign tail = tail_q;
   assign owes_report = owed_q != 3'd0;

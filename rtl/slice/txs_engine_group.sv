@@ -41,6 +41,8 @@ module txs_engine_group
   output logic [GROUP_STREAMS-1:0]                      enabled,
   output logic [GROUP_STREAMS-1:0]                      full,
   output logic [GROUP_STREAMS-1:0]                      almost_full,
+  output logic [GROUP_STREAMS-1:0]                      slots_full,
+  output logic [GROUP_STREAMS-1:0]                      slots_almost_full,
   output logic [GROUP_STREAMS-1:0][1:0]                 head,
   output logic [GROUP_STREAMS-1:0][1:0]                 tail,
   output logic [GROUP_STREAMS-1:0]                      owes_report,
@@ -162,6 +164,8 @@ module txs_engine_group
         .enabled             (enabled[slot]),
         .full                (full[slot]),
         .almost_full         (almost_full[slot]),
+        .slots_full          (slots_full[slot]),
+        .slots_almost_full   (slots_almost_full[slot]),
         .head                (head[slot]),
         .tail                (tail[slot]),
         .owes_report         (owes_report[slot]),
@@ -178,6 +182,8 @@ module txs_engine_group
       assign enabled[slot] = 1'b0;
       assign full[slot] = 1'b0;
       assign almost_full[slot] = 1'b0;
+      assign slots_full[slot] = 1'b0;
+      assign slots_almost_full[slot] = 1'b0;
       assign head[slot] = 2'd0;
       assign tail[slot] = 2'd0;
       assign owes_report[slot] = 1'b0;

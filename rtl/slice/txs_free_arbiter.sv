@@ -11,24 +11,26 @@ module txs_free_arbiter
   output logic [STREAM_BITS-1:0]       taken_stream
 );
 
+  localparam int NUMBERS = 2 ** STREAM_BITS;
+
   logic                         valid_q;
   logic [STREAM_BITS-1:0]       stream_q;
   logic                         taken_q;
 
-  logic [31:0]                  request;
-  logic [31:0]                  after_last;
-  logic [31:0]                  upper;
+  logic [NUMBERS-1:0]           request;
+  logic [NUMBERS-1:0]           after_last;
+  logic [NUMBERS-1:0]           upper;
   logic                         any_upper;
   logic [STREAM_BITS-1:0]       upper_index;
   logic [STREAM_BITS-1:0]       lower_index;
   logic                         any_request;
   logic                         choose;
 
-  assign request = 32'(owes_report);
+  assign request = NUMBERS'(owes_report);
 
   // round robin from the stream after the last one reported
   always_comb begin
-    for (int index = 0; index < 32; index++) begin
+    for (int index = 0; index < NUMBERS; index++) begin
       after_last[index] = STREAM_BITS'(index) > stream_q;
     end
   end
@@ -40,7 +42,7 @@ module txs_free_arbiter
   always_comb begin
     upper_index = '0;
     lower_index = '0;
-    for (int index = 31; index >= 0; index--) begin
+    for (int index = NUMBERS - 1; index >= 0; index--) begin
       if (upper[index]) begin
         upper_index = STREAM_BITS'(index);
       end

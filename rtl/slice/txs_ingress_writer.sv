@@ -16,10 +16,14 @@ module txs_ingress_writer
   input  logic [STREAMS_PER_SLICE-1:0]       enabled,
   input  logic [STREAMS_PER_SLICE-1:0]       full,
   input  logic [STREAMS_PER_SLICE-1:0]       almost_full,
+  input  logic [STREAMS_PER_SLICE-1:0]       slots_full,
+  input  logic [STREAMS_PER_SLICE-1:0]       slots_almost_full,
   input  logic [STREAMS_PER_SLICE-1:0][1:0]  tail,
 
   // payload memory
   input  logic [1:0]                         read_busy,
+  input  logic                               read_done_valid,
+  input  logic [STREAM_BITS-1:0]             read_done_stream,
   output logic                               write_valid,
   output logic                               write_pair,
   output logic [PAYLOAD_ADDR_WIDTH-1:0]      write_addr,
@@ -33,6 +37,7 @@ module txs_ingress_writer
 );
 
   localparam int ENTRIES = INGRESS_CREDITS;
+  localparam int NUMBERS = 2 ** STREAM_BITS;
 
   logic                                  reset_q;
   logic [ENTRIES-1:0]                    entry_reset;
@@ -53,17 +58,20 @@ module txs_ingress_writer
   logic                                  lookup_enabled_q;
   logic                                  lookup_full_q;
   logic                                  lookup_almost_full_q;
+  logic                                  lookup_slots_full_q;
+  logic                                  lookup_slots_almost_full_q;
+  logic                                  lookup_done_q;
   logic [1:0]                            lookup_tail_q;
   logic [STREAM_BITS-1:0]                last_stream_q;
   logic [1:0]                            last_slot_q;
+  logic                                  hold_q;
+  logic [STREAM_BITS-1:0]                hold_stream_q;
   logic                                  stage_valid_q;
   logic [ENTRIES-1:0]                    stage_select_q;
   logic [STREAM_BITS-1:0]                stage_stream_q;
   logic [1:0]                            stage_slot_q;
   logic [1:0]                            stage_beat_q;
   logic                                  stage_discard_q;
-  logic                                  stage_refuse_q;
-  logic                                  stage_owe_q;
   logic                                  ing_credit_q;
   logic                                  stored_valid_q;
   logic                                  refused_valid_q;
@@ -71,6 +79,12 @@ module txs_ingress_writer
   logic                                  discard_pulse_q;
 
   logic [ENTRIES-1:0]                    entry_clk;
+  logic [NUMBERS-1:0]                    enabled_any;
+  logic [NUMBERS-1:0]                    full_any;
+  logic [NUMBERS-1:0]                    almost_full_any;
+  logic [NUMBERS-1:0]                    slots_full_any;
+  logic [NUMBERS-1:0]                    slots_almost_full_any;
+  logic [NUMBERS-1:0][1:0]               tail_any;
   logic [STREAM_BITS-1:0]                head_stream;
   logic [1:0]                            head_beat;
   logic                                  first_beat;
@@ -79,6 +93,8 @@ module txs_ingress_writer
   logic                                  same_flit_stream;
   logic                                  head_full;
   logic [1:0]                            head_tail;
+  logic                                  done_now;
+  logic                                  head_reading;
   logic                                  invalid_stream;
   logic                                  refuse;
   logic                                  owe_credit;
@@ -165,8 +181,19 @@ module txs_ingress_writer
     end
   end
 
+  // Local numbers from STREAMS_PER_SLICE up have no engine and look up as
+  // disabled and empty.
+  assign enabled_any = NUMBERS'(enabled);
+  assign full_any = NUMBERS'(full);
+  assign almost_full_any = NUMBERS'(almost_full);
+  assign slots_full_any = NUMBERS'(slots_full);
+  assign slots_almost_full_any = NUMBERS'(slots_almost_full);
+  assign tail_any = (2 * NUMBERS)'(tail);
+
   // The engines are spread over the slice, so the state of the next
-  // flit's stream is looked up one cycle ahead of its beat 0 decision.
+  // flit's stream is looked up one cycle ahead of its beat 0 decision. A
+  // read that ends in that cycle is not in the looked-up state yet and is
+  // noted beside it.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       lookup_fresh_q <= 1'b0;
@@ -174,23 +201,43 @@ module txs_ingress_writer
       lookup_enabled_q <= 1'b0;
       lookup_full_q <= 1'b0;
       lookup_almost_full_q <= 1'b0;
+      lookup_slots_full_q <= 1'b0;
+      lookup_slots_almost_full_q <= 1'b0;
+      lookup_done_q <= 1'b0;
       lookup_tail_q <= 2'd0;
     end else begin
       lookup_fresh_q <= (flit_count_q != 2'd0) && !flit_pop;
       lookup_stream_q <= flit_stream_q[0];
-      lookup_enabled_q <= enabled[flit_stream_q[0]];
-      lookup_full_q <= full[flit_stream_q[0]];
-      lookup_almost_full_q <= almost_full[flit_stream_q[0]];
-      lookup_tail_q <= tail[flit_stream_q[0]];
+      lookup_enabled_q <= enabled_any[flit_stream_q[0]];
+      lookup_full_q <= full_any[flit_stream_q[0]];
+      lookup_almost_full_q <= almost_full_any[flit_stream_q[0]];
+      lookup_slots_full_q <= slots_full_any[flit_stream_q[0]];
+      lookup_slots_almost_full_q <= slots_almost_full_any[flit_stream_q[0]];
+      lookup_done_q <= read_done_valid && (read_done_stream == flit_stream_q[0]);
+      lookup_tail_q <= tail_any[flit_stream_q[0]];
     end
   end
 
-  // The lookup sees a stored flit two edges after its beat 3 is written.
+  // The lookup sees a stored flit two edges after its beat 3 is decided.
   // Until then a flit of the same stream behind it takes the next slot
   // from here.
   assign same_flit_stream = store_pending_q && (last_stream_q == lookup_stream_q);
   assign head_full = lookup_full_q || (same_flit_stream && lookup_almost_full_q);
   assign head_tail = same_flit_stream ? last_slot_q + 2'd1 : lookup_tail_q;
+
+  // The slot credit of a served flit goes back before its read, so a
+  // refill can target a slot that is still being read. That is the case
+  // when the stream's stored, unread and pending flits fill all four
+  // slots, less the reads that ended since the lookup.
+  assign done_now = read_done_valid && (read_done_stream == lookup_stream_q);
+
+  always_comb begin
+    if (lookup_done_q || done_now) begin
+      head_reading = same_flit_stream && lookup_slots_full_q && !(lookup_done_q && done_now);
+    end else begin
+      head_reading = lookup_slots_full_q || (same_flit_stream && lookup_slots_almost_full_q);
+    end
+  end
 
   // flit decision, taken at beat 0 and held for beats 1 to 3
   assign invalid_stream = {1'b0, lookup_stream_q} >= (STREAM_BITS + 1)'(STREAMS_PER_SLICE);
@@ -200,7 +247,8 @@ module txs_ingress_writer
   assign slot = first_beat ? head_tail : flit_slot_q;
 
   // A read owns its bank pair, so a write to that pair waits in the stage.
-  assign issue = stage_valid_q && (stage_discard_q || !read_busy[stage_beat_q[0]]);
+  // A refill also waits there until the read of its slot has ended.
+  assign issue = stage_valid_q && (stage_discard_q || (!read_busy[stage_beat_q[0]] && !hold_q));
   assign decide = (undecided_q != 4'd0) && (!stage_valid_q || issue) && (!first_beat || lookup_fresh_q);
 
   always_ff @(posedge clk) begin
@@ -237,6 +285,20 @@ module txs_ingress_writer
     end
   end
 
+  // Reads of one stream end in service order, so the next one to end for
+  // the held stream frees the slot of the refill.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      hold_q <= 1'b0;
+      hold_stream_q <= '0;
+    end else if (decide && first_beat) begin
+      hold_q <= !refuse && head_reading;
+      hold_stream_q <= lookup_stream_q;
+    end else if (read_done_valid && (read_done_stream == hold_stream_q)) begin
+      hold_q <= 1'b0;
+    end
+  end
+
   // write stage, one beat with its decision
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -246,8 +308,6 @@ module txs_ingress_writer
       stage_slot_q <= 2'd0;
       stage_beat_q <= 2'd0;
       stage_discard_q <= 1'b0;
-      stage_refuse_q <= 1'b0;
-      stage_owe_q <= 1'b0;
     end else if (decide) begin
       stage_valid_q <= 1'b1;
       stage_select_q <= decide_select_q;
@@ -255,14 +315,14 @@ module txs_ingress_writer
       stage_slot_q <= slot;
       stage_beat_q <= head_beat;
       stage_discard_q <= discard;
-      stage_refuse_q <= first_beat && refuse;
-      stage_owe_q <= first_beat && owe_credit;
     end else if (issue) begin
       stage_valid_q <= 1'b0;
     end
   end
 
-  // slot events
+  // Slot events come from the decision rather than the write. A stored flit
+  // is counted while its beat 3 may still wait for its bank pair, which
+  // ends long before the flit can be picked and read.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       ing_credit_q <= 1'b0;
@@ -272,10 +332,10 @@ module txs_ingress_writer
       discard_pulse_q <= 1'b0;
     end else begin
       ing_credit_q <= issue;
-      stored_valid_q <= issue && !stage_discard_q && (stage_beat_q == 2'd3);
-      refused_valid_q <= issue && stage_owe_q;
-      event_stream_q <= stage_stream_q;
-      discard_pulse_q <= issue && stage_refuse_q;
+      stored_valid_q <= decide && !discard && (head_beat == 2'd3);
+      refused_valid_q <= decide && first_beat && owe_credit;
+      event_stream_q <= head_stream;
+      discard_pulse_q <= decide && first_beat && refuse;
     end
   end
 

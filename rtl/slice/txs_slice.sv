@@ -52,7 +52,8 @@ module txs_slice
   output logic [5:0]                    scan_out
 );
 
-  localparam int GROUPS = STREAMS_PER_SLICE / GROUP_STREAMS;
+  localparam int GROUPS = (STREAMS_PER_SLICE + GROUP_STREAMS - 1) / GROUP_STREAMS;
+  localparam int ENGINES = GROUPS * GROUP_STREAMS;
 
   // boundary
   logic                          rst_q;
@@ -77,26 +78,32 @@ module txs_slice
   logic                          serve;
   logic                          credit_drop;
 
-  // engine state
-  logic [STREAMS_PER_SLICE-1:0]                       eligible;
-  logic [STREAMS_PER_SLICE-1:0]                       offered;
-  logic [STREAMS_PER_SLICE-1:0][PRIORITY_WIDTH-1:0]   priority_value;
-  logic [STREAMS_PER_SLICE-1:0][RANK_WIDTH-1:0]       rank;
-  logic [STREAMS_PER_SLICE-1:0]                       enabled;
-  logic [STREAMS_PER_SLICE-1:0]                       full;
-  logic [STREAMS_PER_SLICE-1:0]                       almost_full;
-  logic [STREAMS_PER_SLICE-1:0][1:0]                  head;
-  logic [STREAMS_PER_SLICE-1:0][1:0]                  tail;
-  logic [STREAMS_PER_SLICE-1:0]                       owes_report;
-  logic [STREAMS_PER_SLICE-1:0][31:0]                 ctrl_word;
-  logic [STREAMS_PER_SLICE-1:0][31:0]                 resv_word;
-  logic [STREAMS_PER_SLICE-1:0][31:0]                 stat_word;
-  logic [STREAMS_PER_SLICE-1:0][31:0]                 prio_word;
+  // engine state, padded to whole groups
+  logic [ENGINES-1:0]                                 eligible;
+  logic [ENGINES-1:0]                                 offered;
+  logic [ENGINES-1:0][PRIORITY_WIDTH-1:0]             priority_value;
+  logic [ENGINES-1:0][RANK_WIDTH-1:0]                 rank;
+  logic [ENGINES-1:0]                                 enabled;
+  logic [ENGINES-1:0]                                 full;
+  logic [ENGINES-1:0]                                 almost_full;
+  logic [ENGINES-1:0]                                 slots_full;
+  logic [ENGINES-1:0]                                 slots_almost_full;
+  logic [ENGINES-1:0][1:0]                            head;
+  logic [ENGINES-1:0][1:0]                            tail;
+  logic [ENGINES-1:0]                                 owes_report;
+  logic [ENGINES-1:0][31:0]                           ctrl_word;
+  logic [ENGINES-1:0][31:0]                           resv_word;
+  logic [ENGINES-1:0][31:0]                           stat_word;
+  logic [ENGINES-1:0][31:0]                           prio_word;
   logic [GROUPS-1:0]                                  group_overflow;
-  logic [STREAMS_PER_SLICE-1:0]                       pending;
-  logic [STREAMS_PER_SLICE-1:0][KEY_WIDTH-1:0]        keys;
-  logic [KEY_WIDTH-1:0]                               tree_key;
+  logic [ENGINES-1:0]                                 pending;
+  logic                                               offer_valid;
+  logic [RANK_WIDTH-1:0]                              offer_rank;
+  logic                                               tree_valid;
+  logic [PRIORITY_WIDTH-1:0]                          tree_priority;
+  logic                                               tree_skipped;
   logic [STREAM_BITS-1:0]                             tree_index;
+  logic                                               tree_order;
   logic [1:0]                                         pending_head;
 
   // configuration request
@@ -220,6 +227,8 @@ module txs_slice
       .enabled             (enabled[FIRST +: GROUP_STREAMS]),
       .full                (full[FIRST +: GROUP_STREAMS]),
       .almost_full         (almost_full[FIRST +: GROUP_STREAMS]),
+      .slots_full          (slots_full[FIRST +: GROUP_STREAMS]),
+      .slots_almost_full   (slots_almost_full[FIRST +: GROUP_STREAMS]),
       .head                (head[FIRST +: GROUP_STREAMS]),
       .tail                (tail[FIRST +: GROUP_STREAMS]),
       .owes_report         (owes_report[FIRST +: GROUP_STREAMS]),
@@ -232,20 +241,28 @@ module txs_slice
   end
 
   // max tree, the pending stream is masked out in its engine
-  for (genvar index = 0; index < STREAMS_PER_SLICE; index++) begin : g_key
-    assign keys[index] = {offered[index], priority_value[index], rank[index]};
+  if (ENGINES > STREAMS_PER_SLICE) begin : g_pending_pad
+    assign pending[ENGINES-1:STREAMS_PER_SLICE] = '0;
   end
 
   txs_max_tree u_tree (
-    .clk           (core_clk),
-    .reset         (reset_tree_q),
-    .scan_en       (scan_en),
-    .stage1_strobe (tick_delay_q[1]),
-    .stage2_strobe (tick_delay_q[2]),
-    .stage3_strobe (tick_delay_q[3]),
-    .keys          (keys),
-    .winner_key    (tree_key),
-    .winner_index  (tree_index)
+    .clk             (core_clk),
+    .reset           (reset_tree_q),
+    .scan_en         (scan_en),
+    .stage1_strobe   (tick_delay_q[1]),
+    .stage2_strobe   (tick_delay_q[2]),
+    .stage3_strobe   (tick_delay_q[3]),
+    .offered         (offered[STREAMS_PER_SLICE-1:0]),
+    .priority_value  (priority_value[STREAMS_PER_SLICE-1:0]),
+    .rank            (rank[STREAMS_PER_SLICE-1:0]),
+    .offer_valid     (offer_valid),
+    .offer_rank      (offer_rank),
+    .served          (serve),
+    .winner_valid    (tree_valid),
+    .winner_priority (tree_priority),
+    .winner_skipped  (tree_skipped),
+    .winner_index    (tree_index),
+    .winner_order    (tree_order)
   );
 
   txs_merge u_merge (
@@ -254,15 +271,20 @@ module txs_slice
     .scan_en        (scan_en),
     .merge_strobe   (tick_delay_q[4]),
     .pending_strobe (tick_delay_q[5]),
-    .tree_key       (tree_key),
+    .served         (serve_q),
+    .tree_valid     (tree_valid),
+    .tree_priority  (tree_priority),
+    .tree_skipped   (tree_skipped),
     .tree_index     (tree_index),
-    .eligible       (eligible),
-    .priority_value (priority_value),
-    .rank           (rank),
+    .tree_order     (tree_order),
+    .eligible       (eligible[STREAMS_PER_SLICE-1:0]),
+    .priority_value (priority_value[STREAMS_PER_SLICE-1:0]),
     .cand_valid     (cand_valid),
     .cand_stream    (cand_stream),
     .cand_priority  (cand_priority),
-    .pending        (pending)
+    .pending        (pending[STREAMS_PER_SLICE-1:0]),
+    .offer_valid    (offer_valid),
+    .offer_rank     (offer_rank)
   );
 
   // slot of the served flit
@@ -275,27 +297,31 @@ module txs_slice
 
   // payload path
   txs_ingress_writer u_writer (
-    .clk           (core_clk),
-    .scan_en       (scan_en),
-    .reset_request (reset_request),
-    .ing_valid     (ing_valid),
-    .ing_data      (ing_data),
-    .ing_stream    (ing_stream),
-    .ing_beat      (ing_beat),
-    .ing_credit    (ing_credit),
-    .enabled       (enabled),
-    .full          (full),
-    .almost_full   (almost_full),
-    .tail          (tail),
-    .read_busy     (read_busy),
-    .write_valid   (write_valid),
-    .write_pair    (write_pair),
-    .write_addr    (write_addr),
-    .write_data    (write_data),
-    .stored_valid  (stored_valid),
-    .refused_valid (refused_valid),
-    .event_stream  (ingress_stream),
-    .discard_pulse (ingress_discard)
+    .clk               (core_clk),
+    .scan_en           (scan_en),
+    .reset_request     (reset_request),
+    .ing_valid         (ing_valid),
+    .ing_data          (ing_data),
+    .ing_stream        (ing_stream),
+    .ing_beat          (ing_beat),
+    .ing_credit        (ing_credit),
+    .enabled           (enabled[STREAMS_PER_SLICE-1:0]),
+    .full              (full[STREAMS_PER_SLICE-1:0]),
+    .almost_full       (almost_full[STREAMS_PER_SLICE-1:0]),
+    .slots_full        (slots_full[STREAMS_PER_SLICE-1:0]),
+    .slots_almost_full (slots_almost_full[STREAMS_PER_SLICE-1:0]),
+    .tail              (tail[STREAMS_PER_SLICE-1:0]),
+    .read_busy         (read_busy),
+    .read_done_valid   (read_done_valid),
+    .read_done_stream  (read_done_stream),
+    .write_valid       (write_valid),
+    .write_pair        (write_pair),
+    .write_addr        (write_addr),
+    .write_data        (write_data),
+    .stored_valid      (stored_valid),
+    .refused_valid     (refused_valid),
+    .event_stream      (ingress_stream),
+    .discard_pulse     (ingress_discard)
   );
 
   txs_payload_reader u_reader (
@@ -367,7 +393,7 @@ module txs_slice
   txs_free_arbiter u_free (
     .clk             (core_clk),
     .reset           (reset_port_q),
-    .owes_report     (owes_report),
+    .owes_report     (owes_report[STREAMS_PER_SLICE-1:0]),
     .ing_free_valid  (ing_free_valid),
     .ing_free_ready  (ing_free_ready),
     .ing_free_stream (ing_free_stream),
@@ -389,10 +415,10 @@ module txs_slice
     .request_write (request_write),
     .request_addr  (request_addr),
     .request_wdata (request_wdata),
-    .ctrl_word     (ctrl_word),
-    .resv_word     (resv_word),
-    .stat_word     (stat_word),
-    .prio_word     (prio_word)
+    .ctrl_word     (ctrl_word[STREAMS_PER_SLICE-1:0]),
+    .resv_word     (resv_word[STREAMS_PER_SLICE-1:0]),
+    .stat_word     (stat_word[STREAMS_PER_SLICE-1:0]),
+    .prio_word     (prio_word[STREAMS_PER_SLICE-1:0])
   );
 
   assign credit_drop = crd_valid_q && ({1'b0, crd_stream_q} >= (STREAM_BITS + 1)'(STREAMS_PER_SLICE));

@@ -9,9 +9,9 @@ module txs_free_report (
   output logic [6:0]      host_free_stream
 );
 
-  // a slice transfers a report at the edge that samples our ready. The report
-  // is registered at that same edge, and the slice is not asked again until
-  // its next report has been registered, two edges later.
+  // A slice transfers a report at the edge that samples our ready, and the
+  // report goes to the host from that same edge. The slice is not asked
+  // again until its next report has been registered, two edges later.
   logic [3:0]      valid_q;
   logic [3:0][4:0] stream_q;
   logic [3:0]      ready_q;
@@ -25,8 +25,6 @@ module txs_free_report (
   logic [1:0]      first_offset;
   logic [1:0]      grant_slice;
   logic            grant;
-  logic [3:0]      report;
-  logic [1:0]      report_slice;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,16 +72,13 @@ module txs_free_report (
   assign ing_free_ready = ready_q;
 
   // one report a cycle to the host
-  assign report = taken_q & valid_q;
-  assign report_slice = {report[3] | report[2], report[3] | report[1]};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid_q <= 1'b0;
       free_stream_q <= '0;
     end else begin
-      free_valid_q <= |report;
-      free_stream_q <= {report_slice, stream_q[report_slice]};
+      free_valid_q <= grant;
+      free_stream_q <= {grant_slice, stream_q[grant_slice]};
     end
   end
 

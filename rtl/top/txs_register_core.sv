@@ -16,7 +16,6 @@ module txs_register_core (
   input  logic [3:0]       cfg_ack,
   input  logic [3:0][31:0] cfg_rdata,
   input  logic [3:0][2:0]  cfg_err,
-  input  logic             credit_drop,
   input  logic [31:0]      frames,
   input  logic [10:0]      round_slot,
   input  logic [15:0]      round_count,
@@ -65,7 +64,6 @@ module txs_register_core (
   logic [3:0]       cfg_ack_q;
   logic [3:0][31:0] cfg_rdata_q;
   logic [3:0][2:0]  cfg_err_q;
-  logic             credit_drop_q;
   logic [2:0]       err_q;
   logic [15:0]      discards_q;
   logic [31:0]      desc_low_q;
@@ -245,12 +243,10 @@ module txs_register_core (
       cfg_ack_q <= '0;
       cfg_rdata_q <= '0;
       cfg_err_q <= '0;
-      credit_drop_q <= 1'b0;
     end else begin
       cfg_ack_q <= cfg_ack;
       cfg_rdata_q <= cfg_rdata;
       cfg_err_q <= cfg_err;
-      credit_drop_q <= credit_drop;
     end
   end
 
@@ -278,7 +274,7 @@ module txs_register_core (
   assign discards_write = (state_q == DECODE) && live_q && write_q && (area == AREA_LOCAL) && (local_index == LOCAL_DISCARDS);
 
   always_comb begin
-    err_set = {credit_drop_q, 2'b00};
+    err_set = 3'b000;
     for (int index = 0; index < 4; index++) begin
       err_set = err_set | cfg_err_q[index];
     end

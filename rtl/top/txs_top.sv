@@ -86,7 +86,6 @@ module txs_top (
   logic [2:0]       phase;
   logic [10:0]      round_slot;
   logic [15:0]      round_count;
-  logic             credit_drop;
   logic             pick_valid;
   logic             pick_control;
   logic [6:0]       pick_stream;
@@ -364,8 +363,7 @@ module txs_top (
     .crd_data     (crd_data),
     .slice_valid  (slice_crd_valid),
     .slice_stream (slice_crd_stream),
-    .slice_count  (slice_crd_count),
-    .drop         (credit_drop)
+    .slice_count  (slice_crd_count)
   );
 
   txs_global_pick u_global_pick (
@@ -516,7 +514,6 @@ module txs_top (
     .cfg_ack          (cfg_ack),
     .cfg_rdata        (cfg_rdata),
     .cfg_err          (cfg_err),
-    .credit_drop      (credit_drop),
     .frames           (frames),
     .round_slot       (round_slot),
     .round_count      (round_count),
