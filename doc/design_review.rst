@@ -1,7 +1,7 @@
 Hwange-TXS design review
 ========================
 
-Each row is a case that was worked through the plan step by step and broke it, with the fix that the design now carries and the bench run, model check or flow run that covers it. Rows DR-1 to DR-11 come from the review of the plan before design work, and rows SR-1 to SR-6 from the second review of the changed design. Bench runs are named by their +test= plusarg, and the Murphi models run with make model.
+Each row is a case that was worked through the plan step by step and broke it, with the fix that the design now carries and the bench run, model check or flow run that covers it. Rows DR-1 to DR-11 come from the review of the plan before design work, and rows SR-1 to SR-6 from the second review of the changed design. Rows BR-1 and BR-2 are faults that bench runs found in the RTL. Rows MR-1 to MR-4 are the counterexamples of the protocol models, each a variant of a model with one rule switched off, and each names the bench case that must repeat it. Bench runs are named by their +test= plusarg, and the Murphi models run with make model. A case that the bench does not have yet is marked as open.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +21,9 @@ Each row is a case that was worked through the plan step by step and broke it, w
      - One backlogged stream alone, or one per slice, is still pending when the next pick captures, so every second frame is empty: 12 cycles per flit, 76.8 Gb/s.
      - serious
      - A pending stream takes part in the next pick with the state that its pending pick leaves. The post-service state first chosen for this failed SR-1, and the true-state merge of SR-1 replaces it.
-     - bench runs single_stream and slice_spread (at most 6.0 cycles per flit), pick.m
+     - bench runs single_stream (6.00 cycles per flit) and slice_spread (at most 6.0), pick.m
    * - DR-3
-     - A stream that is full (past its reservation or without link credits), disabled or invalid gets another flit. host_ready stays low, and all host ingress, control flits included, stalls, for a disabled or invalid stream until core reset.
+     - A stream that is full (past its reservation or without link credits), disabled or invalid (local number 24 to 31) gets another flit. host_ready stays low, and all host ingress, control flits included, stalls, for a disabled or invalid stream until core reset.
      - serious
      - The host sends only against per-stream slot credits, which come back on host_free\_. A flit for a full, disabled or invalid stream is accepted and discarded with ERR.DISCARD and a count in DISCARDS. Disabling a stream frees its slots.
      - bench run disable_overfill
@@ -41,7 +41,7 @@ Each row is a case that was worked through the plan step by step and broke it, w
      - A clock-gated credit counter whose enable is low throughout reset keeps its count after a mid-traffic core reset. host_ready, reset synchronously, takes a beat in the cycle in which the reset arrives and loses it. The top's ports leave reset two cycles before the slices and lose a credit return.
      - serious
      - Every clock gate enable includes reset. host_ready, host_free_valid and egr_valid are forced low by the asynchronously asserted reset. The top's logic is released with the slices' delay, and the first live edge is E6.
-     - bench run core_reset, and the four-state Icarus run on the netlists, which is made at sign-off and has not run yet
+     - bench run core_reset (a beat and a credit return at E6 taken, a credit return at E5 ignored), and the four-state Icarus run on the netlists, which is made at sign-off and has not run yet
    * - DR-7
      - mbist_mode, a raw tap_tck bit, drives core_clk multiplexers. tap_trst_n in mid-March switches some wrappers and not others, BIST data lands at functional addresses while the engines count stored flits, March patterns go out as payload, and a beat taken in the first BIST cycle is lost.
      - serious
@@ -56,7 +56,7 @@ Each row is a case that was worked through the plan step by step and broke it, w
      - With four ingress credits per slice and all traffic in one slice, a five-cycle credit loop plus one displaced write per read gives exactly four beats in six cycles. One more boundary register drops the rate to 131.7 Gb/s.
      - minor
      - Eight ingress credits and an eight-beat ingress buffer per slice.
-     - bench run one_slice (at most 6.0 cycles per flit)
+     - bench run one_slice, all traffic in the 24 streams of u_slice0 (at most 6.0 cycles per flit)
    * - DR-10
      - The slice outline was not sized for 54%. The plan's own figures give 50.7% after synthesis and 56 to 59% once scan, hold buffers, taps and routing growth are added, and the flop count was about 650 low.
      - minor
@@ -80,12 +80,12 @@ Each row is a case that was worked through the plan step by step and broke it, w
    * - SR-3
      - A stream is disabled before its partner has returned its eight credits. The returns are dropped while it is disabled, and after it is enabled again it waits for credits forever.
      - serious
-     - Link credits survive a disable and an enable, and returns are added while the stream is disabled. A return is dropped only for an invalid stream number.
+     - Link credits survive a disable and an enable, and returns are added while the stream is disabled. A return is dropped only for an invalid local number (24 to 31). The slice that owns the number drops it and flags ERR.CREDIT_DROP, and the top forwards every return.
      - bench run disable_overfill, credit.m
    * - SR-4
      - A stream is disabled while its flits are stored and one is in a pick. The freed slot is read as payload of zeros or freed twice, and slot credits owed to the host are lost.
      - serious
-     - New offers stop, a pick in flight completes and its read finishes, then each remaining slot is freed once. A flit discarded because its stream is disabled returns its slot credit.
+     - New offers stop, a pick in flight completes with its slot credit returned at the service, then each remaining flit is dropped and its slot credit returned once. These flits are dropped without ERR.DISCARD and without a DISCARDS count. A flit that arrives for the disabled stream is discarded with ERR.DISCARD and a count, and returns its slot credit. A write that clears EN applies at one edge within the AHB transfer, and flits sent during the transfer may fall on either side.
      - bench run disable_overfill
    * - SR-5
      - With case analysis on the BIST mode in func and in mbist, no mode times the release of the functional reset at BIST exit or the abort of the BIST controllers.
@@ -97,3 +97,33 @@ Each row is a case that was worked through the plan step by step and broke it, w
      - serious
      - Each slice instance is loaded at the top with the current of its own sign-off run at the same workload, and the top's IR run fails if a slice draws no current.
      - not built yet: the top IR run at sign-off
+   * - BR-1
+     - One backlogged stream alone, with credits and no pacing. With slot credits returned after the read, the slot loop (service, slot credit, refill, storage, capture) took 36 cycles against the 4 x 6 = 24 cycles that four slots cover, so the stream ran at 9.02 cycles per flit, and no stream could send more than four flits in 36 cycles.
+     - serious
+     - The slot credit returns at the service (T+11), before the read. A refill beat for a slot that is still being read waits in the slice's write stage until that read has ended. The loop then ends with the refill captured at T+26, 2 cycles inside the budget, provided the host answers a slot credit at once.
+     - bench run single_stream (6.00 cycles per flit). pick.m still returns the slot credit after the read.
+   * - BR-2
+     - All 24 streams of one slice backlogged with WEIGHT 0. The slice pointer used by pick n+1 was sampled before pick n's service, so the equal-priority streams were served as two interleaved sequences (7, 22, 8, 23, ...) instead of 0, 1, 2, ...
+     - minor
+     - Tree stage 1 keeps two winners a group, one ordered from the last served stream and one from the stream offered in the pick in flight, and stage 2 chooses between them once the grant is known. At the merge a held stream that lost goes first among equal keys, except after streams that lie between it and the last served stream.
+     - bench run one_slice (order 0, 1, ..., 23, 0) and slice_spread for the order among slices. pick.m does not check the tie-break.
+   * - MR-1
+     - Variant pick_post_service of pick.m. A pending stream enters the next pick with its post-service state. A stream with two flits and one credit loses pick n to a control flit, pick n+1 judges it as served with no credit left, and frame n+1 is empty while the stream is eligible.
+     - serious
+     - The true-state merge of SR-1. The stream is held out of the next pick's tree and judged at the merge with the state that the outcome of its pick leaves.
+     - pick.m (the variant fails as it should). Bench case lost_pick_to_control, a control flit winning pick n against a stream with one credit and frame n+1 checked to carry the stream, is open: not yet in the bench. registers_ctrl sends control flits against backlogged streams with many credits only.
+   * - MR-2
+     - Variant pick_post_service_slices of pick.m. Two QOS streams of P = 2 in two slices, each with flits and one credit, are both pending when pick n+1 captures. The one that lost pick n is judged as served, and frame n+1 is empty.
+     - serious
+     - The true-state merge of SR-1.
+     - pick.m (the variant fails as it should), and slice_spread, which runs the same fault with four QOS streams of PACE 4, one per slice. Bench case lost_pick_paced_slices, one QOS stream of P = 2 in each slice, is open: not yet in the bench.
+   * - MR-3
+     - Variant credit_early_return of credit.m. The link partner returns credits before the block is live. A return sampled during core reset or at E5 is ignored, and its credits are lost for good.
+     - serious
+     - The link partner sends no credit return before E6 after a core reset. A return sampled at E6 is taken.
+     - credit.m (the variant fails as it should), and bench run core_reset, which sends returns at E5 and at E6 and checks through STREAM_STAT that only the second counts (case credit_return_reset_edges).
+   * - MR-4
+     - Variant credit_link_kept of credit.m. Frames, credit returns and the partner's owed credits are kept across a core reset while the block clears its counter, so credits are lost at every reset and the stream starves after enough of them.
+     - serious
+     - A core reset resets the credit exchange of every stream. Frames and returns in flight are dropped, and the link partner sends each stream's initial credits again from E6.
+     - credit.m (the variant fails as it should). Bench case core_reset_credit_restart, comparing each stream's STREAM_STAT credits with the partner's free slots less the frames in flight after a reset under traffic, is open: not yet in the bench. core_reset sends the initial credits again after E6 and checks that traffic resumes and that no frame goes out without a credit.

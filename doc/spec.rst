@@ -1,7 +1,7 @@
 Hwange-TXS specification
 ========================
 
-Hwange-TXS is the transmit QoS flit scheduler of one network port of the cluster interconnect adapter. It serves 128 connection streams, each a virtual channel of the link with credit-based flow control, and it shares the port among them in bandwidth rounds of 2,048 frame slots. Once every six cycles of core_clk it picks one eligible stream, or a queued host control flit, and sends one flit frame of six 256-bit beats to the link layer: a header, four payload beats and a credit slot. At 900 MHz this carries 153.6 Gb/s of payload. The streams are held in four slices of 32 streams. In each slice every stream has its own engine that keeps its counters in flops and raises its eligibility, and a pipelined bitonic max tree picks the slice winner. The top chooses among the four slice winners, builds the frame and drives the egress port. The eligibility rules follow the control mask, and the priority update and selection follow the priority module and the MAX bitonic network, of "A Hardware NIC Scheduler to Guarantee QoS on High Performance Servers" (Claver et al., ISPA 2006), section 4.
+Hwange-TXS is the transmit QoS flit scheduler of one network port of the cluster interconnect adapter. It serves 96 connection streams, each a virtual channel of the link with credit-based flow control, and it shares the port among them in bandwidth rounds of 2,048 frame slots. Once every six cycles of core_clk it picks one eligible stream, or a queued host control flit, and sends one flit frame of six 256-bit beats to the link layer: a header, four payload beats and a credit slot. At 900 MHz this carries 153.6 Gb/s of payload. The streams are held in four slices of 24 streams. In each slice every stream has its own engine that keeps its counters in flops and raises its eligibility, and a pipelined bitonic max tree picks the slice winner. The top chooses among the four slice winners, builds the frame and drives the egress port. The eligibility rules follow the control mask, and the priority update and selection follow the priority module and the MAX bitonic network, of "A Hardware NIC Scheduler to Guarantee QoS on High Performance Servers" (Claver et al., ISPA 2006), section 4.
 
 The block is hardened in ASAP7 at 900 MHz as two levels. What is seen at its ports and registers is given in the interface specification (Hwange-TXS interface).
 
@@ -27,7 +27,7 @@ Levels and names
      - signoff/txs_top.toml
      - M1 to M7
 
-M8 and M9 carry power only. The number of streams in a slice is the package parameter STREAMS_PER_SLICE of txs_pkg. It is 32, and the architecture accepts 24 to 32. It is never overridden at an instance, because a hardened block is placed with its defaults. A global stream number is {slice[1:0], local[4:0]}. A local number at or above STREAMS_PER_SLICE is invalid, and the memories keep their size whatever the parameter is. The port rate does not depend on the parameter.
+M8 and M9 carry power only. The number of streams in a slice is the package parameter STREAMS_PER_SLICE of txs_pkg. It is 24, the lowest value that the architecture accepts (24 to 32), and was set from trial synthesis of the slice (see Slice size). It is never overridden at an instance, because a hardened block is placed with its defaults. A global stream number is {slice[1:0], local[4:0]}, and global stream s is valid when s[4:0] is below 24. Local numbers 24 to 31 of every slice are invalid: a host flit for one is accepted and discarded, a credit return for one is dropped, and its stream registers read 0 and ignore writes. The memories keep the size that 32 streams need. The port rate does not depend on the parameter.
 
 Slice ports carry the prefixes ing\_, cand\_, gnt\_, pay\_, crd\_, tick\_, cfg\_, mbist\_ and scan\_. Top ports carry host\_, egr\_, crd\_, ahb\_, tap\_ and scan\_.
 
@@ -112,17 +112,17 @@ Units
      - Unit
      - Function
    * - slice
-     - stream engines (32)
+     - stream engines (24)
      - configuration, link credits, bandwidth remainder, pacing, priority, slot occupancy and eligibility of one stream each
    * - slice
      - max tree and merge
-     - pipelined bitonic max tree from 32 to 1 with a rotating tie-break, then a merge with the stream held over from the previous pick
+     - pipelined bitonic max tree from 24 to 1 with a rotating tie-break, then a merge with the stream held over from the previous pick
    * - slice
      - payload memory
      - four 256x128 SRAMs in two bank pairs, each behind a wrapper with its BIST multiplexer
    * - slice
      - ingress writer
-     - eight-beat ingress buffer, writes beats into the payload memory, returns one ingress credit a beat
+     - eight-beat ingress buffer and a one-beat write stage, decides each flit's fate, writes beats into the payload memory, returns one ingress credit a beat
    * - slice
      - payload reader
      - reads a granted flit as four beats onto pay_data
@@ -169,18 +169,20 @@ Units
 Stream engine
 ~~~~~~~~~~~~~
 
-Each engine holds its stream's configuration (the fields of STREAM_CTRL and STREAM_RESV), an 8-bit link credit counter, a 12-bit bandwidth remainder, a pacing counter, a 16-bit priority, the occupancy of the stream's four payload slots with head and tail pointers, a count of slot credits owed to the host, and a pending flag. Its registers sit behind one clock gate, which is enabled by any event that changes the engine's state and by reset.
+Each engine holds its stream's configuration (the fields of STREAM_CTRL and STREAM_RESV), an 8-bit link credit counter, a 12-bit bandwidth remainder, a pacing counter, a 16-bit priority, a count of complete flits, a count of occupied payload slots with head and tail pointers, a count of slot credits owed to the host, its rank in the rotating order and a pending flag. A served flit leaves the flit count at its service and the occupied count when its read has ended. Its registers sit behind one clock gate, which is enabled by any event that changes the engine's state and by reset.
 
-The conditions for eligibility are listed in the interface specification (Scheduling rules). A flit counts as stored once its beat 3 has been written. The credit counter adds each credit return and takes one on service, and a return and a service in one cycle give count plus return minus 1. It saturates at 255 and pulses cfg_err[1]. The remainder is loaded from RESV by the frame tick of the first pick of a round, in time for that pick's capture, and counts down on service. The service of the previous round's last pick lands at T+5 of the new round's first pick, after the reload, so it is charged to the new round. A STREAM_RESV write does not load the remainder, so a QOS stream configured after reset or during a round waits for the next round tick, which can be up to 2,048 frame slots away. The priority is cleared on service and otherwise grows by WEIGHT with every frame tick, in time for that pick's capture, while a complete flit is stored, whether the stream is eligible or not, saturating at 65,535.
+The conditions for eligibility are listed in the interface specification (Scheduling rules). A flit counts as stored once its beat 3 has entered the write stage. The beat may still wait there for its bank pair, which ends long before the flit can be picked and read. The credit counter adds each credit return and takes one on service, and a return and a service in one cycle give count plus return minus 1. It saturates at 255 and pulses cfg_err[1]. The remainder is loaded from RESV by the frame tick of the first pick of a round, in time for that pick's capture, and counts down on service. The service of the previous round's last pick lands at T+5 of the new round's first pick, after the reload, so it is charged to the new round. A STREAM_RESV write does not load the remainder, so a QOS stream configured after reset or during a round waits for the next round tick, which can be up to 2,048 frame slots away. The priority is cleared on service and otherwise grows by WEIGHT with every frame tick, in time for that pick's capture, while a complete flit is stored, whether the stream is eligible or not, saturating at 65,535.
 
 The pacing rule is stated in picks. A QOS stream served in pick n with PACE = P of 2 or more is ineligible in picks n+1 to n+P-1 and eligible from pick n+P. The counter realizes it as follows. The service, which the engine applies at edge T+11 of pick n, loads the counter with P-1. Every frame tick counts it down by one in time for that pick's capture, and the stream is held while the counter is not 0. Pick n+1's count comes before the load, so pick n+1's merge sees P-1 and holds the stream. The count of pick n+k then takes it to P-k, which is 0 first at pick n+P. A PACE of 0 or 1 loads 0 and holds nothing.
 
 Max tree and merge
 ~~~~~~~~~~~~~~~~~~
 
-At each pick's capture every engine presents a 22-bit key {eligible, priority[15:0], rank[4:0]}. The rank is 31 minus the stream's distance after the last stream that the slice served, so among equal priorities the stream nearest after that one has the largest key, and no two keys of a slice are equal. The slice pointer moves to the served stream at T+11, together with the engine update. The tree has five comparator levels, two in each pipeline stage except the last. Each node passes on the larger key and the 5-bit index that goes with it.
+At each pick's capture every engine presents its eligible bit and its 16-bit priority, and the tree passes on the larger {eligible, priority} with the 5-bit index of its stream. Equal keys are ordered by a rotating tie-break. Each engine's rank is the number of the last stream that the slice served minus its own number, modulo 32, so among equal keys the stream nearest after the last served one has the largest rank and goes first, and the served stream itself goes last. The ranks move to the served stream at T+11, together with the engine update. The tree has five levels for 32 leaves, of which the last eight are empty. Each stage compares the four nodes of a group pairwise at once and selects the largest, so stage 1 (T+3) holds levels 1 and 2, stage 2 (T+4) levels 3 and 4, and stage 3 (T+5) level 5.
 
-The stream that the slice offered in the previous pick is pending at this capture, because that pick's resolution has not reached the slice yet. Its captured key has the eligible bit cleared, so it takes no part in the tree. One stage after the tree the merge compares the tree winner with the pending stream's key, which is built from the engine's registered state once the resolution has been applied. If the stream was served, that state has one flit, one credit and one unit of remainder fewer, pacing restarted and priority 0. If it was not served, the state is as it stands. The pending key carries the stream's present priority and its rank from the pointer as it stands at the merge, so a stream that was served ranks last. The tree winner keeps the priority and rank captured at T+2. The larger of the two keys is registered at the cand\_ ports. A stream is therefore never charged for a pick that it lost, and one backlogged stream alone can be served in every pick. The merge takes the pending key from registered state through one 32-to-1 select whose index was registered when the stream was offered, so the merge stage is one select and one comparison deep.
+The capture of a pick comes before the outcome of the previous pick reaches the slice, so the order that the capture must use is not yet known. If the stream offered in the pick in flight is served, the order must start after that stream. If it loses, the order starts after the last served stream. Stage 1 therefore keeps two winners for every group of four streams: one in the order from the last served stream, and one in the order from the stream offered in the pick in flight, in which the streams between the last served stream and the offered stream go after all others. Stage 2 registers at T+10 of the pick in flight, one edge after the grant has been sampled, and takes from each group the winner of the order that the grant selects. Stages 2 and 3 then work in that order. With WEIGHT 0 and every stream of a slice backlogged, the slice therefore serves its streams in the order 0, 1, ..., 23, 0.
+
+The stream that the slice offered in the previous pick is pending at this capture. Its captured key has the eligible bit cleared, so it takes no part in the tree. One stage after the tree the merge compares the tree winner with the pending stream's key, which is built from the engine's registered state once the resolution has been applied. If the stream was served, that state has one flit, one credit and one unit of remainder fewer, pacing restarted and priority 0. If it was not served, the state is as it stands. The pending stream uses its present priority and the tree winner the priority captured at T+2. Among equal keys a pending stream that was served goes after the tree winner. A pending stream that lost goes first, except after a tree winner that lies between it and the last served stream. The larger key is registered at the cand\_ ports. A stream is therefore never charged for a pick that it lost, and one backlogged stream alone can be served in every pick. The merge takes the pending key from registered state through a one-hot select by the pending flags, which were registered when the stream was offered, so the merge stage is one select and one comparison deep.
 
 Pick pipeline
 ~~~~~~~~~~~~~
@@ -203,12 +205,12 @@ A pick starts every six cycles with tick_frame. The winner's state is updated ni
    * - 1
      - T+3
      - slice
-     - tree levels 1 and 2
+     - tree levels 1 and 2, two winners a group
      -
    * - 2
      - T+4
      - slice
-     - tree levels 3 and 4
+     - order chosen by pick n-1's grant, tree levels 3 and 4
      -
    * - 3
      - T+5
@@ -234,16 +236,16 @@ A pick starts every six cycles with tick_frame. The winner's state is updated ni
      - T+9
      - slice
      - gnt_valid and gnt_win sampled at the boundary
-     - tree levels 1 and 2
+     - tree levels 1 and 2, two winners a group
    * - 8
      - T+10
      - slice
      - resolution registered for each group of eight engines
-     - tree levels 3 and 4
+     - order chosen by pick n's grant, tree levels 3 and 4
    * - 9
      - T+11
      - slice
-     - served stream's state updated, pending flag cleared
+     - served stream's state and the ranks updated, slot credit owed, pending flag cleared
      - tree level 5
    * - 10
      - T+12
@@ -265,7 +267,7 @@ Flit framer and egress buffer
 
 For a stream grant the framer reads the stream's 64-bit descriptor from the descriptor memory and builds the header beat, then takes the four payload beats from the end of the payload chain and adds the credit slot beat of zeros. For a control grant the header carries the control flag with a zero descriptor, and the four payload beats are read from the control queue. The header fields are those of the interface specification (Egress to the link layer). The frame sequence number counts every frame sent.
 
-The egress buffer is a FIFO of beats with their egr_sof flag, written by the framer and read by the egress port. A frame is committed to it at its pick. While egr_ready is high, frames follow each other back to back at one every six cycles. When egr_ready falls, egr_valid, egr_data and egr_sof hold until the beat is taken, and the picks stop serving once the buffer has no room for another whole frame.
+The egress buffer is a FIFO of 18 beats of 257 bits (the beat and its egr_sof flag) in front of the egress output register, written by the framer and read by the egress port. A frame is committed to it at its pick, and room is kept for every committed beat that has not left the port (see Egress buffer under Sizes and margins). While egr_ready is high, frames follow each other back to back at one every six cycles. When egr_ready falls, egr_valid, egr_data and egr_sof hold until the beat is taken, and the picks stop serving once the buffer has no room for another whole frame.
 
 Payload chain
 ~~~~~~~~~~~~~
@@ -279,9 +281,9 @@ Ingress
 
 Host beats enter a two-entry skid buffer in the north strip. host_ready depends only on the room in that buffer, so it never depends on host_valid in the same cycle. The distributor counts beats from reset to number them within their flit. A stream beat leaves the skid buffer when its slice has an ingress credit. It is sent from one register stage on ing_data, ing_stream and ing_beat, which are shared by the four slices, with ing_valid raised for its slice only. Each slice starts with eight ingress credits, and each ing_credit pulse returns one.
 
-In the slice the beat enters the eight-beat ingress buffer. The writer writes it into its bank pair (see Memories) and pulses ing_credit as the beat leaves the buffer. A read has priority over a write to the same pair, so a displaced write waits in the buffer. The fate of a flit is decided when its beat 0 leaves the ingress buffer. A flit for a disabled valid stream is discarded, and its slot credit is owed to the host because the host spent a credit on it. A flit for a stream that holds four flits, or for an invalid local number, is discarded with no credit owed, because the host sent it without one. Every discarded flit pulses cfg_err[0] once, and its beats return their ingress credits as they leave the buffer. A discarded flit's beats are never written.
+In the slice the beat enters the eight-beat ingress buffer. Beats move in order from the buffer to a one-beat write stage, from which the beat is written into its bank pair (see Memories), and ing_credit is pulsed as the beat leaves the stage. A read has priority over a write to the same pair, so a displaced write waits in the stage. A refill for a slot whose old flit is still being read also waits there until that read has ended (see Slot loop). The fate of a flit is decided when its beat 0 enters the write stage. A flit for a disabled valid stream is discarded, and its slot credit is owed to the host because the host spent a credit on it. A flit for a stream that holds four flits, or for an invalid local number, is discarded with no credit owed, because the host sent it without one. Every discarded flit pulses cfg_err[0] once, and its beats return their ingress credits as they leave the write stage. A discarded flit's beats are never written.
 
-A slot is freed, and a slot credit owed, once its beat 3 has been read. Each engine counts the slot credits it owes. The free-report arbiter sends them one at a time on ing_free_valid and ing_free_stream, round robin over the engines, and holds each until ing_free_ready. The distributor takes them round robin over the four slices and reports one a cycle on host_free_valid and host_free_stream. No report is ever dropped.
+The slot credit of a served flit is owed at its service, when the engine applies the grant at T+11, before the flit is read. The slot itself stays occupied until its beat 3 has been read. Each engine counts the slot credits it owes. The free-report arbiter sends them one at a time on ing_free_valid and ing_free_stream, round robin over the engines, and holds each until ing_free_ready. The distributor takes them round robin over the four slices and reports one a cycle on host_free_valid and host_free_stream. With no other report waiting, host_free_valid is registered at T+14 for a service at T+11. No report is ever dropped.
 
 Control queue
 ~~~~~~~~~~~~~
@@ -291,7 +293,7 @@ Control beats go from the skid buffer to the control queue, a 64x256 SRAM used a
 Credit decoder
 ~~~~~~~~~~~~~~
 
-The decoder registers crd_valid and crd_data and sends the stream number's local part and the count to the slice given by its upper two bits, on that slice's crd\_ port. A credit return for an invalid local number is dropped and sets ERR.CREDIT_DROP. With 32 streams in a slice every number is valid. Credit returns are added to a disabled stream's counter too, so the link credits survive a disable and a later enable. A return sampled by a slice at edge C counts for every pick whose T is C+2 or later.
+The decoder registers crd_valid and crd_data and sends every return, as the local stream number and the count, to the slice given by the number's upper two bits, on that slice's crd\_ port. The decoder does not check the number. The slice drops a return for an invalid local number (24 to 31) and pulses cfg_err[2], which sets ERR.CREDIT_DROP. Credit returns are added to a disabled stream's counter too, so the link credits survive a disable and a later enable. A return sampled by a slice at edge C counts for every pick whose T is C+2 or later.
 
 A core reset clears every link credit counter, and the link partner resets its side of the credit exchange with it and sends its credits again from E6, as the interface specification gives (Credit return). With a partner that keeps to the protocol a counter never exceeds the partner's buffer size, so the saturation at 255 and ERR.CREDIT_OVF are reached only through a partner fault.
 
@@ -325,7 +327,7 @@ The design has full mux-D scan. The flow swaps every flop except the reset synch
 Disable, reset and BIST exit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When STREAM_CTRL.EN is cleared the stream is offered in no new pick. A pick already in flight completes. If it serves the stream, the flit is sent in full and its slot is freed after its read. Then every other stored flit is discarded and its slot freed once, with one slot credit owed for each. A flit that arrives for the stream while it is disabled is discarded and its slot credit owed. The link credit counter keeps its value through the disable and goes on adding returns, so a stream enabled again resumes with the credits that its partner has returned.
+When STREAM_CTRL.EN is cleared the stream is offered in no new pick. The write applies at one edge between the AHB address phase and the end of the data phase. A flit whose beat 0 reaches the slice before that edge is stored, and one after it is discarded, and the flits that the host sends during the transfer may fall on either side. A pick already in flight completes. If it serves the stream, the flit is sent in full and its slot credit is owed at the service. Then every other stored flit is dropped, one at a time once no pick holds the stream, and one slot credit is owed for each. These flits are dropped without ERR.DISCARD and are not counted in DISCARDS. A flit that arrives for the stream while it is disabled is discarded with ERR.DISCARD and a count in DISCARDS, and its slot credit is owed because the host spent one on it. The link credit counter keeps its value through the disable and goes on adding returns, so a stream enabled again resumes with the credits that its partner has returned.
 
 A core reset in mid-traffic clears the stream state, the stored flits and the control queue, and cuts short any frame on the egress port. The link layer discards a frame shorter than six beats. A configuration write that meets a pick in flight takes effect from the next capture, as the interface specification gives (Requests that meet). At BIST exit the functional logic leaves reset as after a core reset. Its first live edge is counted from the first core_clk edge that sees the cleared MODE.
 
@@ -346,7 +348,7 @@ Memories
      - four in each slice
      - 256 x 128
      - 16.72 x 84.00
-     - payload, 32 streams of four 1,024-bit slots
+     - payload, four 1,024-bit slots for each of 32 local numbers, 24 of them used
    * - fakeram7_128x64
      - 1
      - top, south band
@@ -362,7 +364,7 @@ Memories
 
 Each macro sits behind a wrapper module with its BIST multiplexer. The kit ships no behavioural model for the two top macros, and its model of fakeram_256x128 ORs a write into the old word, so the project keeps its own models of all three. The fakeram Liberty files are typical only. Their arcs carry a 10% derate in every corner, and every timing figure through a macro is an estimate.
 
-Bank-pair map. The four payload SRAMs of a slice form two bank pairs. In pair p, bank 2p holds bits [127:0] of a beat and bank 2p+1 bits [255:128]. Beat b of the flit in slot {stream, slot} is kept in pair (b mod 2) at address {stream[4:0], slot[1:0], b div 2}, which uses all 256 words. A flit is read as four beats in four cycles on alternating pairs. Bank b of slice s is macro 4s+b in MBIST_STATUS.
+Bank-pair map. The four payload SRAMs of a slice form two bank pairs. In pair p, bank 2p holds bits [127:0] of a beat and bank 2p+1 bits [255:128]. Beat b of the flit in slot {stream, slot} is kept in pair (b mod 2) at address {stream[4:0], slot[1:0], b div 2}. Local numbers 24 to 31 have no engine, so words 192 to 255 never hold a flit, and BIST still tests them. A flit is read as four beats in four cycles on alternating pairs. Bank b of slice s is macro 4s+b in MBIST_STATUS.
 
 Sizes and margins
 -----------------
@@ -377,26 +379,73 @@ Pick loop
 
 The loop from the registered candidate to the cycle that shows the winner's updated state takes 10 cycles (see Pick pipeline), against 12 for two frames. The segment from the merge to the update takes 5 cycles, which is the most it can take, because pick n+1's merge follows pick n's by 6 cycles.
 
+Slot loop
+~~~~~~~~~
+
+A stream owns four payload slots, so one backlogged stream alone can fill every frame only if each slot comes back within four frames. The flit that refills the slot of the flit served in pick n must be counted by the capture of pick n+4, at T+26 of pick n, and the loop from the service through the slot credit, the refill and its storage must fit in 4 x 6 = 24 cycles. The slot credit therefore goes back at the service, not after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - T+11
+     - service, the engine owes the slot credit
+   * - T+14
+     - host_free_valid registered
+   * - T+16 to T+19
+     - the host's four beats of the refill taken on host_valid
+   * - T+18
+     - beat 0 of the refill at the slice
+   * - T+24
+     - refill counted as a stored flit
+   * - T+26
+     - refill captured by pick n+4 (2 cycles to spare)
+
+The table assumes that the host answers a slot credit with the flit's four beats in the cycles right after host_free_valid, with host_ready high. A host that answers later lowers the rate of one stream that runs alone. Streams that share the port are served less often and have more time. A refill for a slot whose old flit is still being read waits in the write stage until that read has ended. The wait is inside the spare cycles when the host answers at once.
+
 Bank-pair bandwidth
 ~~~~~~~~~~~~~~~~~~~
 
-Each pair does one access a cycle, so a slice has 2 x 6 = 12 pair-cycles in a frame. A flit read takes 4 pair-cycles, two on each pair. At the sustained rate a slice writes at most one flit a frame, because the host sends only against slot credits that come back at the read rate, which adds 4 pair-cycles. That is 8 of 12, or 4 of 6 on each pair. In a burst the host can send one beat a cycle to one slice, and a frame then holds 6 writes and 4 reads, 10 of 12 pair-cycles and 5 of 6 on each pair. Reads always go first. The writer writes one beat a cycle in order and loses one cycle a frame to a read on the same pair, so it keeps five beats a frame, more than the four that a slice needs at the sustained rate.
+Each pair does one access a cycle, so a slice has 2 x 6 = 12 pair-cycles in a frame. A flit read takes 4 pair-cycles, two on each pair. At the sustained rate a slice writes at most one flit a frame, because the host sends only against slot credits, which come back at the rate of service, and that adds 4 pair-cycles. That is 8 of 12, or 4 of 6 on each pair. In a burst the host can send one beat a cycle to one slice, and a frame then holds 6 writes and 4 reads, 10 of 12 pair-cycles and 5 of 6 on each pair. Reads always go first. The writer writes one beat a cycle in order and loses one cycle a frame to a read on the same pair, so it keeps five beats a frame, more than the four that a slice needs at the sustained rate.
 
 Ingress credits
 ~~~~~~~~~~~~~~~
 
 A slice that holds every winner needs four beats a frame, which the one_slice run measures. The ingress credit loop runs from a beat leaving the skid buffer through the top's ing\_ register, the slice's boundary register and the write, to the slice's ing_credit register and the top's register of it. That is five cycles when no read displaces the write, and six with the one displaced cycle a frame. With C credits and a loop of L cycles a slice takes at most C / L beats a cycle. Eight credits over six cycles exceed one beat a cycle, so the credits never hold a slice below the host's one beat a cycle, even with two registers added (L = 8). Four credits would give 4 / 6 of a beat a cycle, exactly the four beats a frame needed, and one more register would drop that to 4 / 7, which is 131.7 Gb/s. The ingress buffer holds eight beats, one for each credit, so it never overflows.
 
-Slice area and outline
-~~~~~~~~~~~~~~~~~~~~~~
+Slice size
+~~~~~~~~~~
+
+The plan put the slice at 25,000 cells, of which about 5,000 flops. Trial synthesis of the slice (yosys with flow/slice/synth.tcl, ASAP7 SS libraries, before placement) gave the counts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STREAMS_PER_SLICE
+     - RTL
+     - Cells
+     - Flops
+   * - 32
+     - before the slot loop and rotation fixes
+     - 40,343
+     -
+   * - 24
+     - before the slot loop and rotation fixes
+     - 35,637
+     -
+   * - 24
+     - as built, with slot credits at the service and two winners a group
+     - 36,961
+     - 5,403
+
+STREAMS_PER_SLICE was set to 24 from these counts. The slice still exceeds the planned 25,000 cells at 24 streams, because the plan's estimate left out four things: the eight-beat 256-bit ingress buffer with its write stage and bypasses (about 2,100 flops), the exact rotating tie-break with its two winners a group in tree stage 1, the synchronous reset on every data register, and the timing-driven mapping at the 1,111 ps period. No function was padded or cut to reach a size.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Planned value
-   * - cells
-     - 25,000, of which about 5,000 flops
    * - standard-cell area with scan flops, taps and SRAM hold buffers
      - about 4,300 um2
    * - macros
@@ -406,7 +455,17 @@ Slice area and outline
    * - outline
      - about 102 x 180 um
 
-Utilization is the standard cells with taps, plus the macros, over the core, measured on the routed slice without fill or decap. The outline is fixed at RTL freeze from the routed slice, and the figures above are estimates until then. The four macros take 4 x 16.72 = 66.9 um of the 102 um width and 84 um of the 180 um height.
+Utilization is the standard cells with taps, plus the macros, over the core, measured on the routed slice without fill or decap. The area figures above rest on the planned 25,000 cells. The outline is fixed at RTL freeze from the routed slice, which replaces them. The four macros take 4 x 16.72 = 66.9 um of the 102 um width and 84 um of the 180 um height.
+
+Top size
+~~~~~~~~
+
+The top's own logic, without the slices and macros, synthesised to 26,428 cells and 8,772 flops against the planned 12,000 cells. Most of the difference is the egress buffer, about 4,900 flops with its output register (see Egress buffer), and the payload chain, which holds 2,052 flops.
+
+Egress buffer
+~~~~~~~~~~~~~
+
+A frame is committed to the egress buffer at its pick, and its six beats arrive 11 to 16 cycles later. Room is kept for every committed beat that has not left the port, so egr_ready may fall on any beat without loss. At full rate a pick still finds 13 beats reserved, the beat on the port and two whole frames, so the next frame needs 13 + 6 = 19 places: 18 entries and the output register. Fewer places would let a pick find no room while egr_ready is high, and a frame slot would be lost. At 257 bits a beat, the 19 places hold about 4,900 flops.
 
 Top outline
 ~~~~~~~~~~~
@@ -416,12 +475,12 @@ Width: 4 slices x 102 um + 3 channels x 10 um + the 45 um west column = 483 um. 
 Tree-stage timing
 ~~~~~~~~~~~~~~~~~
 
-A tree stage holds two comparator levels on the 22-bit key, each also selecting the 5-bit index. At SS that is about 700 ps. With 105 ps of clock-to-output, 5% derate on both (40 ps), 40 ps of setup and 33 ps of uncertainty, the stage needs about 920 ps of the 1,111 ps period. The remaining 190 ps cover wire and clock skew. The placed slack is measured at sign-off.
+The budget was set for a stage of two comparator levels in series on a 22-bit key, each also selecting the 5-bit index. At SS that is about 700 ps. With 105 ps of clock-to-output, 5% derate on both (40 ps), 40 ps of setup and 33 ps of uncertainty, the stage needs about 920 ps of the 1,111 ps period. The remaining 190 ps cover wire and clock skew. The RTL compares the four nodes of a group pairwise at once, so a stage holds one comparison on {eligible, priority} with the tie-break and a four-way select, and stage 1 computes both orders side by side. The figure above is therefore an upper bound. The placed slack is measured at sign-off.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-Every slice input is driven from a top register and every slice output is registered at the top, so each boundary path is one register-to-register cycle split between the levels. The slice is constrained with 40% of the period, 444 ps, outside it at every input and output, with a minimum delay of 0. That leaves 667 ps inside the slice for the boundary register and its buffering. The top is timed with the slice's own timing model, so its side of the split is checked there.
+Every slice input is driven from a top register and every slice output is registered at the top, so each boundary path is one register-to-register cycle split between the levels. The slice is constrained with 40% of the period outside it at every input and output in every mode, with a minimum delay of 0. That is 444 ps in func and mbist, which leaves 667 ps inside the slice for the boundary register and its buffering, and 4 ns in shift. The top is timed with the slice's own timing model, so its side of the split is checked there.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
@@ -467,15 +526,17 @@ Top port budgets
    * - tap_tms, tap_tdi, tap_tdo
      - in, out
      - tap_tck
-     - 4 ns (20% of the period)
+     - 20% of the period, 4 ns
      - this specification
-   * - scan_in, scan_out in shift
+   * - scan_in, scan_out
      - in, out
-     - core_clk, fab_clk
-     - 2 ns (20% of 10 ns)
+     - core_clk (chains 0 to 30), fab_clk (chain 31)
+     - 20% of the period, 2 ns in shift
      - this specification
 
-The core_clk and fab_clk budgets hold in func and mbist modes and the scan budgets in shift. Every minimum delay is 0. Inputs are driven by BUFx2_ASAP7_75t_R and outputs load 5 fF. The reset inputs are asynchronous and are bounded by their synchronizers' constraints, and scan_mode and scan_en are held by case analysis in every mode.
+Every mode's constraints set all of these delays. The fixed delays are the same in every mode. The tap\_ and scan budgets are fractions of the mode's period, and tap_tck runs at 20 ns in every mode. In func and mbist the scan ports therefore have 222 ps of core_clk and 400 ps of fab_clk outside, with scan_mode and scan_en held at 0 by case analysis. Every minimum delay is 0. Inputs are driven by BUFx2_ASAP7_75t_R and outputs load 5 fF.
+
+The reset inputs are asserted asynchronously and released through their synchronizers, so they carry a maximum delay of one core_clk period from the port instead of a budget, and no hold check. Every path between two of the three clocks ends in a synchronizer, or in held data that a synchronized flag qualifies, and is bounded the same way by one core_clk period, with no hold check.
 
 IR drop
 ~~~~~~~
@@ -489,7 +550,7 @@ At the top each slice instance is loaded with the current of its own sign-off ru
 Cells and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At most 35% of the cells of each level are SLVT. LVT and RVT are not restricted. The planned counts are 25,000 cells a slice and 12,000 of the top's own, about 112,000 placed instances with the 18 macros.
+At most 35% of the cells of each level are SLVT. LVT and RVT are not restricted. The plan counted 25,000 cells a slice and 12,000 of the top's own, about 112,000 placed instances with the 18 macros. Synthesis gives 36,961 cells a slice and 26,428 of the top's own, about 174,300 cells in all before scan insertion, buffering and repair (see Slice size and Top size).
 
 Channels
 ~~~~~~~~
@@ -499,7 +560,7 @@ The slices stand 10 um apart, the most that the requirements allow. Top signals 
 Scan chains
 ~~~~~~~~~~~
 
-There are 32 chains. Chains 0 to 23 are the slices' (six each, slice s owns chains 6s to 6s+5), 24 to 30 the top's core_clk flops and 31 the top's fab_clk flops. A chain holds at most about 1,200 flops. A slice's planned 5,000 flops give about 830 a chain, and the seven top core_clk chains take up to 8,400 flops. At 100 MHz a chain of 1,200 flops shifts in 12 us.
+The ports carry 32 chains. Chains 0 to 23 are the slices' (six each, slice s owns chains 6s to 6s+5), 24 to 30 the top's core_clk flops and 31 the top's fab_clk flops. The plan holds a chain to about 1,200 flops. A slice's 5,403 flops give about 900 a chain. The top's own logic holds about 8,700 flops, so seven core_clk chains would hold about 1,230 each, more than the plan allows. The number of the top's chains is therefore open, and it is settled when the chains are stitched. At 100 MHz a chain of 1,230 flops shifts in 12.3 us.
 
 Floorplan
 ---------
@@ -570,7 +631,7 @@ Core VDD and VSS come from bumps on a 50 um grid over the whole top, the first a
 Test
 ----
 
-Scan covers every flop but the synchronizer stages and the TAP, on the 32 chains above, and is shifted at 100 MHz. A scan shift simulation through every chain runs on the final netlists.
+Scan covers every flop but the synchronizer stages and the TAP, on the chains above, and is shifted at 100 MHz. A scan shift simulation through every chain runs on the final netlists.
 
 Memory BIST runs March C- with solid and checkerboard backgrounds on all 18 macros in parallel at core_clk speed. It is driven through the TAP, and MBIST_STATUS returns DONE and one FAIL bit per macro. It passes in simulation on the final netlists.
 
@@ -595,34 +656,34 @@ The self-checking bench txs_tb instantiates txs_top as dut and runs once per plu
    * - Run
      - Checks
    * - workload
-     - all 128 streams eligible, full-rate ingress and egr_ready high, prints FIGURE cycles_per_flit (at most 6.0), and is the power workload of both levels
+     - all 96 valid streams eligible, full-rate ingress and egr_ready high, prints FIGURE cycles_per_flit (at most 6.0), and is the power workload of both levels
    * - single_stream
-     - one backlogged stream alone fills every frame slot
+     - one backlogged stream alone fills every frame slot (6.00 cycles per flit), which checks the slot loop
    * - slice_spread
-     - one backlogged stream per slice fills every frame, then four QOS streams of PACE 4, one per slice, fill every frame and are each served every fourth frame
+     - one backlogged stream per slice fills every frame and the slices take turns in order, then four QOS streams of PACE 4, one per slice, fill every frame and are each served every fourth frame
    * - paced_idle
      - paced QOS streams on an idle port, PACE 4 alone gives 512 frames a round and PACE 2 one every second slot, RESV bounds the flits a round
    * - alternate_ends
      - winners alternate between u_slice0 and u_slice3, every egress beat checked against the model, frames back to back
    * - disable_overfill
-     - a fifth flit without a credit is discarded and counted, a stream holding four flits is disabled under traffic and returns each slot credit once, a stream is disabled while its flit is in a pick, a flit to a disabled stream returns its credit, link credits survive disable and enable
+     - a fifth flit without a credit is discarded and counted, a stream holding four flits is disabled under traffic and returns each slot credit once, a stream is disabled while its flit is in a pick, flits held at a disable are dropped without a count, a flit to a disabled stream is counted and returns its credit, link credits survive disable and enable
    * - one_slice
-     - all traffic in streams 0 to 31, at most 6.0 cycles per flit
+     - all traffic in the 24 streams of u_slice0 with WEIGHT 0, served in the order 0, 1, ..., 23, 0, at most 6.0 cycles per flit
    * - core_reset
-     - core_rst_n pulsed under host traffic and credit returns, ports fall in the cycle the reset arrives, a beat and a credit return at E6 are taken, fab registers keep their values, a core-register access during reset gets ERROR
+     - core_rst_n pulsed under host traffic and credit returns, ports fall in the cycle the reset arrives, a beat and a credit return at E6 are taken and a credit return at E5 is not, fab registers keep their values, a core-register access during reset gets ERROR
    * - fab_reset
      - fab_rst_n pulsed during a core-register read and write, the access at F3 completes correctly, traffic goes on
    * - bist_tap
      - IDCODE, BIST entered under the peak workload, tap_trst_n in mid-March, traffic after the abort, a full BIST run with no FAIL bit, traffic after exit
    * - registers_ctrl
-     - the register map, ERROR responses, control flits in order and ahead of streams, the control queue filled while egr_ready is low with no flit lost, credit saturation and zero credits
+     - the register map, registers of invalid streams reading 0, ERROR responses, control flits in order and ahead of streams, the control queue filled while egr_ready is low with no flit lost, credit saturation and zero credits
 
 The runs must finish together in under 40 s in Verilator. They are kept short because mutant and gate runs repeat them. A four-state simulation in Icarus, in which no control output is unknown after reset, runs on the netlists at sign-off.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The credit exchange and the pick pipeline are checked with two Murphi models, model/murphi/credit.m and model/murphi/pick.m. make model builds each with rumur, compiles the generated C with -O2 -mcx16 and runs it on two threads in build/model/, outside CI. A run fails on any error and on a time-out after five minutes. The target also builds variants in which one rule is switched off, and each must fail with its named error, so the checks are known to catch the faults they are written for.
+The credit exchange and the pick pipeline are checked with two Murphi models, model/murphi/credit.m and model/murphi/pick.m. make model builds each with rumur (Debian package rumur, version 2025.02.02), compiles the generated C with -O2 -mcx16 and runs it on two threads in build/model/, outside CI. A run fails on any error and on a time-out after five minutes. The target also builds variants in which one rule is switched off, and each must fail with its named error, so the checks are known to catch the faults they are written for.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +720,7 @@ The pick model steps once per core_clk edge and follows the pick pipeline above,
 
 The pick model leaves out stream disable and configuration writes (the credit model covers disable), control queue contents, egress back-pressure, ingress beats with their bank-pair conflicts and ingress credits (a flit arrives whole), more than three streams, priorities and weights above 1, and full-length rounds. The tie-break order is used but not checked, and starvation under a fixed priority pattern is not checked. Credits and remainder stop at 1 because a run with two of each did not end within five minutes. A back-to-back service of one stream is still reached, with a credit return at the edge of the first service.
 
-The models take the timing of the pointers, the pacing counter, the round reload and the priority growth as given in Units. They start every QOS stream with its remainder at RESV, which the block does only after the first round tick. The payload read starts at T+11, and its slot is freed at R+6, the edge at which the next read in that slice can start.
+The models take the timing of the pacing counter, the round reload and the priority growth as given in Units, and the top pointer moves at T+8. They start every QOS stream with its remainder at RESV, which the block does only after the first round tick. In two points the pick model keeps an earlier form of the design. Its payload read starts at R = T+11 and returns the slot credit when the slot is freed at R+6, whereas the block returns the slot credit at the service and holds a refill in the write stage until the read has ended (see Slot loop). Its slice pointer moves at T+11 and the merge takes both ranks from it, whereas the block's tree keeps two orders (see Max tree and merge). The tie-break is not checked by the model in any case. The slot-credit properties above therefore check the earlier rule, and the refill hold and the rotation are covered by the bench alone (single_stream, one_slice, slice_spread).
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -671,18 +732,40 @@ The models take the timing of the pointers, the pacing counter, the round reload
    * - pick_post_service
      - a pick with an eligible stream serves nobody
      - Under the post-service rule a stream with two flits and one credit loses pick n to a control flit. Pick n+1 judges it as served, with no credit left, and offers nobody, so frame n+1 is empty.
-     - lost_pick_to_control, in registers_ctrl: a control flit wins pick n against a stream with one credit, and frame n+1 must carry the stream.
+     - lost_pick_to_control: a control flit wins pick n against a stream with one credit, and frame n+1 must carry the stream. Not yet in the bench.
    * - pick_post_service_slices
      - a pick with an eligible stream serves nobody
-     - Under the post-service rule two QOS streams of P = 2 in two slices, each with flits and one credit, are both pending at pick n+1. The one that lost pick n is judged as served, and frame n+1 is empty.
-     - lost_pick_paced_slices, in slice_spread: one QOS stream of P = 2 in each slice, backlogged with credits, and no frame slot may be empty while a stream is eligible.
+     - Under the post-service rule two QOS streams of P = 2 in two slices, each with flits and one credit, are both pending at pick n+1. The one that lost pick n is judged as served, and frame n+1 is empty (trace below).
+     - lost_pick_paced_slices: one QOS stream of P = 2 in each of u_slice0 to u_slice3, backlogged with credits, and no frame slot may be empty while a stream is eligible. Not yet in the bench. slice_spread runs the same fault with PACE 4.
    * - credit_early_return
      - a credit return reaches the block in reset and is lost
      - The partner returns credits before the block is live. A return sampled during core reset or at E5 is ignored.
-     - credit_return_reset_edges, in core_reset: returns at E5 and at E6, and STREAM_STAT must count only the second.
+     - credit_return_reset_edges: returns at E5 and at E6, and STREAM_STAT must count only the second. In the bench as part of core_reset.
    * - credit_link_kept
      - credit conservation
      - Frames, returns and the partner's owed credits are kept across a core reset while the counter is cleared, so credits are lost and the stream starves after enough resets.
-     - core_reset_credit_restart, in core_reset: the partner restarts its credit exchange after E6, and each stream's credits must equal the partner's free slots less the frames in flight.
+     - core_reset_credit_restart: the partner restarts its credit exchange after E6, and each stream's credits must equal the partner's free slots less the frames in flight. Not yet in the bench. core_reset sends the initial credits again after E6 and checks that traffic resumes, but compares no stream's credits with its partner's free slots.
+
+.. list-table:: pick_post_service_slices, two QOS streams of P = 2 in two slices
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - T, T+1
+     - Both streams receive a flit and a credit. The first stream's priority grows to 1.
+   * - T+2
+     - Pick n captures both streams as eligible.
+   * - T+6
+     - Both slices offer their stream.
+   * - T+8
+     - The global pick serves the first stream. Pick n+1 captures at the same edge, with both streams pending. Both post-service states are ineligible (no credit, pacing reloaded), although the second stream lost pick n and is still eligible.
+   * - T+11
+     - The first stream is updated.
+   * - T+12
+     - Pick n+1 has no slice winner.
+   * - T+14
+     - The global pick of pick n+1 serves nobody, and frame n+1 is empty.
+
+Under the true-state merge the second stream is judged with its own state at pick n+1's merge and wins pick n+1.
 
 The traces of the variants are left in build/model/.

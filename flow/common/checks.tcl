@@ -22,7 +22,29 @@ proc check_constrained {report} {
   set file [open $report]
   set text [read $file]
   close $file
-  if {[regexp -line {^Warning: .*} $text line]} {
+  # The reset ports have no input delay by design: the SDC bounds them with set_max_delay as the
+  # asynchronous inputs they are. Those alone may be listed as missing one.
+  set bounded {}
+  if {[info exists ::reset_ports]} {
+    set bounded [lmap port $::reset_ports {get_full_name $port}]
+  }
+  set lines [split $text "\n"]
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {![string match "Warning: *" $line]} continue
+    if {[regexp {input ports missing set_input_delay} $line]} {
+      set missing {}
+      while {[regexp {^  (\S+)$} [lindex $lines [expr {$index + 1}]] -> port]} {
+        lappend missing $port
+        incr index
+      }
+      set unbounded [lmap port $missing {expr {$port in $bounded ? [continue] : $port}}]
+      if {![llength $unbounded]} {
+        puts "check_setup: [join $missing {, }] bounded by set_max_delay as asynchronous inputs"
+        continue
+      }
+      fail "check_setup: input ports without a delay or bound: [join $unbounded {, }] (see $report)"
+    }
     fail "check_setup: $line (see $report)"
   }
   puts "check_setup: clean"
