@@ -683,7 +683,7 @@ The runs must finish together in under 40 s in Verilator. They are kept short be
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The credit exchange and the pick pipeline are checked with two Murphi models, model/murphi/credit.m and model/murphi/pick.m. make model builds each with rumur (Debian package rumur, version 2025.02.02), compiles the generated C with -O2 -mcx16 and runs it on two threads in build/model/, outside CI. A run fails on any error and on a time-out after five minutes. The target also builds variants in which one rule is switched off, and each must fail with its named error, so the checks are known to catch the faults they are written for.
+The credit exchange and the pick pipeline are checked with two Murphi models, model/murphi/credit.m and model/murphi/pick.m. make model builds each with rumur (Debian package rumur, version 2025.02.02), compiles the generated C with -O2 -mcx16 and runs it on three threads in build/model/, outside CI. A run fails on any error and on a time-out after five minutes. The pick model runs in two configurations, the second of which (pick_rotation) is derived from the first by replacing constants. The target also builds variants in which one rule is switched off, and each must fail with its named error, so the checks are known to catch the faults they are written for. The traces of the variants are left in build/model/.
 
 .. list-table::
    :header-rows: 1
@@ -694,33 +694,51 @@ The credit exchange and the pick pipeline are checked with two Murphi models, mo
      - Rules fired
      - Time
      - Result
-   * - credit.m
+   * - credit
      - one stream, partner buffer of 3 slots
      - 374
      - 2,032
      - under 1 s
      - no error
-   * - pick.m
+   * - pick
      - 3 streams in 2 slices, 6 mixes of stream classes
-     - 2,067,899
-     - 14,182,057
-     - 135 s
+     - 2,217,797
+     - 15,761,937
+     - 186 s
      - no error
+   * - pick_rotation
+     - 4 best-effort streams in 1 slice, WEIGHT 0
+     - 913,151
+     - 7,813,477
+     - 102 s
+     - no error
+
+The times are from a shared machine under load and vary from run to run.
 
 The credit model holds one stream engine and its link partner. The partner has a receive buffer of three slots and returns credits in messages of one to three, in order and with any delay. The engine's counter is reduced to 0 to 3. A pick captures the stream when it is enabled, holds a flit and has a credit, and later serves it or passes it over. Software can disable and enable the stream, and core reset can be asserted and released, at any time. A frame that finds the partner's buffer full, a return that would raise the counter above the buffer size, and a return that reaches the block in reset are errors. The model checks that the partner's buffer never overflows, that credits are conserved (counter, frames in flight, occupied slots, credits in flight and credits owed by the partner always add up to the buffer size), that no stream is served without a credit, and that a backlogged enabled stream can always be served again once disable and reset stop. It confirms the credit rules above, including a pick in flight at a disable, which takes its credit for the frame it sends. The link partner's rules at core reset come from this model. It leaves out frame contents and order, the other streams, control flits, the pick pipeline (a pick is one step that captures and one that serves or passes over) and counts above the buffer size.
 
-The pick model steps once per core_clk edge and follows the pick pipeline above, with two picks always in flight. It holds three streams, two in the first slice and one in the second, each with stored flits (0 to 2), link credits (0 to 1), remainder (RESV = 1), pacing counter (P of 1 to 3), priority (0 to 1, weight 1), two payload slots with their write order and the host's slot credits. It also holds the slice and top pointers, the cand\_ registers that mark the pending stream, and one payload reader per slice. At any edge a credit return, a host flit against a slot credit, or both can arrive. A round tick can come with any frame tick, and a complete control flit can win any global pick. The stream classes are set at reset from six mixes of paced, unpaced and best-effort streams. The model checks these properties:
+The pick model steps once per core_clk edge and follows the pick pipeline above, with two picks always in flight. It holds three streams, two in the first slice and one in the second, each with stored flits (0 to 2), link credits (0 to 1), remainder (RESV = 1), pacing counter (P of 1 to 3), priority (0 to 1, weight 1), two payload slots with their write order and the host's slot credits. It also holds the slice and top pointers, the captured keys, the order chosen at stage 2, the cand\_ registers that mark the pending stream, and one payload reader and one held refill per slice. At any edge a credit return, a host flit against a slot credit, or both can arrive. A round tick can come with any frame tick, and a complete control flit can win any global pick. The stream classes are set at reset from six mixes of paced, unpaced and best-effort streams.
+
+The served stream is updated at T+11. At the same edge the host receives the slot credit and the read of the slot starts, and the slot stays occupied until the read ends at T+16. A host flit for a slot that is still being read is held in its slice, which takes no other flit until the read ends. The held flit is then stored at once.
+
+The tree is modelled by its result. Each key is captured at T+2 with the stream's rank from the last served stream and a flag that marks the streams between the last served stream and the stream in flight. At T+10 the grant of the pick in flight chooses the order, and the tree winner is the largest captured key in that order. Because both orders are total, this gives the same winner as one winner in each order for every group of four followed by the choice at stage 2. The merge then compares the tree winner with the pending stream as given in Max tree and merge.
+
+The pick model checks these properties:
 
 * A served stream is eligible on its true state, and is never served with no flit, no credit, or for a QOS stream no remainder.
 * The pacing judgement of every stream in every pick, the merge included, follows the rule in picks exactly.
 * When a stream is eligible on its true state at a pick's capture, that pick serves a stream or a control flit.
 * The grant goes to the stream that its slice offered, and no merge runs before the previous pick has updated its winner.
-* No slot is written while occupied, read twice or read empty. A slot is freed only after its fourth beat has been read, the flit count equals the full slots, and the host's slot credits equal the free slots.
+* The slice offers the stream that the selection rule gives when it is applied at once to every stream of the slice: the highest key, and among equal keys the stream nearest after the last served one. The pending stream is judged on its state at the merge and the others on their captured keys.
+* No slot is written while its old flit is still unread, and a read finds its slot unchanged on every beat, so a read never returns a refill's data. A slot is read only when full, never twice, and is marked as being read only while its read is in progress. The flit count equals the full slots.
+* Slot credits are conserved. The host's slot credits, the held refill and the stored flits of a stream always add up to its slots, so the host never holds more slot credits than the stream has slots.
 * Every stream can always be served again.
 
-The pick model leaves out stream disable and configuration writes (the credit model covers disable), control queue contents, egress back-pressure, ingress beats with their bank-pair conflicts and ingress credits (a flit arrives whole), more than three streams, priorities and weights above 1, and full-length rounds. The tie-break order is used but not checked, and starvation under a fixed priority pattern is not checked. Credits and remainder stop at 1 because a run with two of each did not end within five minutes. A back-to-back service of one stream is still reached, with a credit return at the edge of the first service.
+The rotation configuration holds one slice of four best-effort streams with WEIGHT 0 and no second slice, so every priority stays 0 and the rotating order alone decides. Control flits still take picks from the slice, so its offer can lose at the top. Besides the properties above it checks that a stream that is eligible in every pick is never passed over twice by the same stream before it is served.
 
-The models take the timing of the pacing counter, the round reload and the priority growth as given in Units, and the top pointer moves at T+8. They start every QOS stream with its remainder at RESV, which the block does only after the first round tick. In two points the pick model keeps an earlier form of the design. Its payload read starts at R = T+11 and returns the slot credit when the slot is freed at R+6, whereas the block returns the slot credit at the service and holds a refill in the write stage until the read has ended (see Slot loop). Its slice pointer moves at T+11 and the merge takes both ranks from it, whereas the block's tree keeps two orders (see Max tree and merge). The tie-break is not checked by the model in any case. The slot-credit properties above therefore check the earlier rule, and the refill hold and the rotation are covered by the bench alone (single_stream, one_slice, slice_spread).
+The pick model leaves out stream disable and configuration writes (the credit model covers disable), control queue contents and egress back-pressure. Ingress beats, their bank-pair conflicts, ingress credits and the lookup of the stream state one cycle ahead of the decision are left out too: a flit arrives whole, and the hold is decided on the exact state of the slot. The host receives the slot credit at T+11, three edges before host_free_valid, which only admits more orders of events. Every read starts at T+11, although u_slice1 to u_slice3 start theirs one to three cycles later. The model also leaves out more than four streams, more than two slots a stream, priorities and weights above 1, and full-length rounds. The rotating order is checked with equal priorities on at most four streams of one slice, and with mixed priorities only on the two streams of the first slice in the first configuration. The order among slices at the global pick is used but not checked, and starvation under a fixed priority pattern is not checked. Credits and remainder stop at 1 because a run with two of each did not end within five minutes. A back-to-back service of one stream is still reached, with a credit return at the edge of the first service.
+
+The models take the timing of the pacing counter, the round reload and the priority growth as given in Stream engine, and the top pointer moves at T+8. They start every QOS stream with its remainder at RESV, which the block does only after the first round tick.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -737,8 +755,16 @@ The models take the timing of the pacing counter, the round reload and the prior
      - a pick with an eligible stream serves nobody
      - Under the post-service rule two QOS streams of P = 2 in two slices, each with flits and one credit, are both pending at pick n+1. The one that lost pick n is judged as served, and frame n+1 is empty (trace below).
      - lost_pick_paced_slices: one QOS stream of P = 2 in each of u_slice0 to u_slice3, backlogged with credits, and no frame slot may be empty while a stream is eligible. Not yet in the bench. slice_spread runs the same fault with PACE 4.
+   * - pick_refill_early
+     - slot written while its old flit is still unread
+     - Without the hold, a flit that the host sends at once against the slot credit of a served flit is written into that flit's slot while it is read.
+     - single_stream sends every refill as soon as its slot credit arrives, and the bench compares every payload with the flit that the host wrote.
+   * - pick_one_order
+     - slice offer breaks the priority and rotating order
+     - Derived from pick_rotation with the earlier tree, which ranks every pick from the last served stream at its capture. After reset the order counts from stream 3. Pick n captures stream 2 alone as eligible and serves it. Streams 0, 1 and 3 are eligible at pick n+1's capture. Ranked from stream 3 at the capture, the tree offers stream 0, whereas the rule, counted from stream 2, gives stream 3.
+     - rotation_late_streams: in one slice with WEIGHT 0, two streams become eligible just after the capture of a pick that serves a stream following them in the rotating order, and the next frame must carry the stream right after the served one. Not yet in the bench. one_slice checks the order with every stream backlogged, where no stream is skipped.
    * - credit_early_return
-     - a credit return reaches the block in reset and is lost
+     - credit return arrives while the block is in reset and is lost
      - The partner returns credits before the block is live. A return sampled during core reset or at E5 is ignored.
      - credit_return_reset_edges: returns at E5 and at E6, and STREAM_STAT must count only the second. In the bench as part of core_reset.
    * - credit_link_kept
@@ -768,4 +794,3 @@ The models take the timing of the pacing counter, the round reload and the prior
 
 Under the true-state merge the second stream is judged with its own state at pick n+1's merge and wins pick n+1.
 
-The traces of the variants are left in build/model/.

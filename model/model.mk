@@ -2,26 +2,36 @@
 
 MODEL_BUILD := build/model
 MODEL_SOURCE := model/murphi
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 3
 MODEL_TIMEOUT ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
 
 # models that must pass
-MODEL_CHECKS := credit pick
+MODEL_SOURCES := credit pick
+MODEL_CHECKS := $(MODEL_SOURCES) pick_rotation
 
 # each variant turns one rule of the protocol off and must fail with the named error
-MODEL_VARIANTS := credit_early_return credit_link_kept pick_post_service pick_post_service_slices
+MODEL_VARIANTS := credit_early_return credit_link_kept pick_post_service pick_post_service_slices \
+  pick_refill_early pick_one_order
 
+# derived models are their source with constants replaced, each given as name, old value, new value
+MODEL_SWITCH_pick_rotation := pick SLICES 2 1 STREAMS 3 4 PER_SLICE 2 4 WEIGHT 1 0 MIXES 0 1 RUNS 6 1
 MODEL_SWITCH_credit_early_return := credit PARTNER_WAITS_FOR_LIVE true false
 MODEL_SWITCH_credit_link_kept := credit LINK_RESET_WITH_CORE true false
 MODEL_SWITCH_pick_post_service := pick POST_SERVICE_RULE false true
 MODEL_SWITCH_pick_post_service_slices := pick POST_SERVICE_RULE false true CONTROL_FLITS true false
+MODEL_SWITCH_pick_refill_early := pick REFILL_HOLD true false
+MODEL_SWITCH_pick_one_order := $(MODEL_SWITCH_pick_rotation) TWO_ORDERS true false
 
 MODEL_EXPECT_credit_early_return := credit return arrives while the block is in reset and is lost
 MODEL_EXPECT_credit_link_kept := credit conservation
 MODEL_EXPECT_pick_post_service := a pick with an eligible stream serves nobody
 MODEL_EXPECT_pick_post_service_slices := a pick with an eligible stream serves nobody
+MODEL_EXPECT_pick_refill_early := slot written while its old flit is still unread
+MODEL_EXPECT_pick_one_order := slice offer breaks the priority and rotating order
+
+MODEL_DERIVED := $(filter-out $(MODEL_SOURCES),$(MODEL_CHECKS)) $(MODEL_VARIANTS)
 
 .PHONY: model
 model: $(MODEL_CHECKS:%=$(MODEL_BUILD)/%.pass) $(MODEL_VARIANTS:%=$(MODEL_BUILD)/%.fail)
@@ -30,14 +40,12 @@ model: $(MODEL_CHECKS:%=$(MODEL_BUILD)/%.pass) $(MODEL_VARIANTS:%=$(MODEL_BUILD)
 $(MODEL_BUILD):
 	mkdir -p $@
 
-$(MODEL_CHECKS:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m | $(MODEL_BUILD)
+$(MODEL_SOURCES:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m | $(MODEL_BUILD)
 	cp $< $@
 
-$(MODEL_BUILD)/credit_early_return.m $(MODEL_BUILD)/credit_link_kept.m: $(MODEL_SOURCE)/credit.m
-$(MODEL_BUILD)/pick_post_service.m $(MODEL_BUILD)/pick_post_service_slices.m: $(MODEL_SOURCE)/pick.m
+$(foreach model,$(MODEL_DERIVED),$(eval $(MODEL_BUILD)/$(model).m: $(MODEL_SOURCE)/$(firstword $(MODEL_SWITCH_$(model))).m))
 
-# a variant is its model with constants replaced, each given as name, old value, new value
-$(MODEL_VARIANTS:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: model/model.mk | $(MODEL_BUILD)
+$(MODEL_DERIVED:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: model/model.mk | $(MODEL_BUILD)
 	set -- $(MODEL_SWITCH_$*); \
 	cp $(MODEL_SOURCE)/$$1.m $@.tmp; \
 	shift; \

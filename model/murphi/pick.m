@@ -8,10 +8,17 @@ const
   CREDIT_MAX: 1;
   RESV: 1;
   PRIORITY_MAX: 1;
+  WEIGHT: 1;
   PACE_MAX: 3;
   -- the plan's first rule: a pending stream enters the next pick with its post-service state
   POST_SERVICE_RULE: false;
+  -- tree stage 1 keeps a winner in each order and stage 2 takes the one that the grant selects
+  TWO_ORDERS: true;
+  -- a refill for a slot that is still being read waits until the read has ended
+  REFILL_HOLD: true;
   CONTROL_FLITS: true;
+  -- stream classes: 0 for the six mixes of three streams, 1 for best-effort streams only
+  MIXES: 0;
   RUNS: 6;
 
 type
@@ -20,6 +27,7 @@ type
   slice_t: 0..SLICES - 1;
   local_t: 0..PER_SLICE - 1;
   flit_t: 0..FLIT_SLOTS;
+  host_credit_t: 0..FLIT_SLOTS + 1;
   slot_t: 0..FLIT_SLOTS - 1;
   credit_t: 0..CREDIT_MAX;
   remain_t: 0..RESV;
@@ -42,13 +50,22 @@ type
     priority: priority_t;
     slot: array [slot_t] of slot_state_t;
     write_slot: slot_t;
-    host_credits: flit_t;
+    host_credits: host_credit_t;
   end;
 
   candidate_t: record
     eligible: boolean;
     priority: priority_t;
     rank: local_t;
+    skipped: boolean;
+  end;
+
+  node_t: record
+    found: boolean;
+    stream: stream_t;
+    eligible: boolean;
+    priority: priority_t;
+    skipped: boolean;
   end;
 
   offer_t: record
@@ -64,13 +81,20 @@ type
     beat: beat_t;
   end;
 
+  hold_t: record
+    active: boolean;
+    stream: stream_t;
+  end;
+
 var
   phase: phase_t;
   engine: array [stream_t] of engine_t;
   captured: array [stream_t] of candidate_t;
+  order: array [slice_t] of boolean;
   offer: array [slice_t] of offer_t;
   pointer: array [slice_t] of local_t;
   reader: array [slice_t] of reader_t;
+  hold: array [slice_t] of hold_t;
   top_pointer: slice_t;
   grant_due: boolean;
   grant_stream: stream_t;
@@ -79,6 +103,8 @@ var
   distance: array [stream_t] of interval_t;
   work_due: boolean;
   served: array [stream_t] of boolean;
+  judged: array [stream_t] of boolean;
+  waits: array [stream_t] of array [stream_t] of boolean;
 
 -- stream layout
 
@@ -100,6 +126,7 @@ begin
   return STREAMS - sl * PER_SLICE;
 end;
 
+-- place in the rotating order, 0 for the stream right after the last served one
 function rank_of(s: stream_t): local_t;
 var size: 1..PER_SLICE;
 begin
@@ -112,17 +139,21 @@ begin
   return (sl + 2 * SLICES - top_pointer - 1) % SLICES;
 end;
 
--- key order: eligible, then priority, then the lower rank
-function beats(a_eligible: boolean; a_priority: priority_t; a_rank: local_t;
-               b_eligible: boolean; b_priority: priority_t; b_rank: local_t): boolean;
+-- keys
+
+function key_above(a_eligible: boolean; a_priority: priority_t;
+                   b_eligible: boolean; b_priority: priority_t): boolean;
 begin
   if a_eligible != b_eligible then
     return a_eligible;
   end;
-  if a_priority != b_priority then
-    return a_priority > b_priority;
-  end;
-  return a_rank < b_rank;
+  return a_priority > b_priority;
+end;
+
+function key_equal(a_eligible: boolean; a_priority: priority_t;
+                   b_eligible: boolean; b_priority: priority_t): boolean;
+begin
+  return a_eligible = b_eligible & a_priority = b_priority;
 end;
 
 -- eligibility
@@ -187,79 +218,181 @@ begin
   return specified_pacing(s, gap);
 end;
 
-function flits_in_slots(s: stream_t): flit_t;
+-- slots
+
+function count_slots(s: stream_t; state: slot_state_t): flit_t;
 var n: flit_t;
 begin
   n := 0;
   for k: slot_t do
-    if engine[s].slot[k] = FULL then
+    if engine[s].slot[k] = state then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function free_slots(s: stream_t): flit_t;
-var n: flit_t;
+function held_refills(s: stream_t): 0..1;
 begin
-  n := 0;
-  for k: slot_t do
-    if engine[s].slot[k] = FREE then
-      n := n + 1;
+  if hold[slice_of(s)].active then
+    if hold[slice_of(s)].stream = s then
+      return 1;
     end;
   end;
-  return n;
+  return 0;
+end;
+
+function reads_of(s: stream_t): 0..1;
+begin
+  if reader[slice_of(s)].active then
+    if reader[slice_of(s)].stream = s then
+      return 1;
+    end;
+  end;
+  return 0;
 end;
 
 -- pipeline steps
 
+-- Tree winner among the captured streams of one slice, in the order from the
+-- last served stream or, with moved_order, from the stream in flight. Stage 1
+-- keeps both and stage 2 takes one, which gives the same result as taking the
+-- maximum in the order chosen, because each order is total.
+procedure tree_winner(sl: slice_t; moved_order: boolean; var node: node_t);
+var skipped: boolean; better: boolean;
+begin
+  undefine node;
+  node.found := false;
+  for s: stream_t do
+    if slice_of(s) = sl & !isundefined(captured[s].eligible) then
+      skipped := captured[s].skipped;
+      if !node.found then
+        better := true;
+      elsif key_above(captured[s].eligible, captured[s].priority, node.eligible, node.priority) then
+        better := true;
+      elsif !key_equal(captured[s].eligible, captured[s].priority, node.eligible, node.priority) then
+        better := false;
+      elsif moved_order & skipped != node.skipped then
+        better := !skipped;
+      else
+        better := captured[s].rank < captured[node.stream].rank;
+      end;
+      if better then
+        node.found := true;
+        node.stream := s;
+        node.eligible := captured[s].eligible;
+        node.priority := captured[s].priority;
+        node.skipped := skipped;
+      end;
+    end;
+  end;
+end;
+
+-- T+4, which is T+10 of the previous pick: stage 2 takes the order that its grant selects
+procedure tree_stage2();
+begin
+  for sl: slice_t do
+    order[sl] := false;
+    if TWO_ORDERS & !isundefined(grant_stream) then
+      order[sl] := slice_of(grant_stream) = sl;
+    end;
+  end;
+end;
+
+-- the selection rule applied at once to every stream of the slice, with the
+-- keys that the pick judges them by and the order from the present pointer
+procedure check_selection(sl: slice_t; held_valid: boolean; held: stream_t);
+var found: boolean; best: stream_t; best_eligible: boolean; best_priority: priority_t;
+    s_eligible: boolean; s_priority: priority_t; take: boolean;
+begin
+  found := false;
+  for s: stream_t do
+    if slice_of(s) = sl then
+      take := false;
+      if held_valid & s = held then
+        s_eligible := eligible_now(s);
+        s_priority := engine[s].priority;
+        take := true;
+      elsif !isundefined(captured[s].eligible) then
+        s_eligible := captured[s].eligible;
+        s_priority := captured[s].priority;
+        take := true;
+      end;
+      if take then
+        judged[s] := s_eligible;
+        if !found then
+          found := true;
+        elsif key_above(s_eligible, s_priority, best_eligible, best_priority) then
+          found := true;
+        elsif key_equal(s_eligible, s_priority, best_eligible, best_priority)
+            & rank_of(s) < rank_of(best) then
+          found := true;
+        else
+          take := false;
+        end;
+        if take then
+          best := s;
+          best_eligible := s_eligible;
+          best_priority := s_priority;
+        end;
+      else
+        judged[s] := false;
+      end;
+    end;
+  end;
+
+  if found & best_eligible then
+    assert offer[sl].valid & offer[sl].stream = best
+      "slice offer breaks the priority and rotating order";
+  else
+    assert !offer[sl].valid "slice offers a stream that is not eligible";
+  end;
+end;
+
 -- T+6: tree result merged with the stream held over from the previous pick
 procedure merge();
-var best: stream_t; found: boolean; held: stream_t; held_eligible: boolean; held_wins: boolean;
+var held: stream_t; held_valid: boolean; held_eligible: boolean; held_wins: boolean;
+    tree: array [slice_t] of node_t;
 begin
   assert !grant_due "merge step runs before the previous pick has updated its winner";
   for sl: slice_t do
-    found := false;
-    for s: stream_t do
-      if slice_of(s) = sl & !isundefined(captured[s].eligible) then
-        if !found then
-          best := s;
-          found := true;
-        elsif beats(captured[s].eligible, captured[s].priority, captured[s].rank,
-                    captured[best].eligible, captured[best].priority, captured[best].rank) then
-          best := s;
-        end;
-      end;
+    if isundefined(order[sl]) then
+      tree[sl].found := false;
+    else
+      tree_winner(sl, order[sl], tree[sl]);
     end;
-
-    if !POST_SERVICE_RULE & offer[sl].valid then
+    held_valid := !POST_SERVICE_RULE & offer[sl].valid;
+    if held_valid then
       held := offer[sl].stream;
       held_eligible := eligible_now(held);
       assert pacing_open(held) = specified_pacing(held, gap_of(held))
         "held-over stream judged with the wrong pacing state";
-      held_wins := !found;
-      if found then
-        held_wins := beats(held_eligible, engine[held].priority, rank_of(held),
-                           captured[best].eligible, captured[best].priority, rank_of(best));
+      if !tree[sl].found then
+        held_wins := true;
+      elsif key_above(held_eligible, engine[held].priority, tree[sl].eligible, tree[sl].priority) then
+        held_wins := true;
+      elsif !key_equal(held_eligible, engine[held].priority, tree[sl].eligible, tree[sl].priority) then
+        held_wins := false;
+      elsif TWO_ORDERS then
+        held_wins := !order[sl] & !tree[sl].skipped;
+      else
+        held_wins := rank_of(held) < rank_of(tree[sl].stream);
       end;
       if held_wins then
-        if held_eligible then
-          offer[sl].stream := held;
-          offer[sl].priority := engine[held].priority;
-        else
-          offer[sl].valid := false;
-        end;
-        found := false;
+        offer[sl].valid := held_eligible;
+        offer[sl].priority := engine[held].priority;
       end;
+    else
+      held := 0;
+      held_wins := false;
     end;
 
-    if found then
-      if captured[best].eligible then
-        offer[sl].valid := true;
-        offer[sl].stream := best;
-        offer[sl].priority := captured[best].priority;
-      else
-        offer[sl].valid := false;
+    if !held_wins then
+      offer[sl].valid := false;
+      if tree[sl].found then
+        offer[sl].valid := tree[sl].eligible;
+        offer[sl].stream := tree[sl].stream;
+        offer[sl].priority := tree[sl].priority;
       end;
     end;
 
@@ -267,8 +400,16 @@ begin
       undefine offer[sl].stream;
       undefine offer[sl].priority;
     end;
+
+    if !POST_SERVICE_RULE then
+      check_selection(sl, held_valid, held);
+    end;
   end;
   undefine captured;
+  undefine order;
+  if WEIGHT != 0 | POST_SERVICE_RULE then
+    undefine judged;
+  end;
 end;
 
 -- T+1: frame tick at the engines
@@ -283,10 +424,40 @@ begin
         engine[s].pace := engine[s].pace - 1;
       end;
     end;
-    if engine[s].flits >= 1 & engine[s].priority < PRIORITY_MAX then
-      engine[s].priority := engine[s].priority + 1;
+    if engine[s].flits >= 1 then
+      if engine[s].priority + WEIGHT > PRIORITY_MAX then
+        engine[s].priority := PRIORITY_MAX;
+      else
+        engine[s].priority := engine[s].priority + WEIGHT;
+      end;
     end;
   end;
+end;
+
+-- with equal priorities a stream that stays eligible is not passed over twice by one stream
+procedure check_rotation();
+var t: stream_t;
+begin
+  for s: stream_t do
+    if !judged[s] then
+      for u: stream_t do
+        waits[s][u] := false;
+      end;
+    end;
+  end;
+  if !isundefined(grant_stream) then
+    t := grant_stream;
+    for s: stream_t do
+      if s != t & slice_of(s) = slice_of(t) & judged[s] then
+        assert !waits[s][t] "stream passed over twice while eligible";
+        waits[s][t] := true;
+      end;
+    end;
+    for u: stream_t do
+      waits[t][u] := false;
+    end;
+  end;
+  undefine judged;
 end;
 
 -- T+8 of the previous pick, and T+2 of this one
@@ -323,6 +494,10 @@ begin
     undefine grant_stream;
   end;
 
+  if WEIGHT = 0 & !POST_SERVICE_RULE & !isundefined(judged[0]) then
+    check_rotation();
+  end;
+
   work_due := false;
   for s: stream_t do
     charged := !isundefined(grant_stream) & grant_stream = s;
@@ -346,33 +521,58 @@ begin
       captured[s].eligible := eligible_now(s);
       captured[s].priority := engine[s].priority;
       captured[s].rank := rank_of(s);
+      captured[s].skipped := false;
+      if offer[slice_of(s)].valid then
+        captured[s].skipped := captured[s].rank < rank_of(offer[slice_of(s)].stream);
+      end;
       assert pacing_open(s) = specified_pacing(s, next_distance)
         "stream judged with the wrong pacing state";
     elsif POST_SERVICE_RULE then
       captured[s].eligible := eligible_after_service(s);
       captured[s].priority := 0;
       captured[s].rank := rank_of(s);
+      captured[s].skipped := false;
     end;
   end;
 end;
 
--- payload beats and the freed slot
+-- a flit enters its slot
+procedure store_flit(s: stream_t);
+var k: slot_t;
+begin
+  k := engine[s].write_slot;
+  assert engine[s].slot[k] = FREE "slot written while its old flit is still unread";
+  engine[s].slot[k] := FULL;
+  engine[s].write_slot := (k + 1) % FLIT_SLOTS;
+  engine[s].flits := engine[s].flits + 1;
+end;
+
+-- payload beats, and at R+5 the end of the read with the refill that waited for it
 procedure read_beats();
 var s: stream_t;
 begin
   for sl: slice_t do
-    if reader[sl].active & reader[sl].beat < 4 then
-      reader[sl].beat := reader[sl].beat + 1;
+    if reader[sl].active then
+      s := reader[sl].stream;
+      assert engine[s].slot[reader[sl].slot] = READING "a read returns data that its flit did not write";
+      if reader[sl].beat < 4 then
+        reader[sl].beat := reader[sl].beat + 1;
+      end;
     end;
   end;
-  if phase = 5 then
+  if phase = 4 then
     for sl: slice_t do
       if reader[sl].active then
         s := reader[sl].stream;
-        assert reader[sl].beat = 4 "slot freed before its last beat is read";
-        assert engine[s].slot[reader[sl].slot] = READING "freed slot was not being read";
+        assert reader[sl].beat = 4 "read ended before its last beat";
         engine[s].slot[reader[sl].slot] := FREE;
-        engine[s].host_credits := engine[s].host_credits + 1;
+        if hold[sl].active then
+          assert hold[sl].stream = s & engine[s].write_slot = reader[sl].slot
+            "held refill waits for another slot";
+          store_flit(s);
+          hold[sl].active := false;
+          undefine hold[sl].stream;
+        end;
         reader[sl].active := false;
         undefine reader[sl].stream;
         undefine reader[sl].slot;
@@ -402,7 +602,7 @@ begin
   end;
 end;
 
--- T+11: winner's state updated and its read started
+-- T+11: winner's state updated, its slot credit returned and its read started
 procedure update_winner();
 var s: stream_t; sl: slice_t; k: slot_t;
 begin
@@ -428,6 +628,7 @@ begin
     assert engine[s].slot[k] != READING "slot read twice";
     assert engine[s].slot[k] = FULL "read of an empty slot";
     engine[s].slot[k] := READING;
+    engine[s].host_credits := engine[s].host_credits + 1;
     reader[sl].active := true;
     reader[sl].stream := s;
     reader[sl].slot := k;
@@ -439,16 +640,18 @@ begin
   undefine grant_stream;
 end;
 
--- host and link inputs sampled at this edge
+-- a host flit, sent against a slot credit
 procedure host_write(s: stream_t);
-var k: slot_t;
+var sl: slice_t;
 begin
-  k := engine[s].write_slot;
-  assert engine[s].slot[k] = FREE "slot written while occupied";
-  engine[s].slot[k] := FULL;
-  engine[s].write_slot := (k + 1) % FLIT_SLOTS;
-  engine[s].flits := engine[s].flits + 1;
+  sl := slice_of(s);
   engine[s].host_credits := engine[s].host_credits - 1;
+  if REFILL_HOLD & engine[s].slot[engine[s].write_slot] = READING then
+    hold[sl].active := true;
+    hold[sl].stream := s;
+  else
+    store_flit(s);
+  end;
 end;
 
 -- a credit return may meet the service that takes the counter's last credit
@@ -462,22 +665,27 @@ end;
 
 -- stream classes of each run: 0 is a best-effort stream, 1 to 3 a QOS stream with that pace interval
 function class_of(run: run_t; s: stream_t): class_t;
-var row: array [stream_t] of class_t;
 begin
-  if run = 0 then
-    row[0] := 2; row[1] := 0; row[2] := 2;
+  if MIXES = 1 then
+    return 0;
+  elsif run = 0 then
+    if s = 1 then return 0; end;
+    return 2;
   elsif run = 1 then
-    row[0] := 3; row[1] := 2; row[2] := 3;
+    if s = 1 then return 2; end;
+    return 3;
   elsif run = 2 then
-    row[0] := 1; row[1] := 1; row[2] := 1;
+    return 1;
   elsif run = 3 then
-    row[0] := 0; row[1] := 3; row[2] := 1;
+    if s = 0 then return 0; end;
+    if s = 1 then return 3; end;
+    return 1;
   elsif run = 4 then
-    row[0] := 2; row[1] := 3; row[2] := 0;
-  else
-    row[0] := 0; row[1] := 0; row[2] := 0;
+    if s = 0 then return 2; end;
+    if s = 1 then return 3; end;
+    return 0;
   end;
-  return row[s];
+  return 0;
 end;
 
 ruleset run: run_t do
@@ -511,8 +719,17 @@ begin
       undefine distance[s];
     end;
     served[s] := false;
+    for u: stream_t do
+      if WEIGHT = 0 & !POST_SERVICE_RULE then
+        waits[s][u] := false;
+      else
+        undefine waits[s][u];
+      end;
+    end;
   end;
   undefine captured;
+  undefine order;
+  undefine judged;
   for sl: slice_t do
     offer[sl].valid := false;
     undefine offer[sl].stream;
@@ -522,6 +739,8 @@ begin
     undefine reader[sl].stream;
     undefine reader[sl].slot;
     undefine reader[sl].beat;
+    hold[sl].active := false;
+    undefine hold[sl].stream;
   end;
   top_pointer := SLICES - 1;
   grant_due := false;
@@ -533,7 +752,7 @@ end;
 ruleset credit_in: stream_input_t; write_in: stream_input_t; round: boolean; control: boolean do
   rule "core_clk edge"
     (credit_in = STREAMS | engine[credit_in].credits < CREDIT_MAX | charged_at_edge(credit_in))
-    & (write_in = STREAMS | engine[write_in].host_credits >= 1)
+    & (write_in = STREAMS | (engine[write_in].host_credits >= 1 & !hold[slice_of(write_in)].active))
     & (!round | phase = 1)
     & (!control | (phase = 2 & CONTROL_FLITS))
   ==>
@@ -549,6 +768,8 @@ ruleset credit_in: stream_input_t; write_in: stream_input_t; round: boolean; con
       frame_tick(round);
     elsif phase = 2 then
       top_pick_and_capture(control);
+    elsif phase = 4 then
+      tree_stage2();
     elsif phase = 5 then
       update_winner();
     end;
@@ -568,10 +789,16 @@ end;
 
 ruleset s: stream_t do
   invariant "flit count matches the stored slots"
-    engine[s].flits = flits_in_slots(s);
+    engine[s].flits = count_slots(s, FULL);
 
-  invariant "host slot credits match the free slots"
-    engine[s].host_credits = free_slots(s);
+  invariant "slot credits are conserved"
+    engine[s].host_credits + held_refills(s) + engine[s].flits = FLIT_SLOTS;
+
+  invariant "host holds no more slot credits than the stream has slots"
+    engine[s].host_credits <= FLIT_SLOTS;
+
+  invariant "a slot is marked as read only while its read is in progress"
+    count_slots(s, READING) = reads_of(s);
 
   liveness "every stream can be served again"
     served[s];
