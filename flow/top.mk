@@ -1,0 +1,49 @@
+THREADS ?= 4
+
+TOP_BUILD = build/txs_top
+TOP_RTL = rtl/txs_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC ?= constraints/txs_top_func.sdc
+TOP_SDC_FILES = $(TOP_SDC) $(wildcard constraints/txs_top.sdc)
+TOP_PERIOD = 1111
+SLICE_VIEWS ?= build/txs_slice/views
+TOP_VIEWS = $(SLICE_VIEWS)/txs_slice.lef $(SLICE_VIEWS)/txs_slice_SS.lib
+# another SLICE_VIEWS folder (a stand-in abstract) is taken as it is
+TOP_VIEW_TARGET = $(if $(filter build/txs_slice/views,$(SLICE_VIEWS)),slice-views)
+TOP_BUMPS = signoff/txs_top.bumps.toml
+TOP_COMMON = flow/top.mk flow/common/stage.sh flow/common/platform.tcl flow/common/checks.tcl
+TOP_ENV = FLOW_DIR=flow BUILD_DIR=$(TOP_BUILD) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS)
+TOP_STAGE = flow/common/stage.sh
+TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place
+
+top-synth:
+	$(TOP_ENV) RTL_FILES="$(TOP_RTL)" CLOCK_PERIOD=$(TOP_PERIOD) STAGE_SETTINGS="$(TOP_PERIOD)" \
+	  $(TOP_STAGE) $(TOP_BUILD)/synth.v $(TOP_BUILD)/logs/synth.log \
+	  $(TOP_COMMON) flow/top/synth.tcl $(TOP_RTL) -- yosys -c flow/top/synth.tcl
+
+top-floorplan: top-synth $(TOP_VIEW_TARGET)
+	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/logs/floorplan.log \
+	  $(TOP_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_VIEWS) \
+	  $(TOP_BUILD)/synth.v.sha256 -- $(TOP_OPENROAD) flow/top/floorplan.tcl
+
+# the bump sources are written beside the grid, because they sit on its M9 straps
+top-pdn: top-floorplan
+	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/logs/pdn.log \
+	  $(TOP_COMMON) flow/top/pdn.tcl $(TOP_BUILD)/floorplan.odb.sha256 -- $(TOP_OPENROAD) flow/top/pdn.tcl
+	$(TOP_STAGE) $(TOP_BUILD)/reports/bumps.txt $(TOP_BUILD)/logs/bumps.log flow/top/bumps.py $(TOP_BUILD)/pdn.odb.sha256 \
+	  -- openroad -python -exit flow/top/bumps.py $(TOP_BUILD)/pdn.odb $(TOP_BUMPS) $(TOP_BUILD)/reports/bumps.txt
+
+top-scan: top-pdn
+	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/scan.odb $(TOP_BUILD)/logs/scan.log \
+	  $(TOP_COMMON) flow/top/scan.tcl flow/common/scan_swap.tcl \
+	  $(TOP_BUILD)/pdn.odb.sha256 -- $(TOP_OPENROAD) flow/top/scan.tcl
+
+top-place: top-scan
+	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/place.odb $(TOP_BUILD)/logs/place.log \
+	  $(TOP_COMMON) flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_SDC_FILES) $(TOP_VIEWS) \
+	  $(TOP_BUILD)/scan.odb.sha256 -- $(TOP_OPENROAD) flow/top/place.tcl
+	PICTURE_DB=$(TOP_BUILD)/place.odb PICTURE=$(TOP_BUILD)/reports/place.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+	  $(TOP_STAGE) $(TOP_BUILD)/reports/place.png $(TOP_BUILD)/logs/place_picture.log \
+	  flow/common/picture.tcl $(TOP_BUILD)/place.odb.sha256 -- openroad -no_init -no_splash -gui flow/common/picture.tcl
+

@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run was made on this repository's flow with 4 to 8 threads, in func mode at SS with ideal clocks unless the record says otherwise. Hold before a clock tree is shown for completeness only. Overflow and DRC come from routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - slice, top
+     - synthesis
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - slice 40,343 cells at 32 streams, 36,961 at 24; top 26,428
+     - r01_trial_synthesis.rst
+   * - r02
+     - slice
+     - placement
+     - +146.2 ps
+     - 0
+     - -7.8 ps
+     - not run
+     - not run
+     - 58% of 102.92 x 178.47 um
+     - r02_slice_place_plan_outline.rst
+   * - r03
+     - top, RTL
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7 of 11 runs passed, then 11 after the fixes
+     - r03_bench_slot_loop.rst
+   * - r04
+     - slice
+     - placement
+     - +138.1 ps
+     - 0
+     - -3.7 ps
+     - not run
+     - not run
+     - 52% of 102.92 x 201.96 um
+     - r04_slice_place_outline.rst
+   * - r05
+     - top
+     - placement
+     - +19.1 ps
+     - 0
+     - +11.2 ps
+     - not run
+     - not run
+     - 495.8 x 270.0 um, own cells 11.9% of the free area
+     - r05_top_place.rst
