@@ -36,7 +36,7 @@ module txs_jtag_driver (
     repeat (count) move(0);
   endtask
 
-  // Shift-IR or Shift-DR, from Run-Test/Idle back to it; data is shifted lsb first
+  // Shift-IR or Shift-DR from Run-Test/Idle and back, lsb first
   task automatic scan(input bit instruction, input int length, input logic [63:0] data_in,
                       output logic [63:0] data_out);
     bit out;

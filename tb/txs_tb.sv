@@ -160,32 +160,9 @@ module txs_tb;
   bit bist_quiet;
   int live_edge;
 
-  function automatic void core_down();
-    core_up = 0;
-    model.core_reset(cycle);
-    host_restart = 1;
-    egress_restart = 1;
-    crd_queue.delete();
-    foreach (host_credit[s]) host_credit[s] = SLOTS;
-  endfunction
-
-  // first live edge: host_ready is high after E5 and nothing is taken before E6
-  always @(posedge core_clk) begin
-    if (core_rst_n && core_edge < 5 && !bist_active && (host_ready || egr_valid || host_free_valid))
-      fail($sformatf("port open at E%0d, before the first live edge", core_edge + 1));
-    if (!core_up && core_rst_n && !bist_active && host_ready && model != null) begin
-      core_up = 1;
-      live_edge = core_edge + 1;
-      model.core_live(cycle);
-    end
-  end
-
-  // no transfer while the core logic is in reset or held by memory BIST
-  always @(posedge core_clk) begin
-    if ((!core_rst_n || bist_quiet) && (host_ready || egr_valid || host_free_valid))
-      fail($sformatf("port open while the core is held: host_ready %b egr_valid %b host_free_valid %b",
-                     host_ready, egr_valid, host_free_valid));
-  end
+  bit trace_frames;
+  bit trace_host;
+  logic [10:0] crd_queue[$];
 
   // host ingress
   int feed[STREAMS];
@@ -297,8 +274,6 @@ module txs_tb;
   longint frame_cycle[$];
   int frame_stream[$];
   bit auto_credit[STREAMS];
-  bit trace_frames;
-  bit trace_host;
 
   localparam int EGRESS_HIGH = 0;
   localparam int EGRESS_RANDOM = 1;
@@ -365,7 +340,6 @@ module txs_tb;
   end
 
   // credit-return partner
-  logic [10:0] crd_queue[$];
   bit crd_run;
   int crd_plan_edge[2];
   logic [10:0] crd_plan_value[2];
@@ -392,6 +366,33 @@ module txs_tb;
         crd_data <= 16'($urandom);
       end
     end
+  end
+
+  function automatic void core_down();
+    core_up = 0;
+    model.core_reset(cycle);
+    host_restart = 1;
+    egress_restart = 1;
+    crd_queue.delete();
+    foreach (host_credit[s]) host_credit[s] = SLOTS;
+  endfunction
+
+  // first live edge: host_ready is high after E5 and nothing is taken before E6
+  always @(posedge core_clk) begin
+    if (core_rst_n && core_edge < 5 && !bist_active && (host_ready || egr_valid || host_free_valid))
+      fail($sformatf("port open at E%0d, before the first live edge", core_edge + 1));
+    if (!core_up && core_rst_n && !bist_active && host_ready && model != null) begin
+      core_up = 1;
+      live_edge = core_edge + 1;
+      model.core_live(cycle);
+    end
+  end
+
+  // no transfer while the core logic is in reset or held by memory BIST
+  always @(posedge core_clk) begin
+    if ((!core_rst_n || bist_quiet) && (host_ready || egr_valid || host_free_valid))
+      fail($sformatf("port open while the core is held: host_ready %b egr_valid %b host_free_valid %b",
+                     host_ready, egr_valid, host_free_valid));
   end
 
   function automatic void give_credits(int s, int count);
@@ -831,6 +832,28 @@ module txs_tb;
     foreach (light[i])
       if (count_frames(light[i], first, first + 1200) == 0) fail($sformatf("stream %0d with WEIGHT 1 starved", light[i]));
     drain(3000);
+
+    // the rotating order alone in each of the other slices, while the round runs out
+    for (int slice = 1; slice < 4; slice++) begin
+      int members[$];
+      for (int number = 0; number < STREAMS_PER_SLICE; number++) begin
+        int s = 32 * slice + number;
+        if (s == spread[slice] || s == paced[slice] || s == heavy) continue;
+        foreach (light[i]) if (light[i] == s) s = -1;
+        if (s < 0) continue;
+        reg_write(stream_ctrl_addr(s), ctrl_word(1, 0, 0, 0));
+        give_credits(s, 15);
+        auto_credit[s] = 1;
+        feed[s] = -1;
+        members.push_back(s);
+      end
+      wait_cycles(150);
+      first = cycle;
+      wait_cycles(600 + FRAME_BEATS);
+      check_rotation(members, first, first + 600, $sformatf("streams with WEIGHT 0 in slice %0d", slice));
+      drain(3000);
+      foreach (members[i]) reg_write(stream_ctrl_addr(members[i]), 32'h0);
+    end
 
     // paced streams start at the next round, when their remainder is first loaded
     foreach (paced[i]) feed[paced[i]] = -1;
