@@ -52,8 +52,8 @@ floorplan-check:
 CI_STEPS = bench-slice bench-top slice-place early-slice slice-views top-synth top-floorplan early-top floorplan-check
 CI_JOBS ?= 4
 
-# mutants join once every bench run passes
-CI_MUTANTS ?= 0
+# mutants run at every landing since the bench first passed
+CI_MUTANTS ?= 1
 ifeq ($(CI_MUTANTS),1)
 CI_STEPS += mutants-slice mutants-top
 endif

@@ -66,3 +66,13 @@ Every run was made on this repository's flow with 4 to 8 threads, in func mode a
      - not run
      - 495.8 x 270.0 um, own cells 11.9% of the free area
      - r05_top_place.rst
+   * - r06
+     - both
+     - own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - each check failed once on a wrong input
+     - r06_own_checks.rst
