@@ -274,6 +274,10 @@ module txs_tb;
   longint frame_cycle[$];
   int frame_stream[$];
   bit auto_credit[STREAMS];
+  bit relay_credit[STREAMS];
+  int relay_spread;
+  longint relay_due[$];
+  int relay_stream[$];
 
   localparam int EGRESS_HIGH = 0;
   localparam int EGRESS_RANDOM = 1;
@@ -319,6 +323,10 @@ module txs_tb;
                      ctrl ? "control" : "stream", s, model.stored(s), model.streams[s].credits);
           if (ctrl) last_control_header = header_cycle;
           if (!ctrl && auto_credit[s]) crd_queue.push_back({7'(s), 4'd1});
+          if (!ctrl && relay_credit[s]) begin
+            relay_due.push_back(cycle + longint'($urandom_range(relay_spread)));
+            relay_stream.push_back(s);
+          end
           frame_beat = 0;
           cut_allowed = 0;
         end
@@ -341,13 +349,21 @@ module txs_tb;
 
   // credit-return partner
   bit crd_run;
+  longint credit_seen[STREAMS];
   int crd_plan_edge[2];
   logic [10:0] crd_plan_value[2];
 
   always @(posedge core_clk) begin
     automatic bit planned = 0;
-    if (crd_valid && core_rst_n && core_edge >= 5 && !bist_active)
+    if (crd_valid && core_rst_n && core_edge >= 5 && !bist_active) begin
       model.credit_return(int'(crd_data[6:0]), int'(crd_data[11:8]), cycle);
+      credit_seen[crd_data[6:0]] = cycle;
+      if (watch_on) begin
+        watch_log_cycle.push_back(cycle);
+        watch_log_stream.push_back(int'(crd_data[6:0]));
+        watch_log_count.push_back(int'(crd_data[11:8]));
+      end
+    end
 
     for (int i = 0; i < 2; i++) begin
       if (core_rst_n && core_edge + 2 == crd_plan_edge[i]) begin
@@ -394,6 +410,200 @@ module txs_tb;
       fail($sformatf("port open while the core is held: host_ready %b egr_valid %b host_free_valid %b",
                      host_ready, egr_valid, host_free_valid));
   end
+
+  // delayed credit returns, one for every frame of a relayed stream
+  always @(posedge core_clk) begin
+    for (int i = relay_due.size() - 1; i >= 0; i--) begin
+      if (relay_due[i] <= cycle) begin
+        crd_queue.push_back({7'(relay_stream[i]), 4'd1});
+        relay_due.delete(i);
+        relay_stream.delete(i);
+      end
+    end
+  end
+
+  // slot watch
+  // Every frame slot shows at egress as a header time, six cycles apart. A stream's eligibility in
+  // the slot is rebuilt from the credit returns sampled at least credit_delay cycles before the
+  // header (measured, since the pick latency is fixed), the frames seen before it, the pacing and
+  // the flits stored.
+  localparam int WATCH_FILL = 0;
+  localparam int WATCH_ORDER = 1;
+  bit watch_on;
+  int watch_mode;
+  string watch_case;
+  int watch_list[$];
+  longint watch_phase;
+  longint credit_delay;
+  longint watch_log_cycle[$];
+  int watch_log_stream[$];
+  int watch_log_count[$];
+  int watch_sent[STREAMS];
+  longint watch_last[STREAMS];
+  int watch_last_local[4];
+  int watch_last_slice;
+  int watch_judged;
+  int watch_crowded;
+  int watch_lost;
+  int watch_unknown;
+
+  task automatic watch_start(string name, int mode, int streams[$]);
+    watch_case = name;
+    watch_mode = mode;
+    watch_list = streams;
+    watch_phase = -1;
+    watch_log_cycle.delete();
+    watch_log_stream.delete();
+    watch_log_count.delete();
+    foreach (watch_sent[s]) begin
+      watch_sent[s] = 0;
+      watch_last[s] = last_frame_of(s);
+    end
+    foreach (watch_last_local[slice]) watch_last_local[slice] = -1;
+    watch_last_slice = -1;
+    for (int i = 0; i < frame_stream.size(); i++) begin
+      if (frame_stream[i] < 0) continue;
+      watch_last_local[frame_stream[i] / LOCAL_NUMBERS] = frame_stream[i] % LOCAL_NUMBERS;
+      watch_last_slice = frame_stream[i] / LOCAL_NUMBERS;
+    end
+    watch_judged = 0;
+    watch_crowded = 0;
+    watch_lost = 0;
+    watch_unknown = 0;
+    foreach (streams[i])
+      if (model.streams[streams[i]].credits != 0) fail($sformatf("case %s: stream %0d starts with credits", name, streams[i]));
+    watch_on = 1;
+  endtask
+
+  // 1 eligible, 0 not, -1 not known (a flit may still be on its way in)
+  function automatic int watch_eligible(int s, longint t);
+    txs_stream st = model.streams[s];
+    int credits = -watch_sent[s];
+    if (!st.enabled) return 0;
+    if (st.qos && st.pace > 1 && watch_last[s] >= 0 && t - watch_last[s] < longint'(FRAME_CYCLES * st.pace)) return 0;
+    foreach (watch_log_cycle[i])
+      if (watch_log_stream[i] == s && watch_log_cycle[i] <= t - credit_delay) credits += watch_log_count[i];
+    if (credits < 1) return 0;
+    if (st.taken.size() == 0) return 0;
+    if (st.taken[0] > t - INGRESS_LATENCY - PICK_LATENCY) return -1;
+    return 1;
+  endfunction
+
+  function automatic int watch_distance(int number, int last, int size);
+    int distance = (number - last + size) % size;
+    return distance == 0 ? size : distance;
+  endfunction
+
+  function automatic void watch_judge(longint t, int winner);
+    int state[$];
+    int eligible = 0;
+    int unknown = 0;
+    foreach (watch_list[i]) begin
+      state.push_back(watch_eligible(watch_list[i], t));
+      if (state[i] == 1) eligible++;
+      if (state[i] < 0) unknown++;
+    end
+
+    if (watch_mode == WATCH_FILL) begin
+      if (eligible == 0) return;
+      watch_judged++;
+      if (eligible > 1) watch_crowded++;
+      if (winner == -3) begin
+        foreach (watch_list[i])
+          if (state[i] == 1) begin
+            fail($sformatf("case %s: frame slot at cycle %0d is empty while stream %0d is eligible (last frame at %0d)",
+                           watch_case, t, watch_list[i], watch_last[watch_list[i]]));
+            break;
+          end
+      end
+      return;
+    end
+
+    // rotating order: per slice from its last served stream, then among slices
+    begin
+      int offer[4] = '{-1, -1, -1, -1};
+      int expected = -3;
+      int best = 5;
+      int slice_eligible[4] = '{0, 0, 0, 0};
+      for (int slice = 0; slice < 4; slice++) begin
+        int nearest = LOCAL_NUMBERS + 1;
+        bit open = 0;
+        foreach (watch_list[i]) begin
+          int s = watch_list[i];
+          int distance;
+          if (s / LOCAL_NUMBERS != slice || state[i] == 0) continue;
+          if (watch_last_local[slice] < 0) open = 1;
+          distance = watch_distance(s % LOCAL_NUMBERS, watch_last_local[slice], LOCAL_NUMBERS);
+          if (distance < nearest) begin
+            nearest = distance;
+            offer[slice] = state[i] < 0 ? -2 : s;
+          end
+          if (state[i] == 1) slice_eligible[slice]++;
+        end
+        if (open || offer[slice] == -2) begin
+          watch_unknown++;
+          return;
+        end
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        int distance = watch_last_slice < 0 ? slice + 1 : watch_distance(slice, watch_last_slice, 4);
+        if (offer[slice] >= 0 && distance < best) begin
+          best = distance;
+          expected = offer[slice];
+        end
+      end
+      if (expected == -3 && winner == -3) return;
+      watch_judged++;
+      foreach (slice_eligible[slice]) if (slice_eligible[slice] > 1) watch_crowded++;
+      foreach (offer[slice]) if (offer[slice] >= 0 && offer[slice] != expected) watch_lost++;
+      if (winner != expected)
+        fail($sformatf("case %s: frame slot at cycle %0d carries %0d, expected stream %0d (last served %0d in its slice)",
+                       watch_case, t, winner == -3 ? -1 : winner, expected,
+                       expected >= 0 ? watch_last_local[expected / LOCAL_NUMBERS] : -1));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (watch_on) begin
+      bit header;
+      int winner;
+      header = egr_valid && egr_ready && egr_sof;
+      winner = -3;
+      if (header) begin
+        winner = egr_data[7] ? -1 : int'(egr_data[6:0]);
+        if (watch_phase < 0) watch_phase = cycle;
+        else if ((cycle - watch_phase) % FRAME_CYCLES != 0)
+          fail($sformatf("case %s: header at cycle %0d off the frame slot grid", watch_case, cycle));
+      end
+      if (!egr_ready) fail($sformatf("case %s: egr_ready low while slots are judged", watch_case));
+      if (watch_phase >= 0 && (cycle - watch_phase) % FRAME_CYCLES == 0) watch_judge(cycle, winner);
+      if (winner >= 0) begin
+        watch_sent[winner]++;
+        watch_last[winner] = cycle;
+        watch_last_local[winner / LOCAL_NUMBERS] = winner % LOCAL_NUMBERS;
+        watch_last_slice = winner / LOCAL_NUMBERS;
+      end
+    end
+  end
+
+  // Cycles from a credit return's sample to the header of the first slot that it counts for, with
+  // the stream holding flits and no other credit. Six returns fall on six phases of the slot.
+  task automatic measure_credit_delay(int s, string name);
+    longint low = -1;
+    longint high = -1;
+    for (int k = 0; k < 6; k++) begin
+      longint delay;
+      wait_cycles(40 + k);
+      give_credits(s, 1);
+      wait_frame_of(s, 400);
+      delay = last_frame_of(s) - credit_seen[s];
+      if (low < 0 || delay < low) low = delay;
+      if (delay > high) high = delay;
+    end
+    credit_delay = high - 5 > low ? high - 5 : low;
+    $display("case %s: credit return to slot header %0d to %0d cycles", name, low, high);
+    if (high - low > 5) $display("case %s: credit latency varies, %0d cycles used", name, credit_delay);
+  endtask
 
   function automatic void give_credits(int s, int count);
     while (count > 0) begin
@@ -866,8 +1076,49 @@ module txs_tb;
     check_spacing(-2, first, first + 1200, FRAME_CYCLES, "four paced streams");
     foreach (paced[i]) check_spacing(paced[i], first, first + 1200, 4 * FRAME_CYCLES, "stream with PACE 4");
     drain(3000);
+    lost_pick_paced_slices(paced);
     check_slots("slice spread");
     check_counters("slice spread");
+  endtask
+
+  // One QOS stream of PACE 2 in each slice, each with flits and one link credit at a time, the
+  // credit coming back a random time after each frame. Two of them often become eligible in the
+  // same pick, so the loser is pending when the next pick captures.
+  task automatic lost_pick_paced_slices(int paced[4]);
+    int errors = model.errors;
+    int members[$];
+    foreach (paced[i]) auto_credit[paced[i]] = 0;
+    wait_cycles(60);
+    foreach (paced[i]) begin
+      feed[paced[i]] = int'(model.streams[paced[i]].credits);
+      reg_write(stream_ctrl_addr(paced[i]), ctrl_word(1, 1, 4, 2));
+      members.push_back(paced[i]);
+    end
+    wait_cycles(600);
+    foreach (paced[i]) feed[paced[i]] = -1;
+    wait_cycles(200);
+    measure_credit_delay(paced[0], "lost_pick_paced_slices");
+    feed[paced[0]] = 0;
+    wait_cycles(100);
+    feed[paced[0]] = int'(model.streams[paced[0]].credits);
+    wait_cycles(100);
+    feed[paced[0]] = -1;
+    wait_cycles(100);
+
+    relay_spread = 30;
+    watch_start("lost_pick_paced_slices", WATCH_FILL, members);
+    foreach (paced[i]) begin
+      relay_credit[paced[i]] = 1;
+      give_credits(paced[i], 1);
+    end
+    wait_cycles(3000);
+    watch_on = 0;
+    foreach (paced[i]) relay_credit[paced[i]] = 0;
+    if (watch_judged < 200 || watch_crowded < 20)
+      fail($sformatf("case lost_pick_paced_slices: only %0d slots with an eligible stream, %0d with two or more", watch_judged, watch_crowded));
+    $display("case lost_pick_paced_slices: %0d slots with an eligible stream, %0d with two or more", watch_judged, watch_crowded);
+    drain(3000);
+    if (model.errors == errors) $display("case lost_pick_paced_slices: pass");
   endtask
 
   task automatic run_paced_idle();
@@ -1112,6 +1363,62 @@ module txs_tb;
     drain(4000);
     check_slots("one slice");
     check_counters("one slice");
+    rotation_late_streams();
+    check_slots("one slice, late streams");
+    check_counters("one slice, late streams");
+  endtask
+
+  // Streams of slice 0 with WEIGHT 0 hold flits and get one link credit at a time, each back a
+  // random time after its frame, so they turn eligible in any order and between the last served
+  // stream and the one in flight. A rival in slice 1 makes the slice's offer lose global picks.
+  // Every slot must carry the stream that the rotating order gives.
+  task automatic rotation_late_streams();
+    int errors = model.errors;
+    int late[8] = '{2, 5, 6, 9, 13, 17, 20, 23};
+    int rival = 40;
+    int members[$];
+    foreach (auto_credit[s]) auto_credit[s] = 0;
+    wait_cycles(60);
+    for (int s = 0; s < STREAMS_PER_SLICE; s++) begin
+      bit kept = 0;
+      foreach (late[i]) if (late[i] == s) kept = 1;
+      if (kept) feed[s] = int'(model.streams[s].credits);
+      else reg_write(stream_ctrl_addr(s), 32'h0);
+    end
+    setup_stream(rival, 0, 0, 0, 0, 0);
+    wait_cycles(1200);
+    foreach (late[i]) begin
+      if (model.streams[late[i]].credits != 0) fail($sformatf("case rotation_late_streams: stream %0d kept its credits", late[i]));
+      feed[late[i]] = -1;
+      members.push_back(late[i]);
+    end
+    feed[rival] = -1;
+    members.push_back(rival);
+    wait_cycles(200);
+    measure_credit_delay(late[0], "rotation_late_streams");
+    feed[late[0]] = 0;
+    wait_cycles(100);
+    feed[late[0]] = int'(model.streams[late[0]].credits);
+    wait_cycles(100);
+    feed[late[0]] = -1;
+    wait_cycles(100);
+
+    relay_spread = 60;
+    watch_start("rotation_late_streams", WATCH_ORDER, members);
+    foreach (members[i]) begin
+      relay_credit[members[i]] = 1;
+      give_credits(members[i], 1);
+    end
+    wait_cycles(3000);
+    watch_on = 0;
+    foreach (members[i]) relay_credit[members[i]] = 0;
+    if (watch_judged < 200 || watch_crowded < 20 || watch_lost < 20)
+      fail($sformatf("case rotation_late_streams: %0d slots judged, %0d with two or more eligible in a slice, %0d offers lost",
+                     watch_judged, watch_crowded, watch_lost));
+    $display("case rotation_late_streams: %0d slots judged, %0d with two or more eligible in a slice, %0d offers lost, %0d not known",
+             watch_judged, watch_crowded, watch_lost, watch_unknown);
+    drain(4000);
+    if (model.errors == errors) $display("case rotation_late_streams: pass");
   endtask
 
   task automatic run_core_reset();
@@ -1122,6 +1429,7 @@ module txs_tb;
     logic [31:0] data;
     bit error;
     flit_t marker;
+    longint restart;
 
     reg_write(ADDR_SCRATCH, 32'h5CA1_AB1E);
     foreach (streams[i]) begin
@@ -1198,11 +1506,28 @@ module txs_tb;
       give_credits(streams[i], 15);
       feed[streams[i]] = -1;
     end
+    restart = cycle;
     wait_cycles(800);
     drain(4000);
+    core_reset_credit_restart(streams, restart);
     check_slots("core reset");
     check_counters("core reset");
     reg_expect(ADDR_SCRATCH, 32'h5CA1_AB1E, "SCRATCH kept through core reset");
+  endtask
+
+  // The partner frees a receive slot as soon as a frame arrives and returns its credit, and has 15
+  // slots a stream after the restart. At rest nothing is in flight, so every stream must hold 15.
+  task automatic core_reset_credit_restart(int streams[6], longint restart);
+    int errors = model.errors;
+    int partner_slots = 15;
+    wait_cycles(40);
+    if (crd_queue.size() != 0) fail("case core_reset_credit_restart: credit returns still queued at rest");
+    foreach (streams[i]) begin
+      int sent = count_frames(streams[i], restart, cycle);
+      stat_expect(streams[i], partner_slots, 0, -1, "case core_reset_credit_restart");
+      if (sent < 8) fail($sformatf("case core_reset_credit_restart: stream %0d sent %0d frames after the restart", streams[i], sent));
+    end
+    if (model.errors == errors) $display("case core_reset_credit_restart: pass");
   endtask
 
   task automatic run_fab_reset();
@@ -1374,6 +1699,47 @@ module txs_tb;
     drain(4000);
     check_slots("after memory BIST");
     check_counters("after memory BIST");
+  endtask
+
+  // The control queue is filled while egress is stopped, so its flits take every pick once egress
+  // runs again. A stream with flits gets one link credit meanwhile and loses the picks up to the
+  // last control flit, so it must fill the slot right after it.
+  task automatic lost_pick_to_control();
+    int lone = 50;
+    int errors = model.errors;
+    reg_write(stream_ctrl_addr(lone), ctrl_word(1, 0, 5, 0));
+    auto_credit[lone] = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      int burst = 13 + trial;
+      int index = -1;
+      longint sampled;
+      longint last_control;
+      feed[lone] = 2 - model.stored(lone);
+      wait_cycles(120);
+      stat_expect(lone, 0, 2, -1, "case lost_pick_to_control before the burst");
+      egr_mode = EGRESS_LOW;
+      wait_cycles(60);
+      for (int i = 0; i < burst; i++) control_feed.push_back(random_flit());
+      wait_cycles(400);
+      if (control_feed.size() != 0) fail("case lost_pick_to_control: control flits not taken with egress stopped");
+      egr_mode = EGRESS_HIGH;
+      wait_frame_of(-1, 400);
+      give_credits(lone, 1);
+      wait_frame_of(lone, 600);
+      sampled = credit_seen[lone];
+      for (int i = frame_stream.size() - 1; i >= 0 && index < 0; i--)
+        if (frame_stream[i] == lone) index = i;
+      last_control = frame_cycle[index - 1];
+      if (frame_stream[index - 1] != -1 || model.control.size() != 0 || control_feed.size() != 0)
+        fail($sformatf("case lost_pick_to_control: stream %0d served at cycle %0d before the control flits ran out", lone, frame_cycle[index]));
+      else if (last_control < sampled + 8 + PICK_LATENCY + FRAME_CYCLES)
+        fail($sformatf("case lost_pick_to_control: burst ended at cycle %0d, too soon after the credit at %0d", last_control, sampled));
+      else if (frame_cycle[index] - last_control != FRAME_CYCLES)
+        fail($sformatf("case lost_pick_to_control: stream %0d lost the pick of the control frame at cycle %0d and was served %0d cycles later",
+                       lone, last_control, frame_cycle[index] - last_control));
+    end
+    reg_write(stream_ctrl_addr(lone), 32'h0);
+    if (model.errors == errors) $display("case lost_pick_to_control: pass");
   endtask
 
   task automatic run_registers_ctrl();
@@ -1554,6 +1920,7 @@ module txs_tb;
     reg_expect(ADDR_CTRLQ, 32'd0, "CTRLQ after the queue emptied");
     drain(4000);
     check_counters("control flits");
+    lost_pick_to_control();
 
     // credits saturate at 255
     reg_write(stream_ctrl_addr(saturated), ctrl_word(1, 0, 1, 0));
@@ -1685,6 +2052,11 @@ module txs_tb;
     last_stall = -1;
     last_control_header = -1;
     foreach (auto_credit[s]) auto_credit[s] = 0;
+    foreach (relay_credit[s]) relay_credit[s] = 0;
+    foreach (credit_seen[s]) credit_seen[s] = -1;
+    relay_spread = 0;
+    watch_on = 0;
+    credit_delay = 0;
     crd_run = 1;
     crd_plan_edge = '{-1, -1};
     core_up = 0;
