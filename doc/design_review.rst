@@ -106,17 +106,17 @@ Each row is a case that was worked through the plan step by step and broke it, w
      - All 24 streams of one slice backlogged with WEIGHT 0. The slice pointer used by pick n+1 was sampled before pick n's service, so the equal-priority streams were served as two interleaved sequences (7, 22, 8, 23, ...) instead of 0, 1, 2, ...
      - minor
      - Tree stage 1 keeps two winners a group, one ordered from the last served stream and one from the stream offered in the pick in flight, and stage 2 chooses between them once the grant is known. At the merge a held stream that lost goes first among equal keys, except after streams that lie between it and the last served stream.
-     - bench run one_slice (order 0, 1, ..., 23, 0) and slice_spread for the order among slices. pick.m does not check the tie-break.
+     - bench run one_slice (order 0, 1, ..., 23, 0), its case rotation_late_streams (streams that become eligible late and offers lost to another slice, every slot compared with the rotating order), slice_spread for the order among slices, and the pick_rotation setup of pick.m with its failing pick_one_order variant.
    * - MR-1
      - Variant pick_post_service of pick.m. A pending stream enters the next pick with its post-service state. A stream with two flits and one credit loses pick n to a control flit, pick n+1 judges it as served with no credit left, and frame n+1 is empty while the stream is eligible.
      - serious
      - The true-state merge of SR-1. The stream is held out of the next pick's tree and judged at the merge with the state that the outcome of its pick leaves.
-     - pick.m (the variant fails as it should). Bench case lost_pick_to_control, a control flit winning pick n against a stream with one credit and frame n+1 checked to carry the stream, is open: not yet in the bench. registers_ctrl sends control flits against backlogged streams with many credits only.
+     - pick.m (the variant fails as it should), and bench case lost_pick_to_control in registers_ctrl: with the control queue full, a stream holding two flits and one credit loses picks to control flits and must be served in the frame right after the last control frame.
    * - MR-2
      - Variant pick_post_service_slices of pick.m. Two QOS streams of P = 2 in two slices, each with flits and one credit, are both pending when pick n+1 captures. The one that lost pick n is judged as served, and frame n+1 is empty.
      - serious
      - The true-state merge of SR-1.
-     - pick.m (the variant fails as it should), and slice_spread, which runs the same fault with four QOS streams of PACE 4, one per slice. Bench case lost_pick_paced_slices, one QOS stream of P = 2 in each slice, is open: not yet in the bench.
+     - pick.m (the variant fails as it should), slice_spread with four QOS streams of PACE 4 one per slice, and bench case lost_pick_paced_slices in slice_spread: one QOS stream of PACE 2 in each slice with one credit at a time, and no frame slot empty while one of them is eligible.
    * - MR-3
      - Variant credit_early_return of credit.m. The link partner returns credits before the block is live. A return sampled during core reset or at E5 is ignored, and its credits are lost for good.
      - serious
@@ -126,4 +126,4 @@ Each row is a case that was worked through the plan step by step and broke it, w
      - Variant credit_link_kept of credit.m. Frames, credit returns and the partner's owed credits are kept across a core reset while the block clears its counter, so credits are lost at every reset and the stream starves after enough of them.
      - serious
      - A core reset resets the credit exchange of every stream. Frames and returns in flight are dropped, and the link partner sends each stream's initial credits again from E6.
-     - credit.m (the variant fails as it should). Bench case core_reset_credit_restart, comparing each stream's STREAM_STAT credits with the partner's free slots less the frames in flight after a reset under traffic, is open: not yet in the bench. core_reset sends the initial credits again after E6 and checks that traffic resumes and that no frame goes out without a credit.
+     - credit.m (the variant fails as it should), and bench case core_reset_credit_restart in core_reset: after a reset under traffic and fresh initial credits from E6, each stream's STREAM_STAT credits equal the partner's free slots once traffic rests, and every stream keeps sending.

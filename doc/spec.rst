@@ -750,11 +750,11 @@ The models take the timing of the pacing counter, the round reload and the prior
    * - pick_post_service
      - a pick with an eligible stream serves nobody
      - Under the post-service rule a stream with two flits and one credit loses pick n to a control flit. Pick n+1 judges it as served, with no credit left, and offers nobody, so frame n+1 is empty.
-     - lost_pick_to_control: a control flit wins pick n against a stream with one credit, and frame n+1 must carry the stream. Not yet in the bench.
+     - lost_pick_to_control: a control flit wins pick n against a stream with one credit, and frame n+1 must carry the stream. In the bench as part of registers_ctrl, with the control queue full so that the stream loses several picks.
    * - pick_post_service_slices
      - a pick with an eligible stream serves nobody
      - Under the post-service rule two QOS streams of P = 2 in two slices, each with flits and one credit, are both pending at pick n+1. The one that lost pick n is judged as served, and frame n+1 is empty (trace below).
-     - lost_pick_paced_slices: one QOS stream of P = 2 in each of u_slice0 to u_slice3, backlogged with credits, and no frame slot may be empty while a stream is eligible. Not yet in the bench. slice_spread runs the same fault with PACE 4.
+     - lost_pick_paced_slices: one QOS stream of P = 2 in each of u_slice0 to u_slice3, backlogged with credits, and no frame slot may be empty while a stream is eligible. In the bench as part of slice_spread, which also runs the same fault with PACE 4.
    * - pick_refill_early
      - slot written while its old flit is still unread
      - Without the hold, a flit that the host sends at once against the slot credit of a served flit is written into that flit's slot while it is read.
@@ -762,7 +762,7 @@ The models take the timing of the pacing counter, the round reload and the prior
    * - pick_one_order
      - slice offer breaks the priority and rotating order
      - Derived from pick_rotation with the earlier tree, which ranks every pick from the last served stream at its capture. After reset the order counts from stream 3. Pick n captures stream 2 alone as eligible and serves it. Streams 0, 1 and 3 are eligible at pick n+1's capture. Ranked from stream 3 at the capture, the tree offers stream 0, whereas the rule, counted from stream 2, gives stream 3.
-     - rotation_late_streams: in one slice with WEIGHT 0, two streams become eligible just after the capture of a pick that serves a stream following them in the rotating order, and the next frame must carry the stream right after the served one. Not yet in the bench. one_slice checks the order with every stream backlogged, where no stream is skipped.
+     - rotation_late_streams: in one slice with WEIGHT 0, two streams become eligible just after the capture of a pick that serves a stream following them in the rotating order, and the next frame must carry the stream right after the served one. In the bench as part of one_slice, which compares every frame slot with the rotating order while streams become eligible late and offers are lost to another slice.
    * - credit_early_return
      - credit return arrives while the block is in reset and is lost
      - The partner returns credits before the block is live. A return sampled during core reset or at E5 is ignored.
@@ -770,7 +770,7 @@ The models take the timing of the pacing counter, the round reload and the prior
    * - credit_link_kept
      - credit conservation
      - Frames, returns and the partner's owed credits are kept across a core reset while the counter is cleared, so credits are lost and the stream starves after enough resets.
-     - core_reset_credit_restart: the partner restarts its credit exchange after E6, and each stream's credits must equal the partner's free slots less the frames in flight. Not yet in the bench. core_reset sends the initial credits again after E6 and checks that traffic resumes, but compares no stream's credits with its partner's free slots.
+     - core_reset_credit_restart: the partner restarts its credit exchange after E6, and each stream's credits must equal the partner's free slots less the frames in flight. In the bench as part of core_reset, which compares each stream's STREAM_STAT credits with the partner's free slots once traffic rests.
 
 .. list-table:: pick_post_service_slices, two QOS streams of P = 2 in two slices
    :header-rows: 1

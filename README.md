@@ -34,7 +34,6 @@ Open items, besides every stage after placement:
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
 | Top scan chains | seven core_clk chains of 1,227 flops, 2% over the plan's about 1,200 |
 | Placed instances | about 185,000 with taps and repair buffers, against about 112,000 planned |
-| Bench cases from the protocol models | lost_pick_to_control, core_reset_credit_restart and rotation_late_streams are not in the bench yet (doc/design_review.rst) |
 
 ## Running
 
