@@ -1135,6 +1135,7 @@ module txs_tb;
     setup_stream(a, 1, 2, 4, 4095, 15);
     feed[c] = -1;
     stat_expect(c, -1, -1, 0, "remainder before the first round");
+    last_slice_priority(a);
 
     // C sends RESV flits at the round start and no more
     boundary = model.live_cycle + ((cycle - model.live_cycle) / ROUND_CYCLES + 1) * ROUND_CYCLES;
@@ -1172,10 +1173,117 @@ module txs_tb;
       fail($sformatf("PACE 4 stream sent %0d flits in a round", count_frames(a, first, first + ROUND_CYCLES)));
     check_spacing(-2, first, first + ROUND_CYCLES, 4 * FRAME_CYCLES, "PACE 4 alone");
     drain(3000);
+    last_slice_pacing();
     check_slots("paced idle");
     check_counters("paced idle");
     reg_read(ADDR_ROUND, data);
     if (data[31:16] < 2) fail($sformatf("ROUND counts %0d rounds after two round starts", data[31:16]));
+  endtask
+
+  // Before the first round start no QOS stream has a remainder, so the streams of the last slice
+  // hold flits without being served. Their priorities grow by WEIGHT every frame slot from the
+  // first flit and saturate, and a disable then returns the slot credit of every stored flit.
+  task automatic last_slice_priority(int paced);
+    int held[STREAMS_PER_SLICE];
+    int reports[STREAMS_PER_SLICE];
+    longint arrival[STREAMS_PER_SLICE];
+    longint latest = 0;
+    longint saturation;
+    int timeout = 1500;
+    bit filled = 0;
+    logic [31:0] data;
+
+    for (int n = 0; n < STREAMS_PER_SLICE; n++) begin
+      int s = 3 * LOCAL_NUMBERS + n;
+      reg_write(stream_resv_addr(s), 32'd4095);
+      reg_write(stream_ctrl_addr(s), ctrl_word(1, 1, 255, 0));
+      held[n] = 1 + n % SLOTS;
+      feed[s] = held[n];
+    end
+    while (!filled && timeout > 0) begin
+      @(posedge core_clk);
+      timeout--;
+      filled = 1;
+      for (int n = 0; n < STREAMS_PER_SLICE; n++)
+        if (model.stored(3 * LOCAL_NUMBERS + n) != held[n]) filled = 0;
+    end
+    if (!filled) fail("case last_slice_priority: the host could not fill the last slice");
+    for (int n = 0; n < STREAMS_PER_SLICE; n++) begin
+      int s = 3 * LOCAL_NUMBERS + n;
+      arrival[n] = model.streams[s].taken.size() > 0 ? model.streams[s].taken[0] : cycle;
+      if (arrival[n] > latest) latest = arrival[n];
+    end
+
+    // growth, read while every priority is between 8,192 and saturation
+    while (cycle < latest + 300) @(posedge core_clk);
+    for (int n = 0; n < STREAMS_PER_SLICE; n++) begin
+      int s = 3 * LOCAL_NUMBERS + n;
+      longint start = cycle;
+      longint low;
+      longint high;
+      reg_read(stream_prio_addr(s), data);
+      low = (start - arrival[n]) / FRAME_CYCLES - 8;
+      high = (cycle - arrival[n]) / FRAME_CYCLES + 2;
+      if (data[31:16] != 0 || data[15:0] <= 8192 || data[15:0] % 255 != 0
+          || longint'(data[15:0]) < 255 * low || longint'(data[15:0]) > 255 * high)
+        fail($sformatf("case last_slice_priority: stream %0d priority %0d after %0d to %0d cycles with WEIGHT 255",
+                       s, data, start - arrival[n], cycle - arrival[n]));
+    end
+
+    // saturation
+    saturation = latest + FRAME_CYCLES * (65535 / 255 + 1) + 2 * INGRESS_LATENCY;
+    while (cycle < saturation) @(posedge core_clk);
+    for (int n = 0; n < STREAMS_PER_SLICE; n++)
+      reg_expect(stream_prio_addr(3 * LOCAL_NUMBERS + n), 32'd65535, "case last_slice_priority: saturated priority");
+
+    // disable with stored flits
+    for (int n = 0; n < STREAMS_PER_SLICE; n++) begin
+      int s = 3 * LOCAL_NUMBERS + n;
+      stat_expect(s, -1, held[n], -1, "case last_slice_priority: flits stored before the disable");
+      reports[n] = free_reports[s];
+      reg_write(stream_ctrl_addr(s), ctrl_word(0, 1, 255, 0));
+    end
+    wait_cycles(200);
+    for (int n = 0; n < STREAMS_PER_SLICE; n++) begin
+      int s = 3 * LOCAL_NUMBERS + n;
+      if (free_reports[s] - reports[n] != held[n] || host_credit[s] != SLOTS)
+        fail($sformatf("case last_slice_priority: disabled stream %0d returned %0d slot credits for %0d flits",
+                       s, free_reports[s] - reports[n], held[n]));
+      stat_expect(s, -1, 0, -1, "case last_slice_priority: after the disable");
+      reg_write(stream_ctrl_addr(s), s == paced ? ctrl_word(1, 1, 2, 4) : ctrl_word(1, 1, 2, 0));
+    end
+    if (cycle >= model.live_cycle + ROUND_CYCLES - 600)
+      fail("case last_slice_priority: ran into the first round start");
+  endtask
+
+  // With one PACE above the slice's stream count and every stream backlogged, pacing alone
+  // spaces the service of each local number, and the spare picks stay empty.
+  task automatic last_slice_pacing();
+    localparam int PACE = 28;
+    longint first;
+    for (int n = 0; n < STREAMS_PER_SLICE; n++) begin
+      int s = 3 * LOCAL_NUMBERS + n;
+      reg_write(stream_ctrl_addr(s), ctrl_word(1, 1, 2, PACE));
+      give_credits(s, 15);
+      auto_credit[s] = 1;
+      feed[s] = -1;
+    end
+    wait_cycles(2 * PACE * FRAME_CYCLES);
+    first = cycle;
+    wait_cycles(5 * PACE * FRAME_CYCLES + PICK_LATENCY);
+    for (int n = 0; n < STREAMS_PER_SLICE; n++) begin
+      int s = 3 * LOCAL_NUMBERS + n;
+      check_spacing(s, first, first + 5 * PACE * FRAME_CYCLES, PACE * FRAME_CYCLES, "case last_slice_pacing");
+      if (count_frames(s, first, first + 5 * PACE * FRAME_CYCLES) < 4)
+        fail($sformatf("case last_slice_pacing: stream %0d with PACE %0d sent %0d frames in %0d slots",
+                       s, PACE, count_frames(s, first, first + 5 * PACE * FRAME_CYCLES), 5 * PACE));
+    end
+    if (count_frames(-2, first, first + 5 * PACE * FRAME_CYCLES) > 5 * STREAMS_PER_SLICE)
+      fail("case last_slice_pacing: more frames than PACE allows");
+    foreach (auto_credit[s]) if (s >= 3 * LOCAL_NUMBERS) auto_credit[s] = 0;
+    drain(3000);
+    for (int n = 0; n < STREAMS_PER_SLICE; n++)
+      reg_write(stream_ctrl_addr(3 * LOCAL_NUMBERS + n), 32'h0);
   endtask
 
   task automatic run_alternate_ends();
