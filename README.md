@@ -25,6 +25,8 @@ Figures are from commit b4a7531 unless a row says otherwise. Runs are described 
 | Top cells of its own | 12,000 planned | 26,344 | r01 |
 | Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | not run | |
 | Scan and memory BIST on final netlists | pass in simulation | not run (no final netlists yet); BIST passes on the RTL (bench run bist_tap) | |
+| Bench mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 | CI |
+| Bench coverage | 90% of lines and branches (from RTL freeze) | top 99.6% of lines, 98.9% of branches; not yet in CI | bench |
 | Sign-off | SIGNOFF PASS at both levels | not run whole; lock, design and bench pass, `--early` gives PARTIAL on both levels | CI |
 
 Open items, besides every stage after placement:
@@ -33,6 +35,7 @@ Open items, besides every stage after placement:
 | --- | --- |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
 | Top scan chains | seven core_clk chains of 1,227 flops, 2% over the plan's about 1,200 |
+| Mutant survivors | slice: the pacing clear in the cycle after a stream's own service, the pending flag never set, one refill-lookup bit, and the reload-service collision that no input reaches from the top's ports; top: three over all modules (a tree rank bit, the distributor's stream check, a free-arbiter order bit) and three in control logic |
 | Placed instances | about 185,000 with taps and repair buffers, against about 112,000 planned |
 
 ## Running
