@@ -530,7 +530,7 @@ Top port budgets
      - this specification
    * - scan_in, scan_out
      - in, out
-     - core_clk (chains 0 to 30), fab_clk (chain 31)
+     - core_clk (chains 0 to 31), fab_clk (chain 32)
      - 20% of the period, 2 ns in shift
      - this specification
 
@@ -560,7 +560,7 @@ The slices stand 10 um apart, the most that the requirements allow. Top signals 
 Scan chains
 ~~~~~~~~~~~
 
-The ports carry 32 chains. Chains 0 to 23 are the slices' (six each, slice s owns chains 6s to 6s+5), 24 to 30 the top's core_clk flops and 31 the top's fab_clk flops. The plan holds a chain to about 1,200 flops. A slice's 5,403 flops give about 900 a chain. The top's own logic holds about 8,700 flops, so seven core_clk chains would hold about 1,230 each, more than the plan allows. The number of the top's chains is therefore open, and it is settled when the chains are stitched. At 100 MHz a chain of 1,230 flops shifts in 12.3 us.
+The ports carry 33 chains. Chains 0 to 23 are the slices' (six each, slice s owns chains 6s to 6s+5), 24 to 31 the top's core_clk flops and 32 the top's fab_clk flops. The plan holds a chain to about 1,200 flops. A slice's 5,403 flops give about 900 a chain. The top's own logic holds about 8,700 flops, of which about 8,590 are in core_clk. Seven core_clk chains held 1,227 flops each at the first placement (its chain report), so an eighth chain was added, which gives about 1,074 a chain. At 100 MHz a chain of 1,074 flops shifts in 10.7 us.
 
 Floorplan
 ---------

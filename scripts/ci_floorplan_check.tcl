@@ -246,10 +246,23 @@ proc setting {folder pattern} {
 set slice_flow [expr {[info exists ::env(SLICE_FLOW)] ? $::env(SLICE_FLOW) : "flow/slice"}]
 set top_flow [expr {[info exists ::env(TOP_FLOW)] ? $::env(TOP_FLOW) : "flow/top"}]
 set slice_layers [setting $slice_flow {^\s*set_routing_layers\s.*-signal\s+(\S+)}]
-set top_layers [setting $top_flow {^\s*set_routing_layers\s.*-signal\s+(\S+)}]
 set slice_target [setting $slice_flow {^\s*set\s+utilization\s+(\S+)}]
 judge "slice flow layers" [expr {$slice_layers eq "M1-M6"}] "signal routing on {$slice_layers} in $slice_flow, plan M1-M6"
-judge "top flow layers" [expr {$top_layers eq "M1-M7"}] "signal routing on {$top_layers} in $top_flow, plan M1-M7"
+
+# every stage of the top routes signals and clocks within M1 to M7, up to M7
+set top_ranges {}
+foreach script [lsort [glob -nocomplain $top_flow/*.tcl]] {
+  set file [open $script]
+  foreach line [regexp -all -inline -line {^\s*set_routing_layers\s.*$} [read $file]] {
+    foreach {match kind range} [regexp -all -inline -- {-(signal|clock)\s+(\S+)} $line] {
+      lappend top_ranges "[file tail $script] $kind $range"
+    }
+  }
+  close $file
+}
+set top_wrong [lmap entry $top_ranges {expr {[regexp {^M[1-7]-M7$} [lindex $entry 2]] ? [continue] : $entry}}]
+judge "top flow layers" [expr {[llength $top_ranges] > 0 && [llength $top_wrong] == 0}] \
+  "[llength $top_ranges] routing layer settings in $top_flow, plan up to M7 [join $top_wrong {, }]"
 judge "slice flow utilization" [expr {[string is double -strict $slice_target] && abs($slice_target - 0.54) < 0.005}] \
   "outline sized for {$slice_target} in $slice_flow, plan 0.54"
 
@@ -408,10 +421,22 @@ if {$top_db eq ""} {
   check_pin_sides top $block {host_* north {} egr_* south {} crd_* south {} core_clk south {} ahb_* west {} tap_* west {} scan_* west {} fab_clk west {} *_rst_n west {}}
   check_pin_layers top $block M7
 
-  # the top's chains are stitched at placement, and run through the slices; its seven core_clk chains
-  # hold about 1,230 flops each, which the plan's 'about 1,200' allows up to 1,250
+  # the top's chains are stitched at placement, and run through the slices
   if {[file tail $top_db] eq "place.odb"} {
-    check_scan top $block 1250
+    check_scan top $block 1200
+
+    # a synchronizer's first stage stays out of every chain, so none can end on one
+    set first_stages {}
+    foreach bterm [$block getBTerms] {
+      if {![string match scan_in* [$bterm getName]]} continue
+      foreach flop [lindex [trace_chain $bterm] 0] {
+        if {[regexp {(^|\.)meta_q(\\?\[\d+\\?\])*_reg$} [$flop getName]]} {
+          lappend first_stages "[$bterm getName] holds [$flop getName]"
+        }
+      }
+    }
+    judge "top chain synchronizers" [expr {[llength $first_stages] == 0}] \
+      "[llength $first_stages] synchronizer first stages in chains [join [lrange $first_stages 0 3] {, }]"
   } else {
     puts "floorplan: top scan chains not judged, because $top_db comes before placement"
   }
