@@ -6,6 +6,7 @@ export THREADS
 
 include $(wildcard flow/*.mk)
 include $(wildcard model/model.mk)
+include $(wildcard scripts/*.mk)
 
 EARLY_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
@@ -17,10 +18,10 @@ SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
 bench: bench-slice bench-top
 
 bench-slice:
-	$(SIGNOFF) signoff/txs_slice.toml --only lock,design,bench --out build/signoff-bench/txs_slice
+	$(SIGNOFF) signoff/txs_slice.toml --only lock,design,bench,coverage --out build/signoff-bench/txs_slice
 
 bench-top:
-	$(SIGNOFF) signoff/txs_top.toml --only lock,design,bench --out build/signoff-bench/txs_top
+	$(SIGNOFF) signoff/txs_top.toml --only lock,design,bench,coverage --out build/signoff-bench/txs_top
 
 mutants: mutants-slice mutants-top
 
