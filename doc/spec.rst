@@ -288,7 +288,7 @@ The slot credit of a served flit is owed at its service, when the engine applies
 Control queue
 ~~~~~~~~~~~~~
 
-Control beats go from the skid buffer to the control queue, a 64x256 SRAM used as a ring of 16 flits of four beats. The distributor counts the free entries of the queue, including the beats in transit to it, and lets a control beat leave the skid buffer only when an entry is free for it. Otherwise the beat is held, the skid buffer fills and host_ready falls, so a control flit is never lost or overwritten. Stream beats behind a held control beat wait too. A flit becomes eligible for a pick when its four beats are in the queue, and CTRLQ reads the number of such flits. Control flits leave in the order in which they were written.
+Control beats go from the skid buffer to the control queue, a 64x256 SRAM used as a ring of 16 flits of four beats. The distributor counts the free entries of the queue, including the beats in transit to it, and lets a control beat leave the skid buffer only when an entry is free for it and the framer is not reading the queue in the next cycle. Otherwise the beat is held, the skid buffer fills and host_ready falls, so a control flit is never lost or overwritten. Stream beats behind a held control beat wait too. A flit becomes eligible for a pick when its four beats are in the queue, and CTRLQ reads the number of such flits. Control flits leave in the order in which they were written.
 
 Credit decoder
 ~~~~~~~~~~~~~~
@@ -658,17 +658,17 @@ The self-checking bench txs_tb instantiates txs_top as dut and runs once per plu
    * - workload
      - all 96 valid streams eligible, full-rate ingress and egr_ready high, prints FIGURE cycles_per_flit (at most 6.0), and is the power workload of both levels
    * - single_stream
-     - one backlogged stream alone fills every frame slot (6.00 cycles per flit), which checks the slot loop
+     - one backlogged stream alone fills every frame slot (6.00 cycles per flit), which checks the slot loop. One stream per slice with one slot credit in use is served every fourth slot. A stream that holds four flits and gets one link credit stores the refill of the slot being read
    * - slice_spread
      - one backlogged stream per slice fills every frame and the slices take turns in order, then four QOS streams of PACE 4, one per slice, fill every frame and are each served every fourth frame
    * - paced_idle
-     - paced QOS streams on an idle port, PACE 4 alone gives 512 frames a round and PACE 2 one every second slot, RESV bounds the flits a round
+     - paced QOS streams on an idle port, PACE 4 alone gives 512 frames a round and PACE 2 one every second slot, RESV bounds the flits a round. QOS streams with RESV 0 are never served across two round starts, and each local number of u_slice3 alone with PACE 2 is served in every second slot
    * - alternate_ends
      - winners alternate between u_slice0 and u_slice3, every egress beat checked against the model, frames back to back
    * - disable_overfill
-     - a fifth flit without a credit is discarded and counted, a stream holding four flits is disabled under traffic and returns each slot credit once, a stream is disabled while its flit is in a pick, flits held at a disable are dropped without a count, a flit to a disabled stream is counted and returns its credit, link credits survive disable and enable
+     - a fifth flit without a credit is discarded and counted, a stream holding four flits is disabled under traffic and returns each slot credit once, a stream is disabled while its flit is in a pick, flits held at a disable are dropped without a count, a flit to a disabled stream is counted and returns its credit, link credits survive disable and enable. Flits for the disabled streams of each slice return their slot credits in round-robin order
    * - one_slice
-     - all traffic in the 24 streams of u_slice0 with WEIGHT 0, served in the order 0, 1, ..., 23, 0, at most 6.0 cycles per flit
+     - all traffic in the 24 streams of u_slice0 with WEIGHT 0, served in the order 0, 1, ..., 23, 0, at most 6.0 cycles per flit. In every slice, each group of four streams turns eligible in one pick and leaves in the rotating order from the last served stream, and late streams are checked in all four slices
    * - core_reset
      - core_rst_n pulsed under host traffic and credit returns, ports fall in the cycle the reset arrives, a beat and a credit return at E6 are taken and a credit return at E5 is not, fab registers keep their values, a core-register access during reset gets ERROR
    * - fab_reset
@@ -676,7 +676,7 @@ The self-checking bench txs_tb instantiates txs_top as dut and runs once per plu
    * - bist_tap
      - IDCODE, BIST entered under the peak workload, tap_trst_n in mid-March, traffic after the abort, a full BIST run with no FAIL bit, traffic after exit
    * - registers_ctrl
-     - the register map, registers of invalid streams reading 0, ERROR responses, control flits in order and ahead of streams, the control queue filled while egr_ready is low with no flit lost, credit saturation and zero credits
+     - the register map, registers of invalid streams reading 0, ERROR responses, control flits in order and ahead of streams, the control queue filled while egr_ready is low with no flit lost, credit saturation and zero credits. Writes to u_slice0's stream registers leave u_slice3's unchanged, and a read leaves a register as it was
 
 The runs must finish together in under 40 s in Verilator. They are kept short because mutant and gate runs repeat them. A four-state simulation in Icarus, in which no control output is unknown after reset, runs on the netlists at sign-off.
 

@@ -167,6 +167,7 @@ module txs_tb;
   // host ingress
   int feed[STREAMS];
   int host_credit[STREAMS];
+  int host_window[STREAMS];
   int free_reports[STREAMS];
   flit_t control_feed[$];
   int overfill_stream;
@@ -175,6 +176,37 @@ module txs_tb;
   bit host_restart;
   int host_pointer;
   int first_accept_edge;
+
+  // Order of slot credits within a slice. A flit for a disabled stream owes its slot credit once
+  // its beat 0 has been decided, which ORDER_LAG cycles after its last beat certainly covers. The
+  // slice's round robin must never pass over a stream that certainly owes one.
+  localparam longint ORDER_LAG = 24;
+  bit order_on;
+  longint order_sent[STREAMS][$];
+  int order_reported[STREAMS];
+  int order_last[4];
+  int order_checked;
+
+  function automatic void order_report(int s);
+    int slice = s / LOCAL_NUMBERS;
+    int last = order_last[slice];
+    if (last >= 0) begin
+      for (int step = 1; step < LOCAL_NUMBERS; step++) begin
+        int skipped = slice * LOCAL_NUMBERS + (last % LOCAL_NUMBERS + step) % LOCAL_NUMBERS;
+        int owed = -order_reported[skipped];
+        if (skipped == s) break;
+        foreach (order_sent[skipped][i]) if (order_sent[skipped][i] <= cycle - ORDER_LAG) owed++;
+        if (owed > 0) begin
+          fail($sformatf("case refused_report_order: slot credit of stream %0d follows stream %0d and passes over stream %0d, which owed one",
+                         s, last, skipped));
+          break;
+        end
+      end
+      order_checked++;
+    end
+    order_last[slice] = s;
+    order_reported[s]++;
+  endfunction
 
   bit host_busy;
   bit host_hold_off;
@@ -209,7 +241,7 @@ module txs_tb;
     current_overfill = 0;
     for (int i = 0; i < STREAMS; i++) begin
       int s = (host_pointer + i) % STREAMS;
-      if (feed[s] != 0 && host_credit[s] > 0) begin
+      if (feed[s] != 0 && host_credit[s] > SLOTS - host_window[s]) begin
         host_credit[s]--;
         if (feed[s] > 0) feed[s]--;
         host_pointer = (s + 1) % STREAMS;
@@ -228,6 +260,7 @@ module txs_tb;
       free_reports[s]++;
       if (trace_host) $display("cycle %0d: slot credit back for stream %0d", cycle, s);
       if (host_credit[s] > SLOTS) fail($sformatf("slot credit of stream %0d returned with all four slots free", s));
+      if (order_on) order_report(s);
     end
 
     host_hold_off = 0;
@@ -239,6 +272,7 @@ module txs_tb;
       if (first_accept_edge < 0) first_accept_edge = core_edge + 1;
       if (current_beat == 3) begin
         model.host_flit(current_stream, current_ctrl, current_flit, current_overfill, cycle);
+        if (order_on && !current_ctrl) order_sent[current_stream].push_back(cycle);
         if (trace_host) $display("cycle %0d: last beat of a %s flit for stream %0d taken", cycle, current_ctrl ? "control" : "stream", current_stream);
         host_busy = 0;
       end else begin
@@ -352,6 +386,8 @@ module txs_tb;
   longint credit_seen[STREAMS];
   int crd_plan_edge[2];
   logic [10:0] crd_plan_value[2];
+  longint crd_timed_cycle[$];
+  logic [10:0] crd_timed_value[$];
 
   always @(posedge core_clk) begin
     automatic bit planned = 0;
@@ -373,7 +409,12 @@ module txs_tb;
       end
     end
     if (!planned) begin
-      if (crd_run && crd_queue.size() > 0) begin
+      if (crd_run && crd_timed_cycle.size() > 0 && crd_timed_cycle[0] <= cycle + 1) begin
+        automatic logic [10:0] entry = crd_timed_value.pop_front();
+        void'(crd_timed_cycle.pop_front());
+        crd_valid <= 1;
+        crd_data <= {4'($urandom), entry[3:0], 1'($urandom), entry[10:4]};
+      end else if (crd_run && crd_queue.size() > 0) begin
         automatic logic [10:0] entry = crd_queue.pop_front();
         crd_valid <= 1;
         crd_data <= {4'($urandom), entry[3:0], 1'($urandom), entry[10:4]};
@@ -772,6 +813,18 @@ module txs_tb;
     end
   endfunction
 
+  // until the host has filled every slot of the listed streams
+  task automatic wait_filled(int streams[$], int timeout);
+    bit filled = 0;
+    while (!filled && timeout > 0) begin
+      @(posedge core_clk);
+      timeout--;
+      filled = 1;
+      foreach (streams[i]) if (model.stored(streams[i]) != SLOTS) filled = 0;
+    end
+    if (!filled) fail("the host could not fill the slots of the streams without link credits");
+  endtask
+
   task automatic stop_feeding();
     foreach (feed[s]) feed[s] = 0;
   endtask
@@ -997,7 +1050,66 @@ module txs_tb;
     drain(3000);
     check_slots("single stream");
     stat_expect(s, int'(model.streams[s].credits), 0, 0, "single stream");
+    single_slot_loop();
+    refill_last_credit();
+    check_slots("single stream, one slot");
     check_counters("single stream");
+  endtask
+
+  // A stream in each slice holds four flits and gets one link credit. The host refills the served
+  // slot at once, while its flit is read, and the stream has no further service to wait for. The
+  // refill must be stored once that one read has ended.
+  task automatic refill_last_credit();
+    int errors = model.errors;
+    int streams[$] = '{4, 36, 68, 100};
+    foreach (streams[i]) begin
+      setup_stream(streams[i], 0, 9, 0, 0, 0);
+      feed[streams[i]] = -1;
+    end
+    wait_filled(streams, 600);
+    foreach (streams[i]) give_credits(streams[i], 1);
+    wait_cycles(200);
+    foreach (streams[i]) stat_expect(streams[i], 0, SLOTS, -1, "case refill_last_credit");
+    foreach (streams[i]) begin
+      feed[streams[i]] = 0;
+      give_credits(streams[i], SLOTS);
+    end
+    drain(2000);
+    foreach (streams[i]) reg_write(stream_ctrl_addr(streams[i]), 32'h0);
+    if (model.errors == errors) $display("case refill_last_credit: pass");
+  endtask
+
+  // The host keeps one slot credit of a stream in use and sends each flit as the credit of the one
+  // before comes back, so every refill targets the slot that is still being read. The refill must
+  // be counted by the capture four picks after the service, which puts the frames 24 cycles apart.
+  task automatic single_slot_loop();
+    int errors = model.errors;
+    int streams[4] = '{6, 38, 70, 102};
+    foreach (streams[i]) begin
+      int s = streams[i];
+      longint first;
+      int timeout = 600;
+      if (!model.streams[s].enabled) setup_stream(s, 0, 9, 0, 0, 15);
+      host_window[s] = 1;
+      feed[s] = 12;
+      wait_frame_of(s, 600);
+      first = cycle;
+      while (count_frames(s, first, cycle + 1) < 10 && timeout > 0) begin
+        @(posedge core_clk);
+        timeout--;
+      end
+      if (timeout == 0) fail($sformatf("case single_slot_loop: stream %0d with one slot in use stalled", s));
+      check_spacing(s, first, cycle + 1, 4 * FRAME_CYCLES, "case single_slot_loop");
+      timeout = 600;
+      while ((model.stored(s) != 0 || host_busy) && timeout > 0) begin
+        @(posedge core_clk);
+        timeout--;
+      end
+      wait_cycles(int'(PICK_LATENCY));
+      if (model.stored(s) != 0) fail($sformatf("case single_slot_loop: stream %0d kept %0d flits", s, model.stored(s)));
+      host_window[s] = SLOTS;
+    end
+    if (model.errors == errors) $display("case single_slot_loop: pass");
   endtask
 
   task automatic run_slice_spread();
@@ -1137,6 +1249,16 @@ module txs_tb;
     stat_expect(c, -1, -1, 0, "remainder before the first round");
     last_slice_priority(a);
 
+    // QOS streams of u_slice0 with RESV 0 hold a flit through every round start and are never
+    // served. Their priority saturates, so a wrong reload would win the pick.
+    for (int s = 0; s < STREAMS_PER_SLICE; s++) begin
+      reg_write(stream_ctrl_addr(s), ctrl_word(1, 1, 255, 0));
+      give_credits(s, 2);
+      feed[s] = 1;
+    end
+    if (cycle >= model.live_cycle + ROUND_CYCLES - 2400)
+      fail("case unreserved_round_start: streams with RESV 0 set up too close to the round start");
+
     // C sends RESV flits at the round start and no more
     boundary = model.live_cycle + ((cycle - model.live_cycle) / ROUND_CYCLES + 1) * ROUND_CYCLES;
     while (cycle < boundary + PICK_LATENCY + FIRST_PICK + 120) @(posedge core_clk);
@@ -1174,10 +1296,41 @@ module txs_tb;
     check_spacing(-2, first, first + ROUND_CYCLES, 4 * FRAME_CYCLES, "PACE 4 alone");
     drain(3000);
     last_slice_pacing();
+    pace_each_local();
+    for (int s = 0; s < STREAMS_PER_SLICE; s++) begin
+      if (count_frames(s, 0, cycle) != 0)
+        fail($sformatf("case unreserved_round_start: QOS stream %0d with RESV 0 sent %0d frames", s, count_frames(s, 0, cycle)));
+      stat_expect(s, -1, 1, 0, "case unreserved_round_start");
+    end
     check_slots("paced idle");
     check_counters("paced idle");
     reg_read(ADDR_ROUND, data);
     if (data[31:16] < 2) fail($sformatf("ROUND counts %0d rounds after two round starts", data[31:16]));
+  endtask
+
+  // Each local number of the last slice alone on the port with PACE 2 and three flits. The frames
+  // fall in every second slot, never in two slots in a row.
+  task automatic pace_each_local();
+    int errors = model.errors;
+    for (int n = 0; n < STREAMS_PER_SLICE; n++) begin
+      int s = 3 * LOCAL_NUMBERS + n;
+      reg_write(stream_ctrl_addr(s), ctrl_word(1, 1, 2, 2));
+      if (model.streams[s].credits < 3) give_credits(s, 3);
+    end
+    wait_cycles(int'(APPLY_LATENCY + PICK_LATENCY));
+    for (int n = 0; n < STREAMS_PER_SLICE; n++) begin
+      int s = 3 * LOCAL_NUMBERS + n;
+      longint first = cycle;
+      int timeout = 400;
+      feed[s] = 3;
+      while (count_frames(s, first, cycle + 1) < 3 && timeout > 0) begin
+        @(posedge core_clk);
+        timeout--;
+      end
+      if (timeout == 0) fail($sformatf("case pace_each_local: stream %0d sent %0d of 3 frames", s, count_frames(s, first, cycle + 1)));
+      check_spacing(s, first, cycle + 1, 2 * FRAME_CYCLES, "case pace_each_local");
+    end
+    if (model.errors == errors) $display("case pace_each_local: pass");
   endtask
 
   // Before the first round start no QOS stream has a remainder, so the streams of the last slice
@@ -1366,6 +1519,7 @@ module txs_tb;
     longint first;
     int reports[4];
 
+    refused_report_order();
     foreach (busy[i]) begin
       setup_stream(busy[i], 0, 3, 0, 0, 15);
       feed[busy[i]] = -1;
@@ -1453,10 +1607,52 @@ module txs_tb;
     check_counters("disable and overfill");
   endtask
 
+  // The host sends flits to the disabled streams of one slice at a time. They arrive one every four
+  // cycles, faster than the slice hands out slot credits, so owed credits queue up in the slice and
+  // its round robin alone decides their order.
+  task automatic refused_report_order();
+    int errors = model.errors;
+    int queued = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      int targets[$];
+      int timeout = 3000;
+      bit settled = 0;
+      for (int n = 0; n < STREAMS_PER_SLICE; n++) begin
+        int s = slice * LOCAL_NUMBERS + n;
+        if (!model.streams[s].enabled && model.stored(s) == 0 && model.streams[s].disable_cycle < 0) targets.push_back(s);
+      end
+      foreach (order_sent[s]) order_sent[s].delete();
+      foreach (order_reported[s]) order_reported[s] = 0;
+      foreach (order_last[i]) order_last[i] = -1;
+      order_on = 1;
+      foreach (targets[i]) feed[targets[i]] = -1;
+      for (int step = 0; step < 500; step++) begin
+        int owed = 0;
+        @(posedge core_clk);
+        foreach (targets[i]) owed += order_sent[targets[i]].size() - order_reported[targets[i]];
+        if (owed > queued) queued = owed;
+      end
+      foreach (targets[i]) feed[targets[i]] = 0;
+      while (!settled && timeout > 0) begin
+        @(posedge core_clk);
+        timeout--;
+        settled = !host_busy;
+        foreach (targets[i]) if (host_credit[targets[i]] != SLOTS) settled = 0;
+      end
+      order_on = 0;
+      if (!settled) fail($sformatf("case refused_report_order: slot credits of slice %0d not all returned", slice));
+    end
+    $display("case refused_report_order: %0d reports checked, up to %0d flits owed at once", order_checked, queued);
+    if (order_checked < 300 || queued < 8)
+      fail($sformatf("case refused_report_order: %0d reports checked, at most %0d owed at once", order_checked, queued));
+    if (model.errors == errors) $display("case refused_report_order: pass");
+  endtask
+
   task automatic run_one_slice();
     real rate;
     longint first;
     int order[$];
+    kept_order_groups();
     for (int s = 0; s < STREAMS_PER_SLICE; s++) begin
       setup_stream(s, 0, 0, 0, 0, 15);
       feed[s] = -1;
@@ -1476,14 +1672,82 @@ module txs_tb;
     check_counters("one slice, late streams");
   endtask
 
-  // Streams of slice 0 with WEIGHT 0 hold flits and get one link credit at a time, each back a
-  // random time after its frame, so they turn eligible in any order and between the last served
-  // stream and the one in flight. A rival in slice 1 makes the slice's offer lose global picks.
-  // Every slot must carry the stream that the rotating order gives.
+  // In every slice each group of four streams of the tree turns eligible in one pick, after a
+  // last served stream at a different distance before or after the group, and with no offer of the
+  // slice in flight. The group must leave in the rotating order from the last served stream.
+  task automatic kept_order_groups();
+    int errors = model.errors;
+    int members[$];
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!valid_stream(s)) continue;
+      reg_write(stream_ctrl_addr(s), ctrl_word(1, 0, 0, 0));
+      feed[s] = -1;
+      members.push_back(s);
+    end
+    wait_filled(members, 3000);
+    measure_credit_delay(members[0], "kept_order_groups");
+    wait_cycles(60);
+
+    watch_start("kept_order_groups", WATCH_ORDER, members);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int group = 0; group < STREAMS_PER_SLICE / 4; group++) begin
+        int lasts[$];
+        int burst[$];
+        longint slot;
+
+        // last served stream of each slice
+        for (int slice = 0; slice < 4; slice++) begin
+          int number = pass == 0 ? (4 * group + 23 - 4 * slice) % 24 : (4 * group + 4 + 4 * slice) % 24;
+          lasts.push_back(slice * LOCAL_NUMBERS + number);
+          give_credits(lasts[slice], 1);
+        end
+        wait_served(lasts, 600);
+        wait_cycles(30);
+
+        // the four streams of a slice are sampled in one slot's credit window, a slot apart per slice
+        slot = last_frame_of(-2) + FRAME_CYCLES * ((cycle - last_frame_of(-2) + credit_delay + 12) / FRAME_CYCLES + 1);
+        for (int slice = 0; slice < 4; slice++) begin
+          for (int member = 0; member < 4; member++) begin
+            int s = slice * LOCAL_NUMBERS + 4 * group + member;
+            crd_timed_cycle.push_back(slot + FRAME_CYCLES * slice - credit_delay - 4 + member);
+            crd_timed_value.push_back({7'(s), 4'd1});
+            burst.push_back(s);
+          end
+        end
+        wait_served(burst, 600);
+      end
+    end
+    watch_on = 0;
+    $display("case kept_order_groups: %0d slots judged, %0d with two or more eligible in a slice, %0d offers lost, %0d not known",
+             watch_judged, watch_crowded, watch_lost, watch_unknown);
+    if (watch_judged < 150 || watch_crowded < 40)
+      fail($sformatf("case kept_order_groups: %0d slots judged, %0d with two or more eligible in a slice", watch_judged, watch_crowded));
+    if (model.errors == errors) $display("case kept_order_groups: pass");
+  endtask
+
+  // until every listed stream has sent a frame from now on
+  task automatic wait_served(int streams[$], int timeout);
+    longint first = cycle;
+    bit served = 0;
+    while (!served && timeout > 0) begin
+      @(posedge core_clk);
+      timeout--;
+      served = 1;
+      foreach (streams[i]) if (count_frames(streams[i], first, cycle + 1) == 0) served = 0;
+    end
+    if (!served) fail("streams given link credits were not all served");
+  endtask
+
+  // Streams of every slice with WEIGHT 0 hold flits and get one link credit at a time, each back
+  // a random time after its frame, so they turn eligible in any order and between the last served
+  // stream and the one in flight. The slices' offers often lose global picks to each other, so
+  // both orders of the tree are used. Every slot must carry the stream that the rotating order
+  // gives.
   task automatic rotation_late_streams();
     int errors = model.errors;
     int late[8] = '{2, 5, 6, 9, 13, 17, 20, 23};
     int rival = 40;
+    int others[24] = '{33, 36, 41, 44, 45, 46, 50, 54, 64, 67, 71, 74, 75, 79, 80, 85, 98, 101, 104, 108, 110, 115, 116, 119};
     int members[$];
     foreach (auto_credit[s]) auto_credit[s] = 0;
     wait_cycles(60);
@@ -1494,7 +1758,8 @@ module txs_tb;
       else reg_write(stream_ctrl_addr(s), 32'h0);
     end
     setup_stream(rival, 0, 0, 0, 0, 0);
-    wait_cycles(1200);
+    foreach (others[i]) reg_write(stream_ctrl_addr(others[i]), ctrl_word(1, 0, 0, 0));
+    wait_cycles(400);
     foreach (late[i]) begin
       if (model.streams[late[i]].credits != 0) fail($sformatf("case rotation_late_streams: stream %0d kept its credits", late[i]));
       feed[late[i]] = -1;
@@ -1502,7 +1767,12 @@ module txs_tb;
     end
     feed[rival] = -1;
     members.push_back(rival);
-    wait_cycles(200);
+    foreach (others[i]) begin
+      feed[others[i]] = -1;
+      members.push_back(others[i]);
+    end
+    wait_filled(members, 1200);
+    wait_cycles(100);
     measure_credit_delay(late[0], "rotation_late_streams");
     feed[late[0]] = 0;
     wait_cycles(100);
@@ -1944,6 +2214,28 @@ module txs_tb;
       reg_expect(stream_resv_addr(s), 32'((s * 37 + 11) % 4096), "STREAM_RESV of every stream");
     end
 
+    // u_slice3 was written last above, so it is checked again after writes to the same local
+    // numbers of u_slice0
+    for (int s = 0; s < STREAMS_PER_SLICE; s++) begin
+      reg_write(stream_ctrl_addr(s), ctrl_word(0, 1, s ^ 8'h3C, 8'(5 * s + 2)));
+      reg_write(stream_resv_addr(s), 32'((s * 53 + 7) % 4096));
+    end
+    for (int s = 3 * LOCAL_NUMBERS; s < 3 * LOCAL_NUMBERS + STREAMS_PER_SLICE; s++) begin
+      reg_expect(stream_ctrl_addr(s), ctrl_word(0, s % 2, s ^ 8'hA5, 8'(3 * s + 1)), "STREAM_CTRL after writes to another slice");
+      reg_expect(stream_resv_addr(s), 32'((s * 37 + 11) % 4096), "STREAM_RESV after writes to another slice");
+    end
+
+    // a read leaves the register as it was
+    for (int slice = 0; slice < 4; slice++) begin
+      int s = slice * LOCAL_NUMBERS + 5;
+      logic [31:0] control = slice == 0 ? ctrl_word(0, 1, s ^ 8'h3C, 8'(5 * s + 2)) : ctrl_word(0, s % 2, s ^ 8'hA5, 8'(3 * s + 1));
+      logic [31:0] reserve = slice == 0 ? 32'((s * 53 + 7) % 4096) : 32'((s * 37 + 11) % 4096);
+      repeat (2) begin
+        reg_expect(stream_ctrl_addr(s), control, "STREAM_CTRL read twice");
+        reg_expect(stream_resv_addr(s), reserve, "STREAM_RESV read twice");
+      end
+    end
+
     // registers of invalid stream numbers read 0 and ignore writes
     foreach (invalid[i]) begin
       int s = invalid[i];
@@ -2137,6 +2429,7 @@ module txs_tb;
     foreach (feed[s]) begin
       feed[s] = 0;
       host_credit[s] = SLOTS;
+      host_window[s] = SLOTS;
       free_reports[s] = 0;
     end
     overfill_stream = -1;
@@ -2151,6 +2444,10 @@ module txs_tb;
     current_overfill = 0;
     current_flit = '0;
     first_accept_edge = -1;
+    order_on = 0;
+    order_checked = 0;
+    foreach (order_last[slice]) order_last[slice] = -1;
+    foreach (order_reported[s]) order_reported[s] = 0;
     egr_mode = EGRESS_HIGH;
     egr_ready_pct = 100;
     egress_restart = 0;
