@@ -57,12 +57,14 @@ set_output_delay {*}$test -max $tap_budget [get_ports tap_tdo]
 set_output_delay {*}$test -min 0 [get_ports tap_tdo]
 
 # scan chains, 20% of the period outside
-# chains 0 to 30 shift on core_clk and chain 31 on fab_clk
+# chains 0 to 31 shift on core_clk and chain 32 on fab_clk
+set fab_scan_in [get_ports {scan_in[32]}]
+set fab_scan_out [get_ports {scan_out[32]}]
 set core_scan_inputs {}
 set core_scan_outputs {}
 foreach port [get_ports {scan_in* scan_out*}] {
   set name [get_full_name $port]
-  if {[string match {scan_in\[31\]} $name] || [string match {scan_out\[31\]} $name]} continue
+  if {$name in {scan_in[32] scan_out[32]}} continue
   if {[string match scan_in* $name]} {
     lappend core_scan_inputs $port
   } else {
@@ -75,10 +77,10 @@ set_input_delay {*}$core -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$fabric -max $fab_scan_budget [get_ports {scan_in[31]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[31]}]
-set_output_delay {*}$fabric -max $fab_scan_budget [get_ports {scan_out[31]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[31]}]
+set_input_delay {*}$fabric -max $fab_scan_budget $fab_scan_in
+set_input_delay {*}$fabric -min 0 $fab_scan_in
+set_output_delay {*}$fabric -max $fab_scan_budget $fab_scan_out
+set_output_delay {*}$fabric -min 0 $fab_scan_out
 
 # resets
 # the reset ports are asserted asynchronously and released through reset synchronizers,

@@ -18,9 +18,8 @@ set_routing_layers -signal M1-M7 -clock M1-M7
 # across the slice's blocked layers and then inflates cells everywhere.
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
-# scan chains, stitched by location: 24 to 30 on core_clk, 31 on fab_clk
-# The ports fix seven core_clk chains, which the top's core flops fill to a little over 1,200 each.
-scan_stitch {core_clk {24 25 26 27 28 29 30} fab_clk {31}} 1250 $reports/scan_chains.txt
+# scan chains, stitched by location: 24 to 31 on core_clk, 32 on fab_clk
+scan_stitch {core_clk {24 25 26 27 28 29 30 31} fab_clk {32}} 1200 $reports/scan_chains.txt
 
 # port buffers, electrical repair, setup repair and legalization
 estimate_parasitics -placement
