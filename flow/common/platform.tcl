@@ -41,3 +41,21 @@ proc dont_use_cells {} {
   # DFFHQx4 has no scan twin; the rest follows the platform
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}]
 }
+
+# several corners in one session, for repair at the slow and fast corners together
+proc read_timing_corners {corners macros} {
+  global lib_dir
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+      foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                        OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                        SEQ_${vt}_${corner}_nldm_220123.lib] {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_$name
+      }
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+  }
+}
