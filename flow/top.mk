@@ -47,3 +47,50 @@ top-place: top-scan
 	  $(TOP_STAGE) $(TOP_BUILD)/reports/place.png $(TOP_BUILD)/logs/place_picture.log \
 	  flow/common/picture.tcl $(TOP_BUILD)/place.odb.sha256 -- openroad -no_init -no_splash -gui flow/common/picture.tcl
 
+
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds
+
+TOP_TIMING = flow/common/reports.tcl flow/top/timing.tcl $(TOP_SDC_FILES) $(TOP_VIEWS) $(SLICE_VIEWS)/txs_slice_FF.lib
+TOP_KIT = $(FLOW_HOME)/platforms/asap7
+TOP_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_KIT)/lef/fakeram7_128x64.lef $(TOP_KIT)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/txs_slice.lef
+SLICE_GDS ?= build/txs_slice/final.gds
+TOP_GDS = $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
+
+# clock tree, with the slices and SRAMs balanced against the top's registers, and repair at SS and FF
+top-cts: top-place
+	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/logs/cts.log \
+	  $(TOP_COMMON) $(TOP_TIMING) flow/top/cts.tcl \
+	  $(TOP_BUILD)/place.odb.sha256 -- $(TOP_OPENROAD) flow/top/cts.tcl
+
+top-grt: top-cts
+	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/grt.odb $(TOP_BUILD)/logs/grt.log \
+	  $(TOP_COMMON) $(TOP_TIMING) flow/top/grt.tcl \
+	  $(TOP_BUILD)/cts.odb.sha256 -- $(TOP_OPENROAD) flow/top/grt.tcl
+
+top-route: top-grt
+	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/route.odb $(TOP_BUILD)/logs/route.log \
+	  $(TOP_COMMON) flow/top/route.tcl \
+	  $(TOP_BUILD)/grt.odb.sha256 -- $(TOP_OPENROAD) flow/top/route.tcl
+
+# timing and routing fixes on the routed database, extracted
+top-eco: top-route
+	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/eco.odb $(TOP_BUILD)/logs/eco.log \
+	  $(TOP_COMMON) $(TOP_TIMING) flow/top/eco.tcl \
+	  $(TOP_BUILD)/route.odb.sha256 -- $(TOP_OPENROAD) flow/top/eco.tcl
+
+top-final: top-eco
+	$(TOP_ENV) FINAL_SOURCE=eco $(TOP_STAGE) $(TOP_BUILD)/final.odb $(TOP_BUILD)/logs/final.log \
+	  $(TOP_COMMON) $(TOP_TIMING) flow/top/final.tcl \
+	  $(TOP_BUILD)/eco.odb.sha256 -- $(TOP_OPENROAD) flow/top/final.tcl
+	PICTURE_DB=$(TOP_BUILD)/final.odb PICTURE=$(TOP_BUILD)/reports/final.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+	  $(TOP_STAGE) $(TOP_BUILD)/reports/final.png $(TOP_BUILD)/logs/final_picture.log \
+	  flow/common/picture.tcl $(TOP_BUILD)/final.odb.sha256 -- openroad -no_init -no_splash -gui flow/common/picture.tcl
+
+# the kit has no layout for the fakeram macros, so they stay empty cells as in the slice
+top-gds: top-final
+	$(TOP_STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/logs/gds.log flow/common/gds.py $(TOP_GDS) \
+	  $(TOP_BUILD)/final.odb.sha256 \
+	  -- $(PYTHON_EXE) flow/common/gds.py --def $(TOP_BUILD)/final.def --top txs_top \
+	  --tech $(TOP_KIT)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(TOP_GDS) \
+	  --allow-empty 'fakeram.*' --out $(TOP_BUILD)/final.gds

@@ -1,0 +1,312 @@
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/top/timing.tcl
+set_thread_count $::env(THREADS)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set corners {SS FF}
+
+read_db $build/place.odb
+read_top_timing $corners
+read_sdc_strict $::env(SDC_FILE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+free_scan_controls
+set block [ord::get_db_block]
+
+# macro clocks off the tree
+# The tree builder puts the SRAMs and the slices on a macro tree of their own, which it balances
+# only coarsely against the registers. Their clock pins are taken off here: the SRAMs join the
+# register tree afterwards, and each slice gets a branch of its own, timed against its own tree.
+set sram_clocks {}
+set slice_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram7_* $master]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+  } elseif {$master eq "txs_slice"} {
+    set pin [$inst findITerm core_clk]
+    lappend slice_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+if {[llength $sram_clocks] != 2 || [llength $slice_clocks] != 4} {
+  fail "expected 2 SRAM and 4 slice clock pins, found [llength $sram_clocks] and [llength $slice_clocks]"
+}
+
+# register trees
+set clock_buffer BUFx12f_ASAP7_75t_L
+# Sink clustering is left off: with it the gated branches of the egress buffer and payload chain
+# came out 150 ps apart, against 60 without.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -distance_between_buffers 60 \
+  -repair_clock_nets -dont_use_dummy_load
+
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+free_scan_controls
+estimate_parasitics -placement
+report_tree $reports/cts_registers.rpt $corners
+
+proc arrival_at {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk $corner]} {
+    fail "no core_clk arrival at [get_full_name $pin] at $corner"
+  }
+  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+# clock nets of the core_clk tree that no clock gate follows
+proc ungated_from {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# slice insertion delay
+# Each view gives the earliest and latest clock arrival inside the slice as clock tree paths. A
+# slice's clock pin is driven early by the mean of the two, so that its registers see the clock
+# when the top's own registers do.
+proc view_value {text type} {
+  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $type]
+  if {![regexp $pattern $text -> value]} {
+    fail "no $type arc at core_clk in the slice view"
+  }
+  return $value
+}
+set insertion {}
+foreach corner $corners {
+  set file [open $::env(SLICE_VIEWS)/txs_slice_$corner.lib]
+  set text [read $file]
+  close $file
+  dict set insertion $corner [expr {([view_value $text min_clock_tree_path] + [view_value $text max_clock_tree_path]) / 2.0}]
+}
+
+# branches
+# A sink that must see the clock at its own time is driven by a chain of clock buffers, about one
+# every 60 um, from the net of the core_clk tree whose arrival plus the chain's estimate lies
+# nearest its target. Stages are then added at the sink end while it is early, and the last stage
+# is sized down for the rest. The sinks are the macros' clock pins, aimed at the registers' mean
+# arrival less the slice's insertion delay, and the leaf buffers whose registers arrive more than
+# 40 ps after the mean, aimed so that they arrive at it.
+set register_latency [mean_clock_arrival core_clk SS]
+set sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set stage_estimate 30.0
+set stage_length [ord::microns_to_dbu 60.0]
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# a buffer between the pin and its present driver, at x y
+proc branch_stage {pin x y name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  set driver [$pin getNet]
+  $pin disconnect
+  [$buffer findITerm A] connect $driver
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  return $buffer
+}
+
+proc branch_arrivals {branches} {
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {name branch} $branches {
+    dict set arrivals $name [arrival_at [get_pins [iterm_name [lindex $branch 0]]] SS]
+  }
+  return $arrivals
+}
+
+# Branches that a first round moves to other parents shift the leaves that share those parents,
+# so a second round takes the leaves that are still off.
+set branches {}
+set handled {}
+for {set round 1} {$round <= 2} {incr round} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || ![ungated_from $net core_clk]} continue
+    lassign [$inst getLocation] x y
+    set latest [arrival_at [get_pins [$inst getName]/Y] SS]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set latest [expr {max($latest, [arrival_at [get_pins [iterm_name $iterm]] SS])}]
+      }
+    }
+    lappend taps [list $net $x $y $latest [$inst getName]]
+  }
+
+  set sinks {}
+  foreach entry [expr {$round == 1 ? [concat $slice_clocks $sram_clocks] : {}}] {
+    set pin [lindex $entry 0]
+    set delay [expr {[[[$pin getInst] getMaster] getName] eq "txs_slice" ? [dict get $insertion SS] : 0.0}]
+    lappend sinks [list $pin [expr {$register_latency - $delay}] 1]
+  }
+  set moved_leaves {}
+  foreach tap $taps {
+    lassign $tap net x y arrival name
+    set times {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend times [arrival_at [get_pins [iterm_name $iterm]] SS]
+      }
+    }
+    if {![llength $times]} continue
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $register_latency}]
+    if {abs($late) > 40.0 && $name ni $handled} {
+      set input [[$block findInst $name] findITerm A]
+      lappend sinks [list $input [expr {[arrival_at [get_pins $name/A] SS] - $late}] 0]
+      lappend moved_leaves $name
+    }
+  }
+  set taps [lmap tap $taps {expr {[lindex $tap 4] in $moved_leaves ? [continue] : $tap}}]
+  lappend handled {*}$moved_leaves
+  puts "branches, round $round: [llength $sinks] sinks, [llength $moved_leaves] of them leaf buffers"
+
+  set round_branches {}
+  set uses {}
+  foreach sink $sinks {
+    lassign $sink pin target least
+    set name [string map {/ _} [iterm_name $pin]]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {$least} {
+      set pin_y [expr {$pin_y - [ord::microns_to_dbu 3.0]}]
+    }
+    set best ""
+    foreach tap $taps {
+      lassign $tap net x y arrival
+      if {[dict exists $uses [$net getName]] && [dict get $uses [$net getName]] >= 2} continue
+      set stages [expr {max($least, int(ceil(double(abs($pin_x - $x) + abs($pin_y - $y)) / $stage_length)))}]
+      set miss [expr {abs($arrival + $stages * $stage_estimate - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net $x $y $stages]
+      }
+    }
+    lassign $best miss net x y stages
+    dict incr uses [$net getName]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $net
+    set buffers {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set share [expr {double($stage) / $stages}]
+      lappend buffers [branch_stage $pin [expr {round($x + $share * ($pin_x - $x))}] \
+        [expr {round($y + $share * ($pin_y - $y))}] clkbranch${round}_${name}_$stage]
+    }
+    dict set round_branches $name [list $pin $target $buffers [$net getName] $pin_x $pin_y]
+  }
+
+  set arrivals [branch_arrivals $round_branches]
+  for {set step 1} {$step <= 8} {incr step} {
+    set added 0
+    dict for {name branch} $round_branches {
+      lassign $branch pin target buffers tap pin_x pin_y
+      if {[dict get $arrivals $name] < $target - 0.6 * $stage_estimate} {
+        lappend buffers [branch_stage $pin $pin_x $pin_y clkbranch${round}_${name}_extra$step]
+        dict set round_branches $name [list $pin $target $buffers $tap $pin_x $pin_y]
+        incr added
+      }
+    }
+    if {!$added} break
+    set arrivals [branch_arrivals $round_branches]
+  }
+  foreach size [lrange $sizes 1 end] {
+    set changed 0
+    dict for {name branch} $round_branches {
+      lassign $branch pin target buffers
+      if {[llength $buffers] && [dict get $arrivals $name] < $target - 5.0} {
+        [lindex $buffers end] swapMaster [[ord::get_db] findMaster $size]
+        incr changed
+      }
+    }
+    if {!$changed} break
+    set arrivals [branch_arrivals $round_branches]
+  }
+  dict for {name branch} $round_branches {
+    dict set branches "$round $name" $branch
+  }
+}
+global_connect
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+
+utl::teeFileBegin $reports/cts_branches.rpt
+foreach corner $corners {
+  puts [format "corner %s slice_insertion_ps %.1f register_latency_ps %.1f" $corner \
+    [dict get $insertion $corner] [mean_clock_arrival core_clk $corner]]
+}
+dict for {name branch} $branches {
+  lassign $branch pin target buffers tap
+  set sink [get_pins [iterm_name $pin]]
+  puts [format "%s tap %s stages %d target_ps %.1f arrival_ps SS %.1f FF %.1f" $name $tap [llength $buffers] \
+    $target [arrival_at $sink SS] [arrival_at $sink FF]]
+}
+foreach entry $slice_clocks {
+  set pin [lindex $entry 0]
+  foreach corner $corners {
+    set inside [expr {[arrival_at [get_pins [iterm_name $pin]] $corner] + [dict get $insertion $corner]}]
+    puts [format "%s corner %s registers_ps %.1f offset_ps %+.1f" [[$pin getInst] getName] $corner $inside \
+      [expr {$inside - [mean_clock_arrival core_clk $corner]}]]
+  }
+}
+utl::teeFileEnd
+report_tree $reports/cts_tree.rpt $corners
+report_corners $reports/cts_before_repair.rpt $corners
+
+# timing repair at both corners
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+
+# checks
+hold_scan_controls
+check_macros
+check_supplies
+check_slvt 35
+estimate_parasitics -placement
+check_constrained $reports/cts_constrained.rpt
+
+# reports
+report_corners $reports/cts_timing.rpt $corners
+report_endpoints $reports/cts_paths.rpt SS max 20
+report_endpoints $reports/cts_hold_paths.rpt FF min 20
+utl::teeFileBegin $reports/cts_area.rpt
+report_design_area
+report_cell_usage
+utl::teeFileEnd
+report_utilization $reports/cts_utilization.rpt
+
+write_db $build/cts.odb

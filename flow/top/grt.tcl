@@ -1,0 +1,62 @@
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/top/timing.tcl
+set_thread_count $::env(THREADS)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set corners {SS FF}
+
+read_db $build/cts.odb
+read_top_timing $corners
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+free_scan_controls
+
+# layers
+# Signals and clocks stay on M2 to M7, and M8 and M9 carry the grid alone. The keep-out's
+# obstructions already close M1 to M7 over the PLL.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# electrical repair
+# It runs on the placement estimate, because on the routed one every repeater that it places
+# reroutes its net, and the scan enable alone took over half an hour.
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# global route
+pin_access
+utl::teeFileBegin $reports/grt_usage.rpt
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+utl::teeFileEnd
+estimate_parasitics -global_routing
+report_corners $reports/grt_before_repair.rpt $corners
+
+# timing repair on the routed estimate, then a fresh route of the repaired design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+detailed_placement
+check_placement -verbose
+utl::teeFileBegin $reports/grt_usage_repair.rpt
+global_route -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+utl::teeFileEnd
+
+# checks
+hold_scan_controls
+check_macros
+check_supplies
+check_slvt 35
+estimate_parasitics -global_routing
+check_constrained $reports/grt_constrained.rpt
+
+# reports
+report_corners $reports/grt_timing.rpt $corners
+report_endpoints $reports/grt_paths.rpt SS max 20
+report_endpoints $reports/grt_hold_paths.rpt FF min 20
+report_tree $reports/grt_tree.rpt $corners
+
+write_guides $build/grt.guide
+write_db $build/grt.odb
