@@ -245,24 +245,29 @@ proc setting {folder pattern} {
 
 set slice_flow [expr {[info exists ::env(SLICE_FLOW)] ? $::env(SLICE_FLOW) : "flow/slice"}]
 set top_flow [expr {[info exists ::env(TOP_FLOW)] ? $::env(TOP_FLOW) : "flow/top"}]
-set slice_layers [setting $slice_flow {^\s*set_routing_layers\s.*-signal\s+(\S+)}]
 set slice_target [setting $slice_flow {^\s*set\s+utilization\s+(\S+)}]
-judge "slice flow layers" [expr {$slice_layers eq "M1-M6"}] "signal routing on {$slice_layers} in $slice_flow, plan M1-M6"
 
-# every stage of the top routes signals and clocks within M1 to M7, up to M7
-set top_ranges {}
-foreach script [lsort [glob -nocomplain $top_flow/*.tcl]] {
-  set file [open $script]
-  foreach line [regexp -all -inline -line {^\s*set_routing_layers\s.*$} [read $file]] {
-    foreach {match kind range} [regexp -all -inline -- {-(signal|clock)\s+(\S+)} $line] {
-      lappend top_ranges "[file tail $script] $kind $range"
+# every stage routes signals and clocks within the level's layers, up to its top layer
+proc routing_ranges {folder} {
+  set ranges {}
+  foreach script [lsort [glob -nocomplain $folder/*.tcl]] {
+    set file [open $script]
+    foreach line [regexp -all -inline -line {^\s*set_routing_layers\s.*$} [read $file]] {
+      foreach {match kind range} [regexp -all -inline -- {-(signal|clock)\s+(\S+)} $line] {
+        lappend ranges "[file tail $script] $kind $range"
+      }
     }
+    close $file
   }
-  close $file
+  return $ranges
 }
-set top_wrong [lmap entry $top_ranges {expr {[regexp {^M[1-7]-M7$} [lindex $entry 2]] ? [continue] : $entry}}]
-judge "top flow layers" [expr {[llength $top_ranges] > 0 && [llength $top_wrong] == 0}] \
-  "[llength $top_ranges] routing layer settings in $top_flow, plan up to M7 [join $top_wrong {, }]"
+
+foreach {level folder top} [list slice $slice_flow 6 top $top_flow 7] {
+  set ranges [routing_ranges $folder]
+  set wrong [lmap entry $ranges {expr {[regexp "^M\[1-$top\]-M$top\$" [lindex $entry 2]] ? [continue] : $entry}}]
+  judge "$level flow layers" [expr {[llength $ranges] > 0 && [llength $wrong] == 0}] \
+    "[llength $ranges] routing layer settings in $folder, plan up to M$top [join $wrong {, }]"
+}
 judge "slice flow utilization" [expr {[string is double -strict $slice_target] && abs($slice_target - 0.54) < 0.005}] \
   "outline sized for {$slice_target} in $slice_flow, plan 0.54"
 
