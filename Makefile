@@ -86,7 +86,18 @@ ci:
 	cat build/ci/summary; \
 	test $$failed -eq 0
 
-# full sign-off of both levels, the slice first because the top reads its run
-signoff: slice-place top-place
+# full sign-off from a clean checkout: both levels to GDS, the command on each level, the slice
+# first because the top reads its run, then the project's own simulations and physical checks
+SIGNOFF_STEPS = signoff-slice signoff-top sim phys
+
+.PHONY: signoff-slice signoff-top
+
+signoff:
+	$(MAKE) --no-print-directory slice-final slice-views top-gds
+	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+
+signoff-slice:
 	signoff run -j $(SIGNOFF_JOBS) signoff/txs_slice.toml
+
+signoff-top:
 	signoff run -j $(SIGNOFF_JOBS) signoff/txs_top.toml
