@@ -455,7 +455,7 @@ STREAMS_PER_SLICE was set to 24 from these counts. The slice still exceeds the p
    * - outline
      - about 102 x 180 um
 
-Utilization is the standard cells with taps, plus the macros, over the core, measured on the routed slice without fill or decap. The area figures above rest on the planned 25,000 cells. The outline is fixed at RTL freeze from the routed slice, which replaces them. The four macros take 4 x 16.72 = 66.9 um of the 102 um width and 84 um of the 180 um height.
+Utilization is the standard cells with taps, plus the macros, over the core, measured on the routed slice without fill or decap. The area figures above rest on the planned 25,000 cells. The outline is fixed at RTL freeze from the routed slice (see Frozen outline). The four macros take 4 x 16.72 = 66.9 um of the 102 um width and 84 um of the 180 um height.
 
 Top size
 ~~~~~~~~
@@ -470,7 +470,47 @@ A frame is committed to the egress buffer at its pick, and its six beats arrive 
 Top outline
 ~~~~~~~~~~~
 
-Width: 4 slices x 102 um + 3 channels x 10 um + the 45 um west column = 483 um. Height: 180 um of slice + the 15 um north strip + the 50 um south band = 245 um. The ratio is 1.97, close to the 2:1 that the requirements ask for. The top outline follows the slice outline when that is fixed.
+The plan's top was 4 slices x 102 um + 3 channels x 10 um + the 45 um west column = 483 um wide, and 180 um of slice + the 15 um north strip + the 50 um south band = 245 um tall (1.97:1). The outline used by the first full pass follows the trial slice below.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The slice outline is set from the first routed slice, whose cells with taps plus macros cover 11,466.6 um2 of its 102.92 x 201.96 um core (55.2%, global route database of the first full pass, before fill). At 54% this area needs a core of 11,466.6 / 0.54 = 21,234 um2.
+
+Keeping the 102.92 um width of the macro row would give a core 206.55 um tall and a top of 495.8 x 274.6 um, which is 1.81:1. The slice is therefore widened until the top is 2:1, by opening each bank pair's multiplexer channel from 18.0 to 21.4 um. The table gives the arithmetic. Rows are 0.27 um and sites 0.054 um, and the die adds 1.08 um on each side of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Value
+   * - slice core width
+     - 4 x 16.72 + 2 x 21.4 = 109.68, rounded up to the site
+     - 109.728 um
+   * - slice core height
+     - 21,234 / 109.728 = 193.52, rounded up to the row
+     - 193.59 um
+   * - slice utilization
+     - 11,466.6 / (109.728 x 193.59)
+     - 54.0%
+   * - slice die
+     - core + 2 x 1.08
+     - 111.888 x 195.75 um
+   * - slice pitch
+     - 111.888 + 10, rounded down to the 0.432 um grid
+     - 121.824 um, channel 9.936 um
+   * - top width
+     - west column 44.928 + 3 x 121.824 + 111.888 + 1.08 (east margin)
+     - 523.37 um
+   * - top height
+     - south band 49.68 + 195.75 + north strip 15.0 + 1.08 (north margin), on the row grid
+     - 261.63 um
+   * - top ratio
+     - 523.37 / 261.63
+     - 2.00
+
+The scripts of the first full pass still build the trial outline, so that its databases and figures can be rebuilt. The frozen outline is the one that the next build takes (the slice floorplan's cell area of 5,849 um2 and channel of 21.4 um, with the top derived from the slice's LEF as before).
 
 Tree-stage timing
 ~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run was made on this repository's flow with 4 to 8 threads, in func mode at SS with ideal clocks unless the record says otherwise. Hold before a clock tree is shown for completeness only. Overflow and DRC come from routing, which no run has reached yet.
+Every run was made on this repository's flow with 4 to 8 threads, in func mode at SS with ideal clocks unless the record says otherwise. Hold before a clock tree is shown for completeness only, and hold after it is at FF. DRC is the detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,33 @@ Every run was made on this repository's flow with 4 to 8 threads, in func mode a
      - 
      - each check failed once on a wrong input
      - r06_own_checks.rst
+   * - r07
+     - slice
+     - detailed route
+     - -2.0 ps at global route
+     - 0
+     - +8.1 ps
+     - 0
+     - 0 (database of that run not kept)
+     - 55.2% of 102.92 x 201.96 um, 46,403 cells
+     - r07_slice_cts_route.rst
+   * - r08
+     - top
+     - global route
+     - -76.6 ps after the tree
+     - -110.3 ps
+     - -102.6 ps
+     - 0
+     - not run
+     - 13,511 hold buffers
+     - r08_top_cts.rst
+   * - r09
+     - both
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     - simulations pass on the netlists after global route and the tree; physical checks on stand-ins
+     - r09_own_checks_netlists.rst

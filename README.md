@@ -4,38 +4,42 @@ Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster i
 
 ![txs_top after placement: four slices in a row, west column, south band, PLL keep-out in the south-east corner](runs/img/txs_top_place.png)
 
-The design is not signed off. Both levels are placed at full size, and routing, the clock tree and the whole sign-off run are the next stage.
+The design is not signed off. Both levels have been taken at full size through the clock tree and global routing, with no overflow, and the slice once through detailed routing with no violation (r07, whose database was not kept). GDS, the slice's views from the routed slice and the whole sign-off run of each level are the next stage.
 
 ## Targets
 
-Figures are from commit b4a7531 unless a row says otherwise. Runs are described in runs/.
+Figures are from the commit and run that each row names; runs are described in runs/.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice WNS +138.1 ps, top +19.1 ps, placed with ideal clocks | r04, r05 |
-| fab_clk | 2.0 ns | met at placement, ideal clocks | r05 |
-| Hold at FF | no violation | not run (no clock tree yet) | |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice WNS -2.0 ps after global route (propagated clock, estimated parasitics); top -76.6 ps after the clock tree, with views of the placed slice | r07, r08 |
+| fab_clk | 2.0 ns | met after the top's clock tree | r08 |
+| Hold at FF | no violation | slice +8.1 ps after global route; top -102.6 ps after the clock tree | r07, r08 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
-| Slice utilization | 54% on the routed slice | 52% placed, core 102.92 x 201.96 um | r04 |
-| Channels between slices | 10 um at most | 9.83 um | r05 |
-| SLVT share | 35% of cells at most | slice 12.1% placed, top 7.3% synthesized | r04, r01 |
+| Slice utilization | 54% on the routed slice | 55.2% on the first full pass's 102.92 x 201.96 um core; frozen outline 109.728 x 193.59 um gives 54.0% | r07, doc/spec.rst |
+| Channels between slices | 10 um at most | 9.83 um; 9.94 um with the frozen outline | r05 |
+| SLVT share | 35% of cells at most | slice 10.4%, top 2.8% after the clock tree | r09 |
 | Port budgets | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps | in the SDC; `signoff --early` passes sdc, constrained and exceptions | CI |
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
 | Top cells of its own | 12,000 planned | 26,344 | r01 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | not run | |
-| Scan and memory BIST on final netlists | pass in simulation | not run (no final netlists yet); BIST passes on the RTL (bench run bist_tap) | |
-| Bench mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 | CI |
-| Bench coverage | 90% of lines and branches (from RTL freeze) | top 99.6% of lines, 98.9% of branches; not yet in CI | bench |
-| Sign-off | SIGNOFF PASS at both levels | not run whole; lock, design and bench pass, `--early` gives PARTIAL on both levels | CI |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | not run on a routed grid | |
+| Scan and memory BIST in simulation | pass on the final netlists | pass on the netlists after global route (slice) and the clock tree (top): 33 chains, BIST on 18 macros; final netlists not built yet | r09 |
+| No unknown control output after reset | four-state simulation | pass on the RTL and on the netlists after the clock tree | r09 |
+| Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | mutants |
+| Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
+| Sign-off | SIGNOFF PASS at both levels | not run whole; lock, design, bench and coverage pass, `--early` gives PARTIAL on both levels | CI |
 
-Open items, besides every stage after placement:
+Open items:
 
 | Item | State |
 | --- | --- |
+| Whole sign-off runs | not run; they need the GDS of both levels and the slice's views from its routed database |
+| RTL freeze | not declared; it follows the whole sign-off runs and the RTL changes that they call for |
+| Top clock tree | the top's own registers spread 430 to 567 ps at SS and the boundary to the slices is not yet balanced, so the top misses setup by 76.6 ps and hold at FF by 102.6 ps after the clock tree (r08) |
+| Flat and cross-boundary checks | flat timing, port-register balance across the slice boundary and IR per slice instance are scripted (make phys) and have run only on stand-in data |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
-| Top scan chains | seven core_clk chains of 1,227 flops, 2% over the plan's about 1,200 |
-| Mutant survivors | slice: the pacing clear in the cycle after a stream's own service, the pending flag never set, one refill-lookup bit, and the reload-service collision that no input reaches from the top's ports; top: three over all modules (a tree rank bit, the distributor's stream check, a free-arbiter order bit) and three in control logic |
+| Mutant survivors | slice: the engine's pick-hold flag, reached only by a STREAM_CTRL write that clears EN in the four cycles between a pick's capture and its merge in the stream's one drop turn in 64, which an AHB-Lite write cannot be placed on without calibrating the crossing for each stream; the round-reload and service collision, which cannot occur because a service lands at T+11 of its pick and a reload at T+2. Top: the distributor's ingress-credit check, which never blocks a beat because eight credits outlast the six-cycle credit loop; the pick-hold flag never cleared, which only delays a disabled stream's drops by one turn, and a control-queue hold at a stream pick, which only moves the cycle in which a control flit becomes complete; the specification fixes neither cycle |
 | Placed instances | about 185,000 with taps and repair buffers, against about 112,000 planned |
 
 ## Running
@@ -43,14 +47,18 @@ Open items, besides every stage after placement:
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command, which runs `make ci` and ends with a line `N passed, N failed` |
-| `make bench` | `signoff run --only lock,design,bench` on both levels |
+| `make bench` | `signoff run --only lock,design,bench,coverage` on both levels |
 | `make slice-place`, `make top-place` | the flow through placement, with a checkpoint after every stage in build/ |
-| `make slice-views` | the slice's abstract LEF and one Liberty view a corner |
+| `make slice-final`, `make top-gds` | each level through the clock tree, routing and fill to its final database, DEF, netlist and GDS |
+| `make slice-views` | the slice's abstract LEF, netlist, SDC, and a Liberty view and SPEF a corner, from the final slice (from placement in CI) |
+| `make signoff THREADS=8` | both levels to GDS, `signoff run` on the slice and then the top, and the checks below |
+| `make sim` | scan shift through all 33 chains, memory BIST on the 18 macros through the TAP, and the four-state check of the control outputs, on the final netlists |
+| `make phys` | flat timing of both levels in every mode at SS and FF, the routed slice's utilization, channels, SLVT share, clock balance at the port registers, and static IR per rail for every slice instance at 1.25 times peak with grid tables and IR maps |
 | `make early` | `signoff run --early` on both levels |
 | `make floorplan-check` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make model` | the Murphi models, outside CI (needs the Debian package rumur) |
 
-The project needs the machine's `signoff` command, which is its sign-off, together with OpenROAD, Yosys with read_slang, Verilator and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only SIGNOFF PASS counts as signed off. A stage is redone when the content of one of its inputs changes, so build/ can be a link to a folder that outlives the checkout.
+The project needs the machine's `signoff` command, which is its sign-off, together with OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, OpenSTA, KLayout with its Python module ($PYTHON_EXE) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only SIGNOFF PASS counts as signed off. A stage is redone when the content of one of its inputs changes, so build/ can be a link to a folder that outlives the checkout.
 
 ## Contents
 
@@ -62,5 +70,6 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD scripts by stage, and their make fragments |
 | signoff/ | sign-off configurations, the locked limits and the generated bump sources |
-| scripts/ | the floorplan and scan check that CI runs |
+| scripts/ | the floorplan and scan check that CI runs, the simulations on the netlists (sim/) and the physical and flat-timing checks (phys/) |
+| tests/cases/ | bad inputs that show the project's own checks failing |
 | runs/ | the run table, run records and pictures |
