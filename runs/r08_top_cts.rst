@@ -32,6 +32,15 @@ The tree script now takes the macro clock pins off before the tree is built. Eac
      - -102.6 ps
      - 13,511
 
-Global routing of that database had no overflow on M2 to M7 (17.5% of the resources, 764,544 um of wire), but its first timing with global-route parasitics read -529.5 ps of setup at SS and -151.8 ps of hold at FF before repair. The top is therefore not yet ready for detailed routing. The paths behind these misses were not yet read when this record was written, and repair at global route was still running.
+Global routing of that database had no overflow on M2 to M7 (17.5% of the resources, 764,544 um of wire), but its first timing with global-route parasitics read -529.5 ps of setup at SS and -151.8 ps of hold at FF before repair. Repair at global route brought that to -198.5 ps of setup at SS and -82.1 ps of hold at FF (hold TNS -22,495 ps), so the top is not yet ready for detailed routing. The worst setup paths are the ingress beat broadcast, one register in the north strip driving all four slices::
+
+   slack_ps cells startpoint -> endpoint (SS, setup)
+     -198.5   8  u_distributor.ing_beat_q[0]_reg/QN -> u_slice3/ing_beat[0]
+     -182.9   8  u_distributor.ing_beat_q[0]_reg/QN -> u_slice2/ing_beat[0]
+     -105.0   7  u_distributor.ing_beat_q[0]_reg/QN -> u_slice0/ing_beat[0]
+      -95.9   7  u_distributor.ing_beat_q[0]_reg/QN -> u_slice1/ing_beat[0]
+      -82.8  13  u_round_timer.phase_q[1]_reg/QN -> u_distributor.control_write_q_reg/D
+
+The ing\_ register drives about 400 um of wire to u_slice3 and leaves the slice only 40% of the period. A copy of the ing\_ registers for each slice, placed over that slice's north pins, is the RTL change that this report asks for; it keeps the ingress credit loop's length, since each copy replaces the shared stage.
 
 Not yet run: detailed routing, fill, GDS and the whole sign-off run of the top, and a build with the views of the routed slice.

@@ -89,9 +89,9 @@ Every run was made on this repository's flow with 4 to 8 threads, in func mode a
    * - r08
      - top
      - global route
-     - -76.6 ps after the tree
-     - -110.3 ps
-     - -102.6 ps
+     - -198.5 ps at global route (-76.6 ps after the tree)
+     - -930.6 ps
+     - -82.1 ps
      - 0
      - not run
      - 13,511 hold buffers

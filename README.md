@@ -12,9 +12,9 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice WNS -2.0 ps after global route (propagated clock, estimated parasitics); top -76.6 ps after the clock tree, with views of the placed slice | r07, r08 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice WNS -2.0 ps after global route; top -76.6 ps after the clock tree and -198.5 ps after global route, with views of the placed slice | r07, r08 |
 | fab_clk | 2.0 ns | met after the top's clock tree | r08 |
-| Hold at FF | no violation | slice +8.1 ps after global route; top -102.6 ps after the clock tree | r07, r08 |
+| Hold at FF | no violation | slice +8.1 ps after global route; top -102.6 ps after the clock tree, -82.1 ps after global route | r07, r08 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
 | Slice utilization | 54% on the routed slice | 55.2% on the first full pass's 102.92 x 201.96 um core; frozen outline 109.728 x 193.59 um gives 54.0% | r07, doc/spec.rst |
@@ -36,7 +36,7 @@ Open items:
 | --- | --- |
 | Whole sign-off runs | not run; they need the GDS of both levels and the slice's views from its routed database |
 | RTL freeze | not declared; it follows the whole sign-off runs and the RTL changes that they call for |
-| Top clock tree | the top's own registers spread 430 to 567 ps at SS and the boundary to the slices is not yet balanced, so the top misses setup by 76.6 ps and hold at FF by 102.6 ps after the clock tree (r08) |
+| Top timing | the top's own registers spread 430 to 567 ps at SS, and the top misses setup by 76.6 ps and hold at FF by 102.6 ps after the clock tree; after global route the ingress beat broadcast from one north-strip register to all four slices misses by 198.5 ps, and a copy of the ing\_ registers for each slice is the RTL change that it calls for (r08) |
 | Flat and cross-boundary checks | flat timing, port-register balance across the slice boundary and IR per slice instance are scripted (make phys) and have run only on stand-in data |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
 | Mutant survivors | slice: the engine's pick-hold flag, reached only by a STREAM_CTRL write that clears EN in the four cycles between a pick's capture and its merge in the stream's one drop turn in 64, which an AHB-Lite write cannot be placed on without calibrating the crossing for each stream; the round-reload and service collision, which cannot occur because a service lands at T+11 of its pick and a reload at T+2. Top: the distributor's ingress-credit check, which never blocks a beat because eight credits outlast the six-cycle credit loop; the pick-hold flag never cleared, which only delays a disabled stream's drops by one turn, and a control-queue hold at a stream pick, which only moves the cycle in which a control flit becomes complete; the specification fixes neither cycle |
