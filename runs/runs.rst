@@ -106,3 +106,13 @@ Every run was made on this repository's flow with 4 to 8 threads, in func mode a
      -
      - simulations pass on the netlists after global route and the tree; physical checks on stand-ins
      - r09_own_checks_netlists.rst
+   * - r10
+     - slice
+     - sign-off
+     - +8.7 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - 0 judged
+     - 55.16%, SIGNOFF FAIL (structure, port skew, IR 0.659%, record)
+     - r10_slice_signoff.rst
