@@ -50,5 +50,15 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the slice has no reset synchronizer for scan_mode to bypass, and keeps the port so that both levels share the scan interface"
 
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no stream register has a field above bit 27 (Hwange-TXS interface, register map), and unused bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the port carries the register block's whole 32-bit write word, and no writable stream field lies above bit 23 (STREAM_CTRL PACE is [23:16])"
+
 [power]
 workload = "test=workload"

@@ -11,11 +11,13 @@ module txs_distributor (
   input  logic [3:0]   ing_credit,
   input  logic         control_busy_next,
   input  logic         control_read_done,
-  output logic [3:0]   ing_valid,
-  output logic [255:0] ing_data,
-  output logic [4:0]   ing_stream,
-  output logic [1:0]   ing_beat,
-  output logic         control_write
+  output logic [3:0]        ing_valid,
+  output logic [3:0][255:0] ing_data,
+  output logic [3:0][4:0]   ing_stream,
+  output logic [3:0][1:0]   ing_beat,
+  output logic              control_write,
+  output logic [255:0]      control_write_data,
+  output logic [1:0]        control_write_beat
 );
 
   localparam logic [3:0] SLICE_CREDITS = 4'd8;
@@ -35,11 +37,7 @@ module txs_distributor (
   logic [3:0][3:0]             credit_q;
   logic [6:0]                  queue_free_q;
   logic [3:0]                  ing_valid_q;
-  logic [255:0]                ing_data_q;
-  logic [4:0]                  ing_stream_q;
-  logic [1:0]                  ing_beat_q;
   logic                        control_write_q;
-  logic                        ing_clk;
 
   logic                        push;
   logic                        pop;
@@ -51,6 +49,7 @@ module txs_distributor (
   logic                        stream_ok;
   logic                        control_ok;
   logic [3:0]                  send_slice;
+  logic [4:0]                  send_copy;
   logic [1:0]                  count_next;
 
   // host_ready comes from the registered room flag alone
@@ -135,23 +134,51 @@ module txs_distributor (
     end
   end
 
-  // broadcast stage
-  txs_clock_gate u_ing_gate (
-    .clk         (clk),
-    .enable      (pop || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (ing_clk)
-  );
+  // beat registers
+  // Each slice and the control queue get their own copy, loaded only with their own beats and
+  // placed beside their pins, because one shared register driving the whole north strip missed
+  // the slice's input budget by about 200 ps at global route.
+  assign send_copy = {pop && head_ctrl, send_slice};
 
-  always_ff @(posedge ing_clk) begin
-    if (!rst_n) begin
-      ing_data_q <= '0;
-      ing_stream_q <= '0;
-      ing_beat_q <= '0;
-    end else begin
-      ing_data_q <= head_data;
-      ing_stream_q <= head_stream[4:0];
-      ing_beat_q <= head_beat;
+  for (genvar copy = 0; copy < 5; copy++) begin : g_copy
+    logic         copy_clk;
+    logic [255:0] data_q;
+    logic [1:0]   beat_q;
+
+    txs_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (send_copy[copy] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      if (!rst_n) begin
+        data_q <= '0;
+        beat_q <= '0;
+      end else begin
+        data_q <= head_data;
+        beat_q <= head_beat;
+      end
+    end
+
+    if (copy < 4) begin : g_slice
+      logic [4:0] stream_q;
+
+      always_ff @(posedge copy_clk) begin
+        if (!rst_n) begin
+          stream_q <= '0;
+        end else begin
+          stream_q <= head_stream[4:0];
+        end
+      end
+
+      assign ing_data[copy] = data_q;
+      assign ing_stream[copy] = stream_q;
+      assign ing_beat[copy] = beat_q;
+    end else begin : g_control
+      assign control_write_data = data_q;
+      assign control_write_beat = beat_q;
     end
   end
 
@@ -166,9 +193,6 @@ module txs_distributor (
   end
 
   assign ing_valid = ing_valid_q;
-  assign ing_data = ing_data_q;
-  assign ing_stream = ing_stream_q;
-  assign ing_beat = ing_beat_q;
   assign control_write = control_write_q;
 
 endmodule

@@ -52,9 +52,9 @@ module txs_top (
 
   // slice ports
   logic [3:0]       ing_valid;
-  logic [255:0]     ing_data;
-  logic [4:0]       ing_stream;
-  logic [1:0]       ing_beat;
+  logic [3:0][255:0] ing_data;
+  logic [3:0][4:0]  ing_stream;
+  logic [3:0][1:0]  ing_beat;
   logic [3:0]       ing_credit;
   logic [3:0]       ing_free_valid;
   logic [3:0]       ing_free_ready;
@@ -102,6 +102,8 @@ module txs_top (
   logic             control_busy_next;
   logic             control_data_valid;
   logic             control_write;
+  logic [255:0]     control_write_data;
+  logic [1:0]       control_write_beat;
   logic [255:0]     control_rdata;
   logic [4:0]       control_complete;
   logic [255:0]     chain_data;
@@ -156,9 +158,9 @@ module txs_top (
     .rst_n           (slice_rst_n[0]),
     .mbist_mode      (slice_mbist_mode[0]),
     .ing_valid       (ing_valid[0]),
-    .ing_data        (ing_data),
-    .ing_stream      (ing_stream),
-    .ing_beat        (ing_beat),
+    .ing_data        (ing_data[0]),
+    .ing_stream      (ing_stream[0]),
+    .ing_beat        (ing_beat[0]),
     .ing_credit      (ing_credit[0]),
     .ing_free_valid  (ing_free_valid[0]),
     .ing_free_ready  (ing_free_ready[0]),
@@ -196,9 +198,9 @@ module txs_top (
     .rst_n           (slice_rst_n[1]),
     .mbist_mode      (slice_mbist_mode[1]),
     .ing_valid       (ing_valid[1]),
-    .ing_data        (ing_data),
-    .ing_stream      (ing_stream),
-    .ing_beat        (ing_beat),
+    .ing_data        (ing_data[1]),
+    .ing_stream      (ing_stream[1]),
+    .ing_beat        (ing_beat[1]),
     .ing_credit      (ing_credit[1]),
     .ing_free_valid  (ing_free_valid[1]),
     .ing_free_ready  (ing_free_ready[1]),
@@ -236,9 +238,9 @@ module txs_top (
     .rst_n           (slice_rst_n[2]),
     .mbist_mode      (slice_mbist_mode[2]),
     .ing_valid       (ing_valid[2]),
-    .ing_data        (ing_data),
-    .ing_stream      (ing_stream),
-    .ing_beat        (ing_beat),
+    .ing_data        (ing_data[2]),
+    .ing_stream      (ing_stream[2]),
+    .ing_beat        (ing_beat[2]),
     .ing_credit      (ing_credit[2]),
     .ing_free_valid  (ing_free_valid[2]),
     .ing_free_ready  (ing_free_ready[2]),
@@ -276,9 +278,9 @@ module txs_top (
     .rst_n           (slice_rst_n[3]),
     .mbist_mode      (slice_mbist_mode[3]),
     .ing_valid       (ing_valid[3]),
-    .ing_data        (ing_data),
-    .ing_stream      (ing_stream),
-    .ing_beat        (ing_beat),
+    .ing_data        (ing_data[3]),
+    .ing_stream      (ing_stream[3]),
+    .ing_beat        (ing_beat[3]),
     .ing_credit      (ing_credit[3]),
     .ing_free_valid  (ing_free_valid[3]),
     .ing_free_ready  (ing_free_ready[3]),
@@ -315,23 +317,25 @@ module txs_top (
 
   // north strip
   txs_distributor u_distributor (
-    .clk               (core_clk),
-    .rst_n             (func_rst_n),
-    .scan_en           (scan_en),
-    .port_enable       (port_enable),
-    .host_valid        (host_valid),
-    .host_ready        (host_ready),
-    .host_data         (host_data),
-    .host_stream       (host_stream),
-    .host_ctrl         (host_ctrl),
-    .ing_credit        (ing_credit),
-    .control_busy_next (control_busy_next),
-    .control_read_done (control_read_done),
-    .ing_valid         (ing_valid),
-    .ing_data          (ing_data),
-    .ing_stream        (ing_stream),
-    .ing_beat          (ing_beat),
-    .control_write     (control_write)
+    .clk                (core_clk),
+    .rst_n              (func_rst_n),
+    .scan_en            (scan_en),
+    .port_enable        (port_enable),
+    .host_valid         (host_valid),
+    .host_ready         (host_ready),
+    .host_data          (host_data),
+    .host_stream        (host_stream),
+    .host_ctrl          (host_ctrl),
+    .ing_credit         (ing_credit),
+    .control_busy_next  (control_busy_next),
+    .control_read_done  (control_read_done),
+    .ing_valid          (ing_valid),
+    .ing_data           (ing_data),
+    .ing_stream         (ing_stream),
+    .ing_beat           (ing_beat),
+    .control_write      (control_write),
+    .control_write_data (control_write_data),
+    .control_write_beat (control_write_beat)
   );
 
   txs_free_report u_free_report (
@@ -463,8 +467,8 @@ module txs_top (
     .bist_done  (queue_bist_done),
     .bist_fail  (queue_bist_fail),
     .write      (control_write),
-    .write_beat (ing_beat),
-    .write_data (ing_data),
+    .write_beat (control_write_beat),
+    .write_data (control_write_data),
     .read       (control_read),
     .read_beat  (control_beat),
     .read_done  (control_read_done),
