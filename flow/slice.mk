@@ -57,10 +57,11 @@ slice-route: slice-grt
 	  $(SLICE_COMMON) flow/common/reports.tcl flow/slice/route.tcl $(SLICE_SDC_FILES) \
 	  $(SLICE_BUILD)/grt.odb.sha256 -- $(OPENROAD) flow/slice/route.tcl
 
-# timing repair on the routed slice, with its extracted parasitics, and incremental routing
+# timing repair on the routed slice, with its extracted parasitics, and incremental routing;
+# the final stage takes it with SLICE_ROUTED=build/txs_slice/eco.odb
 slice-eco: slice-route
 	$(SLICE_ENV) $(STAGE) $(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/logs/eco.log \
-	  $(SLICE_COMMON) flow/common/reports.tcl flow/slice/eco.tcl $(SLICE_SDC_FILES) \
+	  $(SLICE_COMMON) flow/common/reports.tcl flow/common/eco.tcl flow/slice/eco.tcl $(SLICE_SDC_FILES) \
 	  $(SLICE_BUILD)/route.odb.sha256 -- $(OPENROAD) flow/slice/eco.tcl
 
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-timing

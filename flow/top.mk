@@ -39,8 +39,12 @@ top-scan: top-pdn
 	  $(TOP_COMMON) flow/top/scan.tcl flow/common/scan_swap.tcl \
 	  $(TOP_BUILD)/pdn.odb.sha256 -- $(TOP_OPENROAD) flow/top/scan.tcl
 
+# each core_clk chain holds at most this many flops, or the stage fails
+TOP_CHAIN_LIMIT ?= 1200
+
 top-place: top-scan
-	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/place.odb $(TOP_BUILD)/logs/place.log \
+	$(TOP_ENV) CHAIN_LIMIT=$(TOP_CHAIN_LIMIT) STAGE_SETTINGS="$(TOP_CHAIN_LIMIT)" \
+	  $(TOP_STAGE) $(TOP_BUILD)/place.odb $(TOP_BUILD)/logs/place.log \
 	  $(TOP_COMMON) flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_SDC_FILES) $(TOP_VIEWS) \
 	  $(TOP_BUILD)/scan.odb.sha256 -- $(TOP_OPENROAD) flow/top/place.tcl
 	PICTURE_DB=$(TOP_BUILD)/place.odb PICTURE=$(TOP_BUILD)/reports/place.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \

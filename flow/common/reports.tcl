@@ -59,3 +59,43 @@ proc report_utilization {report} {
   close $file
   puts [format "utilization %.2f%%, %d cells with taps, %d macros" [expr {100.0 * $area / $core_area}] $cells $macros]
 }
+
+# latency of each register on a port path against the mean of all registers, at each corner,
+# with the share of the period that the registers may lie from the mean
+proc report_port_skew {report clock share} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set limit [expr {$share * [sta::time_sta_ui [[sta::find_clock $clock] period]]}]
+  if {![dict size $means]} {
+    fail "port skew: $clock has no propagated latency"
+  }
+  set port_cells [dict create]
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+  set file [open $report w]
+  dict for {corner mean} $means {
+    set mean [sta::time_sta_ui $mean]
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    set over 0
+    dict for {pin corners} $pins {
+      if {![dict exists $port_cells [get_full_name [$pin instance]]] || ![dict exists $corners $corner]} continue
+      incr count
+      set offset [expr {[sta::time_sta_ui [dict get $corners $corner]] - $mean}]
+      if {abs($offset) > $limit} {
+        incr over
+      }
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    set line [format "port_skew %s %+.1f ps at %s, mean %.1f ps, %d of %d port registers over %.2f ps" \
+      $corner $worst $worst_pin $mean $over $count $limit]
+    puts $line
+    puts $file $line
+  }
+  close $file
+}

@@ -44,9 +44,153 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# The tree builder moves each clock gate to the centre of its registers, which for the ingress
+# entries lies on the macro pair, so the tree is legalized before its buffers are sorted by channel.
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# branches across the macro row
+# Every ingress entry clocks registers in both macro channels, and the tree builder put
+# buffers on one side of a macro pair with their loads on the other. Such a net is routed
+# around the macro row, and its far registers came 65 ps late at sign-off against an estimate
+# of 14 ps. From the leaves up, each buffer moves to the channel of its loads, and loads in
+# another channel get a buffer of their own there, fed from the same net. A buffer fed straight
+# from a clock gate stays on the gate's side, so that the one crossing of an entry's tree is
+# driven by a tree buffer.
+set macro_east {}
+set macro_south ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_east [$box xMax]
+    if {$macro_south eq "" || [$box yMin] < $macro_south} {
+      set macro_south [$box yMin]
+    }
+  }
+}
+
+# -1 below the macro row, else the number of macros west of the point
+proc side {x y} {
+  if {$y < $::macro_south} {
+    return -1
+  }
+  set count 0
+  foreach east $::macro_east {
+    if {$east <= $x} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc tree_buffer {iterm} {
+  expr {$iterm ne "" && [regexp {^(clk|delay)buf_} [[$iterm getInst] getName]]}
+}
+
+proc centre {loads} {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  return [list [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]]
+}
+
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clk|delay)buf_} [$inst getName]]} continue
+  set depth 0
+  set parent [driver [[$inst findITerm A] getNet]]
+  while {[tree_buffer $parent]} {
+    incr depth
+    set parent [driver [[[$parent getInst] findITerm A] getNet]]
+  }
+  lappend buffers [list $depth $inst]
+}
+
+set master [[ord::get_db] findMaster $clock_buffer]
+set moved 0
+set added 0
+foreach item [lsort -integer -decreasing -index 0 $buffers] {
+  set inst [lindex $item 1]
+  set feed [[$inst findITerm A] getNet]
+  lassign [[$inst findITerm Y] getAvgXY] found bx by
+  set home [side $bx $by]
+  set source [driver $feed]
+  if {$source eq ""} continue
+
+  # first buffer behind a clock gate
+  if {![tree_buffer $source]} {
+    lassign [$source getAvgXY] found sx sy
+    set source_side [side $sx $sy]
+    if {$source_side >= 0 && $home >= 0 && $source_side != $home} {
+      $inst setLocation $sx $sy
+      incr moved
+    }
+    continue
+  }
+  if {$home < 0} continue
+
+  # loads by channel; loads below the macro row are reached from any channel
+  set groups [dict create]
+  set local 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found lx ly
+    set load_side [side $lx $ly]
+    if {$load_side < 0 || $load_side == $home} {
+      incr local
+    } else {
+      dict lappend groups $load_side [list $iterm $lx $ly]
+    }
+  }
+  if {![dict size $groups]} continue
+  if {!$local} {
+    set largest ""
+    dict for {load_side loads} $groups {
+      if {$largest eq "" || [llength $loads] > [llength [dict get $groups $largest]]} {
+        set largest $load_side
+      }
+    }
+    $inst setLocation {*}[centre [dict get $groups $largest]]
+    dict unset groups $largest
+    incr moved
+  }
+  dict for {load_side loads} $groups {
+    set name clkbuf_side_$added
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[centre $loads]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+}
+puts "clock buffers across the macro row: $moved moved, $added added"
+global_connect
+
 # payload macro clocks beside the nearest clock gate
-# Each macro gets a buffer of its own at its clock pin, fed from the ungated net that clocks
-# the nearest clock gate. The macros then lead the registers by about the gated branches'
+# Each macro gets a buffer of its own, fed from the ungated net that clocks the nearest clock
+# gate. The clock pin lies in the top row of the channel, where the rails are fed worst and the
+# sign-off drop peaked at the buffer, so the buffer stands 10 um south and drives the pin over
+# a short wire. The macros then lead the registers by about the gated branches'
 # depth, which the write paths into them can spare, and their 50 ps hold needs no buffers.
 proc ungated {net root} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -104,7 +248,7 @@ foreach pin $macro_clocks {
     expr {[get_full_name $item] eq [string map {\\ {}} $macro/clk] ? $item : [continue]}
   }]
   insert_buffer -buffer_cell $clock_buffer -load_pins $load \
-    -location [list $x [ord::dbu_to_microns $py]] -buffer_name $name -net_name ${name}_net
+    -location [list $x [expr {[ord::dbu_to_microns $py] - 10.0}]] -buffer_name $name -net_name ${name}_net
   puts [format "%s/clk buffered by %s from %s, %.1f um from clock gate %s" $macro $name [$feed getName] \
     [ord::dbu_to_microns $distance] [$gate getName]]
 }
@@ -147,6 +291,7 @@ check_constrained $reports/cts_constrained.rpt
 
 # reports
 report_corners $reports/cts_timing.rpt $corners
+report_port_skew $reports/cts_port_skew.rpt core_clk 0.05
 report_endpoints $reports/cts_paths.rpt SS max 20
 report_endpoints $reports/cts_hold_paths.rpt FF min 20
 utl::teeFileBegin $reports/cts_area.rpt

@@ -8,16 +8,16 @@ read_verilog $build/synth.v
 link_design txs_slice
 
 # outline
-# The four payload macros stand in one row along the north edge, with an 18 um channel inside each
-# bank pair, so the macro row sets the core width (4 x 16.72 + 2 x 18 = 102.9 um). The height gives
-# 54% utilization with 5,600 um2 of cells and taps and 4 x 1,404 um2 of macros: 11,218 / 0.54 / 102.9 = 201.9 um.
-# The cell area is the placed slice's 5,104 um2 with taps at 24 streams, plus 10% for the clock tree, hold
-# buffers and routing repair; the plan's 4,300 um2 gave 58% already at placement.
+# The four payload macros stand in one row along the north edge, with a 21.4 um channel inside each
+# bank pair, so the macro row sets the core width (4 x 16.72 + 2 x 21.4 = 109.68 um, 109.728 on the
+# site grid). The channels are wider than the multiplexers need, so that the top with four slices
+# comes to 2:1. The height gives 54% utilization with the routed slice's 5,849 um2 of cells and taps
+# and 4 x 1,404.5 um2 of macros: 11,467 / 0.54 / 109.728 = 193.5 um, 193.59 on the rows.
 set macro_master [[ord::get_db] findMaster fakeram_256x128]
 set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
-set channel 18.0
-set cell_area 5600.0
+set channel 21.4
+set cell_area 5849.0
 set utilization 0.54
 set site_width 0.054
 set row_height 0.27

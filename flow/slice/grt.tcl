@@ -49,6 +49,7 @@ check_constrained $reports/grt_constrained.rpt
 
 # reports
 report_corners $reports/grt_timing.rpt $corners
+report_port_skew $reports/grt_port_skew.rpt core_clk 0.05
 report_endpoints $reports/grt_paths.rpt SS max 20
 report_endpoints $reports/grt_hold_paths.rpt FF min 20
 report_utilization $reports/grt_utilization.rpt

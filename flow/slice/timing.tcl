@@ -17,3 +17,4 @@ read_sdc_strict $::env(SDC_FILE)
 report_corners $reports/final_timing_${mode}_$corner.rpt $corner
 report_endpoints $reports/final_paths_${mode}_$corner.rpt $corner max 20
 report_endpoints $reports/final_hold_paths_${mode}_$corner.rpt $corner min 20
+report_port_skew $reports/final_port_skew_${mode}_$corner.rpt core_clk 0.05

@@ -141,6 +141,33 @@ proc branch_arrivals {branches} {
   return $arrivals
 }
 
+# register clock pins that a leaf net clocks, directly and through the clock gates on it
+# Nine in ten registers sit behind a clock gate, so a leaf that drives only gates is judged by
+# the registers below them.
+proc leaf_registers {net gated} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "CLK" && [string match SDFH* $master]} {
+      lappend found $iterm
+    } elseif {$pin eq "CLK" && [string match ICG* $master]} {
+      set output [$inst findITerm GCLK]
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[leaf_registers [$output getNet] 1]
+      }
+    } elseif {$gated && [string match BUF* $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[leaf_registers [$output getNet] 1]
+      }
+    }
+  }
+  return $found
+}
+
 # Branches that a first round moves to other parents shift the leaves that share those parents,
 # so a second round takes the leaves that are still off.
 set branches {}
@@ -173,10 +200,8 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach tap $taps {
     lassign $tap net x y arrival name
     set times {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend times [arrival_at [get_pins [iterm_name $iterm]] SS]
-      }
+    foreach iterm [leaf_registers $net 0] {
+      lappend times [arrival_at [get_pins [iterm_name $iterm]] SS]
     }
     if {![llength $times]} continue
     set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $register_latency}]
@@ -284,7 +309,10 @@ report_tree $reports/cts_tree.rpt $corners
 report_corners $reports/cts_before_repair.rpt $corners
 
 # timing repair at both corners
+# The hold repair may use the kit's delay cells, which the platform bars with every *xp* cell.
+# HB4xp67 gives two and a half times the delay of a BUFx2 for 1.4 times its area.
 repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60
 detailed_placement
 optimize_mirroring

@@ -27,6 +27,9 @@ proc violations {} {
 }
 
 # what the routed database misses, on the parasitics extracted after routing
+# The placement estimate goes in first, so that the nets that the repair changes are estimated
+# from placement and not rerouted one move at a time, which stalled the repair at global route.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/route.spef
 }
@@ -46,6 +49,7 @@ if {$markers > 0 || $timing > 0} {
   global_route -start_incremental
   free_scan_controls
   repair_timing -setup -repair_tns 100
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
   repair_timing -hold -hold_margin 5
   hold_scan_controls
   foreach inst [$block getInsts] {
@@ -79,7 +83,7 @@ if {$markers > 0 || $timing > 0} {
   }
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route \
     -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log -verbose 1
   filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
   global_connect

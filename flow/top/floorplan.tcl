@@ -18,10 +18,12 @@ proc snap {value grid} {
 # outline
 # The slices stand in one row, with a west column for the register block, TAP, MBIST sequencer and
 # control queue, a north strip for host ingress, and a south band for the pick, framer and egress.
-# The core is 45 + 4 w + 3 x 10 um wide and 50 + h + 15 um tall for a w x h slice, which is about
-# 495 x 246 um (2:1) for the 105.1 x 180.6 um slice. Slice corners sit on a 0.432 um grid in x (site,
-# M3 and M5 pitch) and 2.16 um in y (row, M2 and M4 pitch), which keeps each channel just under
-# 10 um. The core stops 1.08 um inside the die, so that the outer rails get their vias.
+# For a w x h slice the die is the west column + 3 slice pitches + w + the east margin wide, and the
+# south band + h + the north strip + the north margin tall, rounded up to the site and the row.
+# Slice corners sit on a 0.432 um grid in x (site, M3 and M5 pitch) and 2.16 um in y (row, M2 and M4
+# pitch), so the west column is 44.928 um, the south band 49.68 um and each channel 9.936 um, and the
+# frozen 111.888 x 195.75 um slice gives a die of 523.37 x 261.63 um (2:1). The core stops 1.08 um
+# inside the die, so that the outer rails get their vias.
 set slice_master [$db findMaster txs_slice]
 set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]

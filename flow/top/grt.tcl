@@ -21,9 +21,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # electrical repair
 # It runs on the placement estimate, because on the routed one every repeater that it places
-# reroutes its net, and the scan enable alone took over half an hour.
+# reroutes its net, and the scan enable alone took over half an hour. Wires are cut at 150 um,
+# because the ingress buses share the narrow north strip on M2 and M4, where the estimate's mean
+# resistance hid 450 ps on one net.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 150
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
@@ -35,14 +37,21 @@ utl::teeFileEnd
 estimate_parasitics -global_routing
 report_corners $reports/grt_before_repair.rpt $corners
 
-# timing repair on the routed estimate, then a fresh route of the repaired design
+# timing repair on the global routes
+# The placement estimate misses the detours that the full north strip forces on long nets, and
+# the reset and beat nets to the two west beat registers lost 230 ps between the tree and global
+# route. Every repair move routes its nets again, so this is slow, but the ECO stage is left with
+# only the last few paths.
+repair_design
 repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+global_route -start_incremental
 detailed_placement
-check_placement -verbose
 utl::teeFileBegin $reports/grt_usage_repair.rpt
-global_route -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
 utl::teeFileEnd
+check_placement -verbose
 
 # checks
 hold_scan_controls

@@ -1,9 +1,11 @@
 # pins by side
-# Buses keep bit order along their edge. Host ingress spans the slice row on the north edge, with its
-# handshake and the slot-credit return in the middle, where the distributor sits, between the two
-# halves of the data bus. Egress and credit return end 2 um west of the keep-out on the south edge,
-# with core_clk last, beside them. AHB-Lite and fab_clk take the west edge above the control queue,
-# test and resets the west edge below it.
+# Buses keep bit order along their edge. Host ingress sits in the middle of the north edge at a
+# 0.48 um pitch, over the distributor's skid buffer, with its handshake and the slot-credit return
+# between the two halves of the data bus. The north strip is the only way along the slice row below
+# M7, and it already carries the beat bus to the five beat registers, so host_data must not run
+# along it too. Egress and credit return end 2 um west of the keep-out on the south edge, with
+# core_clk last, beside them. AHB-Lite and fab_clk take the west edge above the control queue, test
+# and resets the west edge below it.
 
 proc ports_like {pattern} {
   set names {}
@@ -33,8 +35,8 @@ set half [expr {[llength $host_data] / 2}]
 set host [concat [lrange $host_data 0 [expr {$half - 1}]] [ports_like host_valid] [ports_like host_ready] \
   [ports_like host_ctrl] [ports_like host_stream*] [ports_like host_free_valid] [ports_like host_free_stream*] \
   [lrange $host_data $half end]]
-set host_pitch [snap [expr {($die_width - $slice_x) / [llength $host]}] 0.048]
-place_along $host north [expr {$slice_x + 0.5 * $host_pitch}] $host_pitch
+set host_pitch 0.48
+place_along $host north [expr {($slice_x + $die_width - [llength $host] * $host_pitch) / 2.0}] $host_pitch
 
 set south_pitch 0.48
 set south_edge [concat [ports_like crd_valid] [ports_like crd_data*] [ports_like egr_ready] [ports_like egr_valid] \

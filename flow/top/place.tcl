@@ -15,16 +15,23 @@ set_routing_layers -signal M1-M7 -clock M1-M7
 
 # global placement
 # Routability mode is left off, because its estimate spreads every net that passes over a slice
-# across the slice's blocked layers and then inflates cells everywhere.
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# across the slice's blocked layers and then inflates cells everywhere. The density is kept at 0.45,
+# because at 0.60 the egress buffer packed into the east of the south band and the router left
+# thousands of M2 markers there once the tree and hold buffers had joined it.
+global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1
 
 # scan chains, stitched by location: 24 to 31 on core_clk, 32 on fab_clk
-scan_stitch {core_clk {24 25 26 27 28 29 30 31} fab_clk {32}} 1200 $reports/scan_chains.txt
+scan_stitch {core_clk {24 25 26 27 28 29 30 31} fab_clk {32}} $::env(CHAIN_LIMIT) $reports/scan_chains.txt
 
 # port buffers, electrical repair, setup repair and legalization
+# The scan enable is released from its case analysis for the port buffers and the electrical
+# repair, which both skip constant nets and would leave its 9,700 loads unbuffered until global
+# routing.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 puts "before setup repair"
 report_wns

@@ -14,7 +14,7 @@ read_sdc_strict $::env(SDC_FILE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
   -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log -verbose 1
 
 # markers that the router leaves go to the ECO stage, which must clear them
