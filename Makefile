@@ -4,6 +4,9 @@ THREADS ?= 4
 SIGNOFF_JOBS ?= $(THREADS)
 export THREADS
 
+# the slice is finished from its ECO database, which holds the slew fix of the routed slice
+SLICE_ROUTED ?= build/txs_slice/eco.odb
+
 include $(wildcard flow/*.mk)
 include $(wildcard model/model.mk)
 include $(wildcard scripts/*.mk)

@@ -510,7 +510,12 @@ Keeping the 102.92 um width of the macro row would give a core 206.55 um tall an
      - 523.37 / 261.63
      - 2.00
 
-The scripts of the first full pass still build the trial outline, so that its databases and figures can be rebuilt. The frozen outline is the one that the next build takes (the slice floorplan's cell area of 5,849 um2 and channel of 21.4 um, with the top derived from the slice's LEF as before).
+Both levels are built on the frozen outline from commit df3af00 on (runs r11 and r12). The slice floorplan takes the cell area of 5,849 um2 and the channel of 21.4 um, and the top is derived from the slice's LEF. The routed slice on this outline holds 5,559.0 um2 of cells with taps and 5,617.9 um2 of macros in its 21,242.2 um2 core, 53.0% (r11), because its repair needed about 290 um2 less than the first pass. The outline stays as frozen.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 14c155b. That commit made the one change that the first full pass called for, a beat register for each slice and for the control queue in the distributor (see Ingress), and listed the slice's unused configuration bits for sign-off. Later RTL changes need a reason from a report, a review or a failing test.
 
 Tree-stage timing
 ~~~~~~~~~~~~~~~~~
@@ -600,7 +605,7 @@ The slices stand 10 um apart, the most that the requirements allow. Top signals 
 Scan chains
 ~~~~~~~~~~~
 
-The ports carry 33 chains. Chains 0 to 23 are the slices' (six each, slice s owns chains 6s to 6s+5), 24 to 31 the top's core_clk flops and 32 the top's fab_clk flops. The plan holds a chain to about 1,200 flops. A slice's 5,403 flops give about 900 a chain. The top's own logic holds about 8,700 flops, of which about 8,590 are in core_clk. Seven core_clk chains held 1,227 flops each at the first placement (its chain report), so an eighth chain was added, which gives about 1,074 a chain. At 100 MHz a chain of 1,074 flops shifts in 10.7 us.
+The ports carry 33 chains. Chains 0 to 23 are the slices' (six each, slice s owns chains 6s to 6s+5), 24 to 31 the top's core_clk flops and 32 the top's fab_clk flops. The plan holds a chain to about 1,200 flops. A slice's 5,403 flops give about 900 a chain. Seven core_clk chains held 1,227 flops each at the first placement (its chain report), so an eighth chain was added, which gave about 1,074 a chain. The per-slice beat registers then added about 1,050 flops, and the top now scans 9,636 core_clk flops and 122 fab_clk flops (r12). Chains 24 to 30 hold 1,205 flops, chain 31 holds 1,201 and chain 32 holds 122, so the core_clk chains are 5 flops over the plan's figure. A ninth core_clk chain would need a 34th scan port. At 100 MHz a chain of 1,205 flops shifts in 12.1 us.
 
 Floorplan
 ---------

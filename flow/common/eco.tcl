@@ -13,10 +13,10 @@ proc slew_violators {} {
 }
 
 # The driver of each net with a slew violation takes the SLVT flavour of its cell. The flavours
-# share one layout, so the routed wires stay as they are.
+# share one layout, so the routed wires stay as they are. Returns instance and master pairs.
 proc eco_swap_slew_drivers {} {
   set block [ord::get_db_block]
-  set swapped 0
+  set swaps {}
   foreach name [slew_violators] {
     set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
     foreach iterm [$net getITerms] {
@@ -26,8 +26,21 @@ proc eco_swap_slew_drivers {} {
       if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster]} continue
       $inst swapMaster [[ord::get_db] findMaster $faster]
       puts "eco: [$inst getName] $master -> $faster for $name"
-      incr swapped
+      lappend swaps [$inst getName] $faster
     }
   }
-  return $swapped
+  return $swaps
+}
+
+# Extraction drops the router's patch shapes from the wires in memory, so the swaps are made
+# again on a fresh copy of the routed database, and that copy is written.
+proc eco_write_swapped {routed swaps output} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $routed
+  set block [[$db getChip] getBlock]
+  foreach {name master} $swaps {
+    [$block findInst $name] swapMaster [$db findMaster $master]
+  }
+  odb::write_db $db $output
+  odb::dbDatabase_destroy $db
 }

@@ -27,9 +27,9 @@ report_corners $reports/eco_before.rpt $corners
 # Extraction can put a long net over the slew limit that the global-route estimate kept under it.
 # A repair with new buffers would need an incremental detailed route, which diverged on this
 # slice, so only the drivers' threshold flavour changes.
-set swapped [eco_swap_slew_drivers]
+set swaps [eco_swap_slew_drivers]
 set left [llength [slew_violators]]
-puts "eco: $swapped drivers swapped, $left slew violations left"
+puts "eco: [expr {[llength $swaps] / 2}] drivers swapped, $left slew violations left"
 
 # checks
 check_supplies
@@ -37,7 +37,7 @@ check_slvt 35
 report_corners $reports/eco_timing.rpt $corners
 report_utilization $reports/eco_utilization.rpt
 
-write_db $build/eco.odb
+eco_write_swapped $build/route.odb $swaps $build/eco.odb
 if {$left > 0} {
   fail "$left slew violations left after the threshold swap"
 }
