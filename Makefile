@@ -7,6 +7,10 @@ export THREADS
 # the slice is finished from its ECO database, which holds the slew fix of the routed slice
 SLICE_ROUTED ?= build/txs_slice/eco.odb
 
+# The top's 9,636 core_clk scan flops need chains of 1,205 on its eight ports. The floorplan
+# check still holds a chain to 1,200 and reports the miss.
+TOP_CHAIN_LIMIT ?= 1205
+
 include $(wildcard flow/*.mk)
 include $(wildcard model/model.mk)
 include $(wildcard scripts/*.mk)

@@ -510,7 +510,7 @@ Keeping the 102.92 um width of the macro row would give a core 206.55 um tall an
      - 523.37 / 261.63
      - 2.00
 
-Both levels are built on the frozen outline from commit df3af00 on (runs r11 and r12). The slice floorplan takes the cell area of 5,849 um2 and the channel of 21.4 um, and the top is derived from the slice's LEF. The routed slice on this outline holds 5,559.0 um2 of cells with taps and 5,617.9 um2 of macros in its 21,242.2 um2 core, 53.0% (r11), because its repair needed about 290 um2 less than the first pass. The outline stays as frozen.
+Both levels are built on the frozen outline from commit df3af00 on (runs r11 and r12). The slice floorplan takes the cell area of 5,849 um2 and the channel of 21.4 um, and the top is derived from the slice's LEF. The routed slice on this outline holds 5,642.8 um2 of cells with taps and 5,617.9 um2 of macros in its 21,242.2 um2 core, 53.0% (r11), because its repair needed about 206 um2 less than the first pass. The outline stays as frozen.
 
 RTL freeze
 ~~~~~~~~~~
@@ -615,7 +615,7 @@ Top
 
 The four slices form one row, u_slice0 to u_slice3 from west to east, 10 um apart. A north strip about 15 um tall holds the host ingress pins and the distributor. A west column about 45 um wide holds the AHB-Lite pins, the register block and its crossing, the TAP, the MBIST sequencer, the reset synchronizers and the control queue SRAM, and carries control flits from the north strip to the framer. A south band about 50 um tall holds the registers of the slices' inputs and outputs, the global pick, the credit decoder, the round timer, the framer, the descriptor SRAM, the payload chain and the egress buffer, with the egr\_ and crd\_ pins on the south edge.
 
-The link PLL keep-out, 40 x 40 um, sits in the south-east corner of the top, inside the south band under u_slice3. It is a placement blockage and a routing blockage on M1 to M7, and no pin lies along it. In the corner it keeps every top net west of it. Centred under u_slice2 it would leave only the 10 um of band above it for every top net crossing it, about 386 horizontal tracks of payload chain and far-slice controls against about 342, before u_slice2's own pins turn into the gap. The egress pins and the end of the payload chain sit just west of the keep-out, with core_clk beside them. With the planned outline the keep-out spans x 443 to 483 um, and u_slice3 spans x 381 to 483 um, so 62 um of u_slice3's south edge lie west of the keep-out and its pins, kept within the west 60 um, clear it.
+The link PLL keep-out, 40 x 40 um, sits in the south-east corner of the top, inside the south band under u_slice3. It is a placement blockage and a routing blockage on M1 to M7, and no pin lies along it. In the corner it keeps every top net west of it. Centred under u_slice2 it would leave only the 10 um of band above it for every top net crossing it, about 386 horizontal tracks of payload chain and far-slice controls against about 342, before u_slice2's own pins turn into the gap. The egress pins and the end of the payload chain sit just west of the keep-out, with core_clk beside them. With the frozen outline the keep-out spans x 483.37 to 523.37 um, and u_slice3 spans x 410.4 to 522.3 um, so 73 um of u_slice3's south edge lie west of the keep-out and its pins, kept within the west 60 um, clear it. The host ingress pins sit together in the middle of the north edge at a 0.48 um pitch, over the skid buffer. The north strip is the only path along the slice row below M7 and carries the beat bus out to the five beat registers, and with the host pins spread along the whole edge a clock net in it was detoured from 2.8 to 56.4 fF at global route (r12).
 
 .. list-table:: Top pins by side
    :header-rows: 1
@@ -671,7 +671,7 @@ Power grid
      - none
      - power only, a strap of the bump's rail under each bump pad
 
-Core VDD and VSS come from bumps on a 50 um grid over the whole top, the first at (25, 25) um, with VDD and VSS alternating in a checkerboard. Each core bump feeds the M9 straps of its rail under its 16 um pad. A bump whose pad touches the keep-out feeds the PLL and is not a core source. On the planned outline the grid has 10 columns by 5 rows, and only the bump at (475, 25) um touches the keep-out, so the core has 49 bumps. The grid is checked against the IR budgets above, and the IR maps at 1.25 times peak power are part of the hand-off.
+Core VDD and VSS come from bumps on a 50 um grid over the whole top, the first at (25, 25) um, with VDD and VSS alternating in a checkerboard. Each core bump feeds the M9 straps of its rail under its 16 um pad. A bump whose pad touches the keep-out feeds the PLL and is not a core source. On the planned outline the grid had 10 columns by 5 rows, and only the bump at (475, 25) um touched the keep-out. On the frozen outline (523.37 x 261.63 um) the grid also has 10 columns by 5 rows, but the keep-out starts at x 483.37 um, so the pad of the bump at (475, 25) um ends 0.37 um west of it and no bump touches it. The core has all 50 bumps, 25 VDD and 25 VSS, and no bump lies over the PLL. The PLL's supply must then come from a bump outside this block's grid, which the chip's bump plan has to provide. The grid is checked against the IR budgets above, and the IR maps at 1.25 times peak power are part of the hand-off.
 
 Test
 ----

@@ -116,3 +116,33 @@ Every run was made on this repository's flow with 4 to 8 threads, in func mode a
      - 0 judged
      - 55.16%, SIGNOFF FAIL (structure, port skew, IR 0.659%, record)
      - r10_slice_signoff.rst
+   * - r11
+     - slice
+     - sign-off, frozen outline
+     - +13.1 ps
+     - 0
+     - +1.4 ps
+     - 0
+     - 0 judged
+     - 53.01% of 109.728 x 193.59 um, 41,734 cells; SIGNOFF PASS with --record (r11)
+     - r11_slice_frozen_outline.rst
+   * - r12
+     - top
+     - detailed route, first passes
+     - -84.0 ps at global route (+0.2 ps after the tree)
+     - -88.6 ps
+     - -81.5 ps at global route (+4.5 ps after the tree)
+     - 0
+     - 17,247 after the first pass
+     - 5,675 hold buffers; 523.37 x 261.63 um
+     - r12_top_frozen_outline.rst
+   * - r13
+     - both
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     - simulations pass on the final slice and the top after global route; flat timing and IR not run
+     - r13_own_checks_final.rst

@@ -4,7 +4,7 @@ Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster i
 
 ![txs_top after placement: four slices in a row, west column, south band, PLL keep-out in the south-east corner](runs/img/txs_top_place.png)
 
-The design is not signed off. Both levels have been taken at full size through the clock tree and global routing, with no overflow, and the slice once through detailed routing with no violation (r07, whose database was not kept). GDS, the slice's views from the routed slice and the whole sign-off run of each level are the next stage.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline (r11). The top has been taken through its clock tree and global routing on that outline with no overflow, and its detailed routing had not converged at the end of this pass (r12), so it has no GDS and no sign-off run yet. The RTL is frozen at commit 14c155b.
 
 ## Targets
 
@@ -12,32 +12,36 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice WNS -2.0 ps after global route; top -76.6 ps after the clock tree and -198.5 ps after global route, with views of the placed slice | r07, r08 |
-| fab_clk | 2.0 ns | met after the top's clock tree | r08 |
-| Hold at FF | no violation | slice +8.1 ps after global route; top -102.6 ps after the clock tree, -82.1 ps after global route | r07, r08 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top +0.2 ps after the tree and -84.0 ps (one endpoint) after global route, with views of the slice's tree | r11, r12 |
+| fab_clk | 2.0 ns | met after the top's global route | r12 |
+| Hold at FF | no violation | slice +1.4 ps, extracted; top +4.5 ps after the tree, -81.5 ps after global route | r11, r12 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
-| Slice utilization | 54% on the routed slice | 55.2% on the first full pass's 102.92 x 201.96 um core; frozen outline 109.728 x 193.59 um gives 54.0% | r07, doc/spec.rst |
-| Channels between slices | 10 um at most | 9.83 um; 9.94 um with the frozen outline | r05 |
-| SLVT share | 35% of cells at most | slice 10.4%, top 2.8% after the clock tree | r09 |
-| Port budgets | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps | in the SDC; `signoff --early` passes sdc, constrained and exceptions | CI |
+| Slice utilization | 54% on the routed slice | 53.0% on the frozen 109.728 x 193.59 um core | r11 |
+| Channels between slices | 10 um at most | 9.94 um | r12, r13 |
+| SLVT share | 35% of cells at most | slice 10.2%, top 0.9% after global route | r11, r13 |
+| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top budgets in the SDC, `signoff --early` passes sdc, constrained and exceptions | r11, CI |
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
-| Top cells of its own | 12,000 planned | 26,344 | r01 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | not run on a routed grid | |
-| Scan and memory BIST in simulation | pass on the final netlists | pass on the netlists after global route (slice) and the clock tree (top): 33 chains, BIST on 18 macros; final netlists not built yet | r09 |
-| No unknown control output after reset | four-state simulation | pass on the RTL and on the netlists after the clock tree | r09 |
-| Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | mutants |
+| Top cells of its own | 12,000 planned | 28,509 with 9,819 flops, of which about 1,050 are the per-slice beat registers | r12 |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; top not run | r11 |
+| Scan and memory BIST in simulation | pass on the final netlists | pass: final slice netlist, top netlist after global route; 33 chains, BIST on 18 macros | r13 |
+| No unknown control output after reset | four-state simulation | pass on the RTL and on the top after global route with the final slice | r13 |
+| Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
-| Sign-off | SIGNOFF PASS at both levels | not run whole; lock, design, bench and coverage pass, `--early` gives PARTIAL on both levels | CI |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF_SLICE; top: not run | r11 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
-| Whole sign-off runs | not run; they need the GDS of both levels and the slice's views from its routed database |
-| RTL freeze | not declared; it follows the whole sign-off runs and the RTL changes that they call for |
-| Top timing | the top's own registers spread 430 to 567 ps at SS, and the top misses setup by 76.6 ps and hold at FF by 102.6 ps after the clock tree; after global route the ingress beat broadcast from one north-strip register to all four slices misses by 198.5 ps, and a copy of the ing\_ registers for each slice is the RTL change that it calls for (r08) |
-| Flat and cross-boundary checks | flat timing, port-register balance across the slice boundary and IR per slice instance are scripted (make phys) and have run only on stand-in data |
+| Top detailed routing | the first pass left 17,247 markers (r08 left 15,962 at a placement density of 0.60, now 0.45), and the run did not converge in this pass; no top GDS, final netlist or views |
+| Top timing | after global route one setup endpoint misses by 84.0 ps at SS, the enable of the control queue's beat-register clock gate, whose clock pin sits 185 ps early in the tree, and hold at FF misses by 81.5 ps (TNS -1,756 ps); the ECO stage on the routed top is to repair both |
+| Whole sign-off of the top | not run; it needs the top's GDS |
+| Top scan chains | chains 24 to 30 hold 1,205 flops, over the 1,200 that the floorplan check holds them to (the per-slice beat registers added about 1,050 flops); the check fails on the top placement, and make stitches with a limit of 1,205; a ninth core_clk chain needs a 34th scan port |
+| PLL bump | on the frozen outline no bump pad lies over the PLL keep-out (the pad at (475, 25) um ends 0.37 um west of it), so all 50 bumps feed the core and the PLL's supply must come from the chip's bump plan |
+| Flat and cross-boundary checks | flat timing, port-register balance across the slice boundary and IR per slice instance (make phys) need the top's whole sign-off run and have not run on this design's final data |
+| Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice, which flat timing at the top may take away |
+| Slice utilization | 53.0% against 54%, because repair needed about 206 um2 fewer cells than the outline was frozen for; within the floorplan check's one point |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
 | Mutant survivors | slice: the engine's pick-hold flag, reached only by a STREAM_CTRL write that clears EN in the four cycles between a pick's capture and its merge in the stream's one drop turn in 64, which an AHB-Lite write cannot be placed on without calibrating the crossing for each stream; the round-reload and service collision, which cannot occur because a service lands at T+11 of its pick and a reload at T+2. Top: the distributor's ingress-credit check, which never blocks a beat because eight credits outlast the six-cycle credit loop; the pick-hold flag never cleared, which only delays a disabled stream's drops by one turn, and a control-queue hold at a stream pick, which only moves the cycle in which a control flit becomes complete; the specification fixes neither cycle |
 | Placed instances | about 185,000 with taps and repair buffers, against about 112,000 planned |
@@ -49,7 +53,7 @@ Open items:
 | `bash .ci/run` | the test command, which runs `make ci` and ends with a line `N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench,coverage` on both levels |
 | `make slice-place`, `make top-place` | the flow through placement, with a checkpoint after every stage in build/ |
-| `make slice-final`, `make top-gds` | each level through the clock tree, routing and fill to its final database, DEF, netlist and GDS |
+| `make slice-final`, `make top-gds` | each level through the clock tree, routing, ECO and fill to its final database, DEF, netlist and GDS |
 | `make slice-views` | the slice's abstract LEF, netlist, SDC, and a Liberty view and SPEF a corner, from the final slice (from placement in CI) |
 | `make signoff THREADS=8` | both levels to GDS, `signoff run` on the slice and then the top, and the checks below |
 | `make sim` | scan shift through all 33 chains, memory BIST on the 18 macros through the TAP, and the four-state check of the control outputs, on the final netlists |
