@@ -149,7 +149,7 @@ Against r10
      - 0.181%
    * - verdict
      - SIGNOFF FAIL
-     - SIGNOFF FAIL (record only)
+     - SIGNOFF PASS
 
 Sign-off
 --------
@@ -189,7 +189,12 @@ The third run (build/signoff/txs_slice) gave SIGNOFF FAIL with 27 checks passed,
    * - utilization
      - 53.01%, cells with taps and macros over the core (11,260.7 of 21,242.2 um2)
 
+A fourth whole run, made with --record on the same databases and the flow of commit 471c6c1 (build/signoff/txs_slice_record, 27 minutes at 8 jobs), wrote the slice's row of runs/signoff.csv and gave the slice's first pass::
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS txs_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 Unchecked and open
 ------------------
 
-Power was 34.28 mW at TT on the bench's workload, of which 30.26 mW is the macros' estimate, so power and IR drop are estimates. The IR drop now peaks inside the macros (VDD 0.181% at bank 0, VSS 0.187% at bank 3). Utilization came out at 53.0% rather than 54%, because repair needed about 200 um2 fewer cells than the outline allowed for. The worst hold path at FF is the mbist_mode input (+1.4 ps), and the worst path inside the slice has +2.0 ps, which is less than the 4 to 6 ps that flat timing at the top can take off a path inside a block. Flat timing with the top was not run. The record check fails until the run is recorded with --record.
+Power was 34.28 mW at TT on the bench's workload, of which 30.26 mW is the macros' estimate, so power and IR drop are estimates. The IR drop now peaks inside the macros (VDD 0.181% at bank 0, VSS 0.187% at bank 3). Utilization came out at 53.0% rather than 54%, because repair needed about 200 um2 fewer cells than the outline allowed for. The worst hold path at FF is the mbist_mode input (+1.4 ps), and the worst path inside the slice has +2.0 ps, which is less than the 4 to 6 ps that flat timing at the top can take off a path inside a block. Flat timing with the top was not run.

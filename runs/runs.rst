@@ -124,7 +124,7 @@ Every run was made on this repository's flow with 4 to 8 threads, in func mode a
      - +1.4 ps
      - 0
      - 0 judged
-     - 53.01% of 109.728 x 193.59 um, 41,734 cells; SIGNOFF PASS with --record (r11)
+     - 53.01% of 109.728 x 193.59 um, 41,734 cells; SIGNOFF PASS
      - r11_slice_frozen_outline.rst
    * - r12
      - top

@@ -4,7 +4,7 @@ Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster i
 
 ![txs_top after placement: four slices in a row, west column, south band, PLL keep-out in the south-east corner](runs/img/txs_top_place.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline (r11). The top has been taken through its clock tree and global routing on that outline with no overflow, and its detailed routing had not converged at the end of this pass (r12), so it has no GDS and no sign-off run yet. The RTL is frozen at commit 14c155b.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline, SIGNOFF PASS (r11), though not yet within one `make signoff` run of both levels. The top has been taken through its clock tree and global routing on that outline with no overflow, and its detailed routing had not converged at the end of this pass (r12), so it has no GDS and no sign-off run yet. The RTL is frozen at commit 14c155b.
 
 ## Targets
 
@@ -28,7 +28,7 @@ Figures are from the commit and run that each row names; runs are described in r
 | No unknown control output after reset | four-state simulation | pass on the RTL and on the top after global route with the final slice | r13 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF_SLICE; top: not run | r11 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 27 checks passed, run with --record (build/signoff/txs_slice_record, commit 471c6c1); top not run | r11 |
 
 Open items:
 
