@@ -279,7 +279,7 @@ The global pick issues gnt_read to the winning slice only. The read strobe of u_
 Ingress
 ~~~~~~~
 
-Host beats enter a two-entry skid buffer in the north strip. host_ready depends only on the room in that buffer, so it never depends on host_valid in the same cycle. The distributor counts beats from reset to number them within their flit. A stream beat leaves the skid buffer when its slice has an ingress credit. It is sent from one register stage on ing_data, ing_stream and ing_beat, with ing_valid raised for its slice only. Each slice has its own copy of that stage, loaded only with its own beats and placed over the slice's north pins, and the control queue has a fifth. A single shared register drove about 400 um of the north strip to u_slice3 and missed the slice's input budget by 198.5 ps at global route (first full pass), which is why the stage is copied. Each slice starts with eight ingress credits, and each ing_credit pulse returns one.
+Host beats enter a two-entry skid buffer in the north strip. host_ready depends only on the room in that buffer, so it never depends on host_valid in the same cycle. The distributor counts beats from reset to number them within their flit. A stream beat leaves the skid buffer when its slice has an ingress credit. It is sent from one register stage on ing_data, ing_stream and ing_beat, with ing_valid raised for its slice only. Each slice has its own copy of that stage, loaded only with its own beats and placed in the north strip toward the slice's ing\_ pins, and the control queue has a fifth. In r12 the copies of u_slice0 to u_slice2 lie over their slices' pins, and the placer drew u_slice3's copy west of them toward the skid buffer (x 286 to 408 um against pins at 412 to 520 um). A single shared register drove about 400 um of the north strip to u_slice3 and missed the slice's input budget by 198.5 ps at global route (first full pass), which is why the stage is copied. Each slice starts with eight ingress credits, and each ing_credit pulse returns one.
 
 In the slice the beat enters the eight-beat ingress buffer. Beats move in order from the buffer to a one-beat write stage, from which the beat is written into its bank pair (see Memories), and ing_credit is pulsed as the beat leaves the stage. A read has priority over a write to the same pair, so a displaced write waits in the stage. A refill for a slot whose old flit is still being read also waits there until that read has ended (see Slot loop). The fate of a flit is decided when its beat 0 enters the write stage. A flit for a disabled valid stream is discarded, and its slot credit is owed to the host because the host spent a credit on it. A flit for a stream that holds four flits, or for an invalid local number, is discarded with no credit owed, because the host sent it without one. Every discarded flit pulses cfg_err[0] once, and its beats return their ingress credits as they leave the write stage. A discarded flit's beats are never written.
 
