@@ -72,14 +72,18 @@ top-grt: top-cts
 	  $(TOP_COMMON) $(TOP_TIMING) flow/top/grt.tcl \
 	  $(TOP_BUILD)/cts.odb.sha256 -- $(TOP_OPENROAD) flow/top/grt.tcl
 
+# The router's result depends on its thread count, so the routing stages pin their own.
+TOP_ROUTE_THREADS ?= 12
+TOP_ROUTE_ENV = $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) STAGE_SETTINGS="threads $(TOP_ROUTE_THREADS)"
+
 top-route: top-grt
-	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/route.odb $(TOP_BUILD)/logs/route.log \
+	$(TOP_ROUTE_ENV) $(TOP_STAGE) $(TOP_BUILD)/route.odb $(TOP_BUILD)/logs/route.log \
 	  $(TOP_COMMON) flow/top/route.tcl \
 	  $(TOP_BUILD)/grt.odb.sha256 -- $(TOP_OPENROAD) flow/top/route.tcl
 
 # timing and routing fixes on the routed database, extracted
 top-eco: top-route
-	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/eco.odb $(TOP_BUILD)/logs/eco.log \
+	$(TOP_ROUTE_ENV) $(TOP_STAGE) $(TOP_BUILD)/eco.odb $(TOP_BUILD)/logs/eco.log \
 	  $(TOP_COMMON) $(TOP_TIMING) flow/top/eco.tcl \
 	  $(TOP_BUILD)/route.odb.sha256 -- $(TOP_OPENROAD) flow/top/eco.tcl
 
