@@ -100,7 +100,7 @@ SIGNOFF_STEPS = signoff-slice signoff-top sim phys
 .PHONY: signoff-slice signoff-top
 
 signoff:
-	$(MAKE) --no-print-directory slice-final slice-views top-gds
+	$(MAKE) --no-print-directory slice-final slice-views top-gds top-views
 	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 
 signoff-slice:

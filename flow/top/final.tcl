@@ -14,6 +14,16 @@ read_top_timing $corners
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 
+# fill of every threshold flavour, since a filler must match the implant of its neighbours
+# Only fillers go in after routing, because decap cells carry M1 shapes that can meet the wires.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
 # database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
 check_macros

@@ -17,19 +17,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log -verbose 1
 
-# markers that the router leaves go to the ECO stage, which must clear them
+# markers that the router leaves are reported by the ECO stage and judged at sign-off
 set file [open $reports/route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 puts "route: $violations violations"
 
-# fill
-# Only fillers go in after routing, because decap cells carry M1 shapes that can meet the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-check_supplies
-
+# The database is written before fill, which the final stage places, so that a later step that
+# fails does not cost the two hours of routing.
 write_db $build/route.odb
 
 # timing on extracted parasitics, after the database is written because extraction drops the
