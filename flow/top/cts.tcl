@@ -43,6 +43,15 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -distance_between_buffers 60 \
   -repair_clock_nets -dont_use_dummy_load
 
+# The tree builder leaves its buffers where the tree wants them, some over the slices, and
+# legalization then carries them up to 100 um into the bands. The branches below are planned from
+# legal places, and long clock nets are repaired again from there.
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 free_scan_controls
@@ -110,6 +119,43 @@ set register_latency [mean_clock_arrival core_clk SS]
 set sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set stage_estimate 30.0
 set stage_length [ord::microns_to_dbu 60.0]
+
+# The slices stand in one row, so the top's clock sinks lie north of it, south of it or beside
+# it (the west column and the channels). A branch keeps to its sink's side, because a chain laid
+# across a slice is legalized into both bands and its longest wire then crosses the row alone.
+set row_bottom {}
+set row_top {}
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "txs_slice"} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set row_bottom [expr {$row_bottom eq "" ? [$box yMin] : min($row_bottom, [$box yMin])}]
+    set row_top [expr {$row_top eq "" ? [$box yMax] : max($row_top, [$box yMax])}]
+  }
+}
+
+proc row_side {y} {
+  if {$y >= $::row_top} {
+    return north
+  } elseif {$y <= $::row_bottom} {
+    return south
+  }
+  return beside
+}
+
+# a stage that would sit on a slice moves to the nearest edge of that slice
+proc off_slices {x y} {
+  foreach box $::slice_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
 
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -228,11 +274,16 @@ for {set round 1} {$round <= 2} {incr round} {
     foreach tap $taps {
       lassign $tap net x y arrival
       if {[dict exists $uses [$net getName]] && [dict get $uses [$net getName]] >= 2} continue
+      set sides [lsort -unique [list [row_side $y] [row_side $pin_y]]]
+      if {$sides eq {north south}} continue
       set stages [expr {max($least, int(ceil(double(abs($pin_x - $x) + abs($pin_y - $y)) / $stage_length)))}]
       set miss [expr {abs($arrival + $stages * $stage_estimate - $target)}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $net $x $y $stages]
       }
+    }
+    if {$best eq ""} {
+      fail "no clock tap on the side of [iterm_name $pin]"
     }
     lassign $best miss net x y stages
     dict incr uses [$net getName]
@@ -243,8 +294,9 @@ for {set round 1} {$round <= 2} {incr round} {
     set buffers {}
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set share [expr {double($stage) / $stages}]
-      lappend buffers [branch_stage $pin [expr {round($x + $share * ($pin_x - $x))}] \
-        [expr {round($y + $share * ($pin_y - $y))}] clkbranch${round}_${name}_$stage]
+      lassign [off_slices [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]] \
+        stage_x stage_y
+      lappend buffers [branch_stage $pin $stage_x $stage_y clkbranch${round}_${name}_$stage]
     }
     dict set round_branches $name [list $pin $target $buffers [$net getName] $pin_x $pin_y]
   }
