@@ -58,8 +58,9 @@ TOP_TIMING = flow/common/reports.tcl flow/top/timing.tcl $(TOP_SDC_FILES) $(TOP_
 TOP_KIT = $(FLOW_HOME)/platforms/asap7
 TOP_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(TOP_KIT)/lef/fakeram7_128x64.lef $(TOP_KIT)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/txs_slice.lef
-SLICE_GDS ?= build/txs_slice/final.gds
-TOP_GDS = $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
+# the slice's own layout, under a name apart from slice.mk's list of cell layouts
+TOP_SLICE_LAYOUT ?= build/txs_slice/final.gds
+TOP_GDS = $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_LAYOUT)
 
 # clock tree, with the slices and SRAMs balanced against the top's registers, and repair at SS and FF
 top-cts: top-place

@@ -146,3 +146,23 @@ Every run was made on this repository's flow with 4 to 8 threads, in func mode a
      -
      - simulations pass on the final slice and the top after global route; flat timing and IR not run
      - r13_own_checks_final.rst
+   * - r14
+     - top
+     - final database and GDS, threshold-swap ECO
+     - -61.4 ps, extracted (-159.4 ps before the ECO)
+     - -1,384.8 ps
+     - -86.4 ps at FF, extracted
+     - 0
+     - 0
+     - 71.39% of 523.37 x 261.63 um with the slices as macros, 46,547 cells
+     - r14_top_first_route.rst
+   * - r15
+     - top
+     - global route, judged there
+     - +5.0 ps at global route (+1.9 ps after the tree)
+     - 0
+     - -26.1 ps at global route (+4.5 ps after the tree)
+     - 0
+     - not run
+     - 5,695 hold buffers after the tree, register clock 552 to 676 ps at SS
+     - r15_top_clock_branches.rst

@@ -2,9 +2,9 @@
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster interconnect adapter. It holds 96 connection streams in four slices of 24. Each stream has link credits for its virtual channel, a bandwidth reservation over rounds of 2,048 frame slots, pacing, and a priority that grows while it waits. Every six cycles of core_clk the block picks one eligible stream, or a queued host control flit, and sends a six-beat frame of 256-bit beats to the link layer, which is 153.6 Gb/s of payload at 900 MHz. It is hardened in ASAP7 as a slice partition, txs_slice, placed four times, and a top, txs_top, which holds the global pick, the framer, the control queue, the descriptor memory, the AHB-Lite registers, memory BIST and the TAP.
 
-![txs_top after placement: four slices in a row, west column, south band, PLL keep-out in the south-east corner](runs/img/txs_top_place.png)
+![txs_top routed (r14): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_final.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline, SIGNOFF PASS (r11), though not yet within one `make signoff` run of both levels. The top has been taken through its clock tree and global routing on that outline with no overflow, and its detailed routing had not converged at the end of this pass (r12), so it has no GDS and no sign-off run yet. The RTL is frozen at commit 14c155b.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline, SIGNOFF PASS with 28 checks (r11, run again in this state of the flow), though not yet within one `make signoff` run of both levels. The top has been routed with no violation on that outline, through the threshold-swap ECO to its final database and GDS (r14), but its whole sign-off run, the simulations on its final netlist and the flat and IR checks have not run on it. A change to the top's clock tree stage (r15) came after that route and has been judged at global routing only, so make builds a top that differs from r14's from the tree on. The RTL is frozen at commit 14c155b.
 
 ## Targets
 
@@ -12,34 +12,35 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top +0.2 ps after the tree and -84.0 ps (one endpoint) after global route, with views of the slice's tree | r11, r12 |
-| fab_clk | 2.0 ns | met after the top's global route | r12 |
-| Hold at FF | no violation | slice +1.4 ps, extracted; top +4.5 ps after the tree, -81.5 ps after global route | r11, r12 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top -61.4 ps (TNS -1,384.8 ps) extracted in func mode after the threshold-swap ECO, on the tree that r15 replaces; +5.0 ps at global route with r15's tree | r11, r14, r15 |
+| fab_clk | 2.0 ns | met on the routed top, extracted | r14 |
+| Hold at FF | no violation | slice +1.4 ps, extracted; top -86.4 ps (TNS -13,151.4 ps) extracted after the ECO; -26.1 ps at global route with r15's tree | r11, r14, r15 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
 | Slice utilization | 54% on the routed slice | 53.0% on the frozen 109.728 x 193.59 um core | r11 |
 | Channels between slices | 10 um at most | 9.94 um | r12, r13 |
-| SLVT share | 35% of cells at most | slice 10.2%, top 0.9% after global route | r11, r13 |
+| SLVT share | 35% of cells at most | slice 10.2%, top 1.3% after the ECO | r11, r14 |
 | Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top budgets in the SDC, `signoff --early` passes sdc, constrained and exceptions | r11, CI |
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
-| Top cells of its own | 12,000 planned | 28,509 with 9,819 flops, of which about 1,050 are the per-slice beat registers | r12 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; top not run | r11 |
-| Scan and memory BIST in simulation | pass on the final netlists | pass: final slice netlist, top netlist after global route; 33 chains, BIST on 18 macros | r13 |
+| Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 46,547 routed | r14 |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; top not run on the routed top | r11 |
+| Scan and memory BIST in simulation | pass on the final netlists | pass: final slice netlist, top netlist after global route; 33 chains, BIST on 18 macros; not run on the routed top's netlist | r13 |
 | No unknown control output after reset | four-state simulation | pass on the RTL and on the top after global route with the final slice | r13 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 27 checks passed, run with --record (build/signoff/txs_slice_record, commit 471c6c1); top not run | r11 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 27 checks passed with --record (commit 471c6c1), and 28 with record on the flow of commit 7864ddd (build/signoff/txs_slice); top not run | r11 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
-| Top detailed routing | the first pass left 17,247 markers (r08 left 15,962 at a placement density of 0.60, now 0.45), and the run did not converge in this pass; no top GDS, final netlist or views |
-| Top timing | after global route one setup endpoint misses by 84.0 ps at SS, the enable of the control queue's beat-register clock gate, whose clock pin sits 185 ps early in the tree, and hold at FF misses by 81.5 ps (TNS -1,756 ps); the ECO stage on the routed top is to repair both |
-| Whole sign-off of the top | not run; it needs the top's GDS |
+| Top sign-off | the routed top of r14 (no routing violation, final database, GDS and views) has had no whole sign-off run, no simulation on its final netlist and no flat timing or IR check; its tree is the one that r15 replaces, so the top is rebuilt from synthesis before its sign-off |
+| Top timing | on r14's routed top, after the threshold-swap ECO, setup misses by 61.4 ps at SS (the enable of the control queue copy's clock gate, which is clocked about 300 ps before its registers, and reset paths into that copy) and hold at FF by 86.4 ps (credit return inputs and shift paths on late branches); r15's tree reads +5.0 ps and -26.1 ps at global route and has not been routed |
+| Top ECO | the ECO stage only swaps threshold flavours, because an incremental detailed route diverged twice on the slice; misses that need new cells go back to the stages before routing |
+| scan_mode net | scan_mode is held by case analysis, so the port buffers and the electrical repair leave it unbuffered: 736.4 ps of slew at SS on the routed top against 320 ps, one of 62 slew violations there |
 | Top scan chains | chains 24 to 30 hold 1,205 flops, over the 1,200 that the floorplan check holds them to (the per-slice beat registers added about 1,050 flops); the check fails on the top placement, and make stitches with a limit of 1,205; a ninth core_clk chain needs a 34th scan port |
 | PLL bump | on the frozen outline no bump pad lies over the PLL keep-out (the pad at (475, 25) um ends 0.37 um west of it), so all 50 bumps feed the core and the PLL's supply must come from the chip's bump plan |
-| Flat and cross-boundary checks | flat timing, port-register balance across the slice boundary and IR per slice instance (make phys) need the top's whole sign-off run and have not run on this design's final data |
+| Flat and cross-boundary checks | flat timing, port-register balance across the slice boundary and IR per slice instance (make phys) need the top's whole sign-off run and have not run on the routed top |
 | Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice, which flat timing at the top may take away |
 | Slice utilization | 53.0% against 54%, because repair needed about 206 um2 fewer cells than the outline was frozen for; within the floorplan check's one point |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
@@ -55,6 +56,7 @@ Open items:
 | `make slice-place`, `make top-place` | the flow through placement, with a checkpoint after every stage in build/ |
 | `make slice-final`, `make top-gds` | each level through the clock tree, routing, ECO and fill to its final database, DEF, netlist and GDS |
 | `make slice-views` | the slice's abstract LEF, netlist, SDC, and a Liberty view and SPEF a corner, from the final slice (from placement in CI) |
+| `make top-views` | the top's Liberty at SS, TT and FF, one session a corner, beside the LEF, netlist, SPEF and SDC that the final stage writes |
 | `make signoff THREADS=8` | both levels to GDS, `signoff run` on the slice and then the top, and the checks below |
 | `make sim` | scan shift through all 33 chains, memory BIST on the 18 macros through the TAP, and the four-state check of the control outputs, on the final netlists |
 | `make phys` | flat timing of both levels in every mode at SS and FF, the routed slice's utilization, channels, SLVT share, clock balance at the port registers, and static IR per rail for every slice instance at 1.25 times peak with grid tables and IR maps |
