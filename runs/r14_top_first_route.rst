@@ -76,7 +76,22 @@ The worst hold endpoints at FF are now the credit return inputs into the credit 
 
 make top-gds stopped with "gds: ERROR txs_slice has no layout": flow/top.mk named the slice's layout SLICE_GDS, which flow/slice.mk already sets to its list of cell layouts, so the slice's GDS was never passed. The GDS of this run was streamed by the same script with the slice's final.gds on its list (211.7 MB). The variable is now TOP_SLICE_LAYOUT; the change to flow/top.mk makes the next make rebuild the top from synthesis, which the tree of r15 needs anyway.
 
+Simulations on the final netlists
+---------------------------------
+
+make sim-scan-top, sim-mbist and sim-xcheck-netlist ran on this run's final.v with the final slice netlist::
+
+   sim-scan-top PASS: 33 chains, 33 compared with the placement report
+   sim-mbist PASS: DONE with no FAIL bit, every macro's accesses complete, each macro's fault on its own FAIL bit
+   sim-xcheck-netlist PASS: no control output unknown in 900 core_clk cycles from E6, 388 host beats, 77 egress frames
+
+make phys-floorplan passed its database items on this run's final.odb (channels 9.94 um, SLVT 1.3% at the top and 8.4% over the whole design), and failed its port-register clock item, which reads the top's sign-off run::
+
+   PASS slvt txs_top: 564 of 42392 logic cells, 1.3% (at most 35%)
+   figure slvt of the whole design: 17660 of 209328 logic cells, 8.4%
+   FAIL cannot read build/signoff/txs_top/layout/final.v
+
 Not done
 --------
 
-The top's whole sign-off run, the simulations on its final netlist, flat timing and the IR check per slice instance were not run on this database before the stop. Its tree is the one that r15 replaces, so the next run rebuilds the top from synthesis with make and signs off that top.
+The top's whole sign-off run, flat timing and the IR check per slice instance were not run on this database before the stop. Its tree is the one that r15 replaces, so the next run rebuilds the top from synthesis with make and signs off that top.

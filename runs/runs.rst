@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run was made on this repository's flow with 4 to 8 threads, in func mode at SS with ideal clocks unless the record says otherwise. Hold before a clock tree is shown for completeness only, and hold after it is at FF. DRC is the detailed router's violation count.
+Every run was made on this repository's flow with 3 to 8 threads (12 for the top's detailed routing from r14 on), in func mode at SS with ideal clocks unless the record says otherwise. Hold before a clock tree is shown for completeness only, and hold after it is at FF. DRC is the detailed router's violation count.
 
 .. list-table::
    :header-rows: 1

@@ -24,8 +24,8 @@ Figures are from the commit and run that each row names; runs are described in r
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
 | Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 46,547 routed | r14 |
 | Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; top not run on the routed top | r11 |
-| Scan and memory BIST in simulation | pass on the final netlists | pass: final slice netlist, top netlist after global route; 33 chains, BIST on 18 macros; not run on the routed top's netlist | r13 |
-| No unknown control output after reset | four-state simulation | pass on the RTL and on the top after global route with the final slice | r13 |
+| Scan and memory BIST in simulation | pass on the final netlists | pass on the final slice netlist and r14's final top netlist: 33 chains, BIST on 18 macros with a planted fault found in each | r13, r14 |
+| No unknown control output after reset | four-state simulation | pass on the RTL, and on r14's final top netlist with the final slice | r13, r14 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
 | Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 27 checks passed with --record (commit 471c6c1), and 28 with record on the flow of commit 7864ddd (build/signoff/txs_slice); top not run | r11 |
@@ -34,7 +34,7 @@ Open items:
 
 | Item | State |
 | --- | --- |
-| Top sign-off | the routed top of r14 (no routing violation, final database, GDS and views) has had no whole sign-off run, no simulation on its final netlist and no flat timing or IR check; its tree is the one that r15 replaces, so the top is rebuilt from synthesis before its sign-off |
+| Top sign-off | the routed top of r14 (no routing violation, final database, GDS and views) has had no whole sign-off run and no flat timing or IR check, though the scan, BIST and four-state simulations pass on its final netlist; its tree is the one that r15 replaces, so the top is rebuilt from synthesis before its sign-off |
 | Top timing | on r14's routed top, after the threshold-swap ECO, setup misses by 61.4 ps at SS (the enable of the control queue copy's clock gate, which is clocked about 300 ps before its registers, and reset paths into that copy) and hold at FF by 86.4 ps (credit return inputs and shift paths on late branches); r15's tree reads +5.0 ps and -26.1 ps at global route and has not been routed |
 | Top ECO | the ECO stage only swaps threshold flavours, because an incremental detailed route diverged twice on the slice; misses that need new cells go back to the stages before routing |
 | scan_mode net | scan_mode is held by case analysis, so the port buffers and the electrical repair leave it unbuffered: 736.4 ps of slew at SS on the routed top against 320 ps, one of 62 slew violations there |
