@@ -24,14 +24,15 @@ global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1
 scan_stitch {core_clk {24 25 26 27 28 29 30 31} fab_clk {32}} $::env(CHAIN_LIMIT) $reports/scan_chains.txt
 
 # port buffers, electrical repair, setup repair and legalization
-# The scan enable is released from its case analysis for the port buffers and the electrical
-# repair, which both skip constant nets and would leave its 9,700 loads unbuffered until global
-# routing.
+# The scan enable and scan_mode are released from their case analysis for the port buffers and
+# the electrical repair, which both skip constant nets and would leave the scan enable's 9,700
+# loads unbuffered until global routing, and scan_mode unbuffered for good (736 ps of slew at its
+# port on r14's routed top, extracted at SS). Both are held again before the setup repair.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 puts "before setup repair"
 report_wns
