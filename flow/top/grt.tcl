@@ -19,6 +19,25 @@ free_scan_controls
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# The channels between slices, with the 1.08 um that each slice's obstructions leave free at its
+# edge, hold no cells, so a net that crosses the slice row through one on M3 runs 200 um without a
+# repeater (up to 640 ps of slew at SS on r14, extracted). Their vertical layers below M7 are
+# obstructed, so crossings run on M7.
+set block [ord::get_db_block]
+set slices [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "txs_slice"} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set edge [ord::microns_to_dbu 1.08]
+foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
+  set region [list [expr {[lindex $left 2] - $edge}] [lindex $left 1] [expr {[lindex $right 0] + $edge}] [lindex $left 3]]
+  foreach layer {M3 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$region
+  }
+  puts "channel [lmap v $region {ord::dbu_to_microns $v}] obstructed on M3 and M5"
+}
+
 # electrical repair
 # It runs on the placement estimate, because on the routed one every repeater that it places
 # reroutes its net, and the scan enable alone took over half an hour. Wires are cut at 150 um,
