@@ -166,3 +166,23 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - not run
      - 5,695 hold buffers after the tree, register clock 552 to 676 ps at SS
      - r15_top_clock_branches.rst
+   * - r16
+     - top
+     - final database and GDS, whole sign-off run
+     - -88.3 ps at sign-off (-161.5 ps extracted before the ECO)
+     - -173.8 ps
+     - -55.3 ps at FF at sign-off
+     - 0
+     - 0
+     - 71.33% of 523.37 x 261.63 um with the slices as macros, 45,897 cells; SIGNOFF FAIL, 23 checks passed
+     - r16_top_signoff.rst
+   * - r17
+     - top
+     - global route, judged there
+     - -4.7 ps at global route
+     - -16.7 ps
+     - -11.0 ps at FF at global route
+     - 0
+     - not run
+     - channels obstructed on M3 and M5, no pin over the slew limit
+     - r17_top_channel_layers.rst

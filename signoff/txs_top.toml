@@ -65,6 +65,16 @@ model = ["model/macros/fakeram7_128x64.v"]
 name = "fakeram7_64x256"
 model = ["model/macros/fakeram7_64x256.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["crd_data[7]", "crd_data[12]", "crd_data[13]", "crd_data[14]", "crd_data[15]"]
+reason = "a credit return carries the stream in [6:0] and the count in [11:8], and [7] and [15:12] are ignored (Hwange-TXS interface, Credit return)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY neither (Hwange-TXS interface, AHB-Lite register interface), so htrans[1] alone decides"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -117,3 +127,8 @@ reason = "BIST mode and start from the TAP into core_clk, and BIST done back int
 scheme = "qualified"
 from = ["u_mbist_sequencer.fail_q*"]
 reason = "fail bits are stable once BIST done is set, and the TAP captures them only with its synchronized done"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.cfg_rdata[28]", "u_slice*.cfg_rdata[29]", "u_slice*.cfg_rdata[30]", "u_slice*.cfg_rdata[31]"]
+reason = "the slice drives cfg_rdata[31:28] with 0, because no stream register has a field above bit 27, so its timing view has no arc to them and they read as unclocked outputs"

@@ -2,9 +2,9 @@
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster interconnect adapter. It holds 96 connection streams in four slices of 24. Each stream has link credits for its virtual channel, a bandwidth reservation over rounds of 2,048 frame slots, pacing, and a priority that grows while it waits. Every six cycles of core_clk the block picks one eligible stream, or a queued host control flit, and sends a six-beat frame of 256-bit beats to the link layer, which is 153.6 Gb/s of payload at 900 MHz. It is hardened in ASAP7 as a slice partition, txs_slice, placed four times, and a top, txs_top, which holds the global pick, the framer, the control queue, the descriptor memory, the AHB-Lite registers, memory BIST and the TAP.
 
-![txs_top routed (r14): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_final.png)
+![txs_top routed (r16): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_final.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline, SIGNOFF PASS with 28 checks (r11, run again in this state of the flow), though not yet within one `make signoff` run of both levels. The top has been routed with no violation on that outline, through the threshold-swap ECO to its final database and GDS (r14), but its whole sign-off run, the simulations on its final netlist and the flat and IR checks have not run on it. A change to the top's clock tree stage (r15) came after that route and has been judged at global routing only, so make builds a top that differs from r14's from the tree on. The RTL is frozen at commit 14c155b.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline, SIGNOFF PASS with 28 checks (r11, run again in this state of the flow). The top was rebuilt from synthesis by make and routed with no violation through its threshold-swap ECO, final database, views and GDS (r16), and its first whole sign-off run ends SIGNOFF FAIL: 23 checks pass, including DRC, LVS, gate-level simulation, equivalence and power, and slack, electrical, clocks, ir, structure and crossings fail (record r16 in runs/). The last two were missing listings in the configuration, now added and passing in a partial run; the others are on the pending list. The scan, BIST and four-state simulations pass on r16's final netlists. A change to the top's global routing stage that clears the slice-row crossings behind most of the setup and slew misses (r17) has been judged at global routing only, so make builds a top that differs from r16's from global routing on. The RTL is frozen at commit 14c155b.
 
 ## Targets
 
@@ -12,32 +12,34 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top -61.4 ps (TNS -1,384.8 ps) extracted in func mode after the threshold-swap ECO, on the tree that r15 replaces; +5.0 ps at global route with r15's tree | r11, r14, r15 |
-| fab_clk | 2.0 ns | met on the routed top, extracted | r14 |
-| Hold at FF | no violation | slice +1.4 ps, extracted; top -86.4 ps (TNS -13,151.4 ps) extracted after the ECO; -26.1 ps at global route with r15's tree | r11, r14, r15 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top -88.3 ps at sign-off (6 endpoints, TNS -173.8 ps), every path a crossing of the slice row; -4.7 ps at global route with the channels closed below M7 | r11, r16, r17 |
+| fab_clk | 2.0 ns | met at sign-off on the routed top | r16 |
+| Hold at FF | no violation | slice +1.4 ps, extracted; top -55.3 ps at sign-off (171 endpoints, -2.261 ns in all), -15.3 ps at TT, -2.3 ps at SS | r11, r16 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
 | Slice utilization | 54% on the routed slice | 53.0% on the frozen 109.728 x 193.59 um core | r11 |
 | Channels between slices | 10 um at most | 9.94 um | r12, r13 |
-| SLVT share | 35% of cells at most | slice 10.2%, top 1.3% after the ECO | r11, r14 |
+| SLVT share | 35% of cells at most | slice 10.2%, top 1.3% after the ECO | r11, r16 |
 | Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top budgets in the SDC, `signoff --early` passes sdc, constrained and exceptions | r11, CI |
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
-| Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 46,547 routed | r14 |
+| Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 45,897 routed | r16 |
 | Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; top not run on the routed top | r11 |
-| Scan and memory BIST in simulation | pass on the final netlists | pass on the final slice netlist and r14's final top netlist: 33 chains, BIST on 18 macros with a planted fault found in each | r13, r14 |
-| No unknown control output after reset | four-state simulation | pass on the RTL, and on r14's final top netlist with the final slice | r13, r14 |
+| Scan and memory BIST in simulation | pass on the final netlists | pass on the final slice netlist and r16's final top netlist: 33 chains, BIST on 18 macros with a planted fault found in each | r13, r16 |
+| No unknown control output after reset | four-state simulation | pass on the RTL, and on r16's final top netlist with the final slice | r13, r16 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 27 checks passed with --record (commit 471c6c1), and 28 with record on the flow of commit 7864ddd (build/signoff/txs_slice); top not run | r11 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 27 checks passed with --record (commit 471c6c1), and 28 with record on the flow of commit 7864ddd; top SIGNOFF FAIL, 23 checks passed and slack, electrical, clocks, ir, structure and crossings failed (commit fa80e97, --record) | r11, r16 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
-| Top sign-off | the routed top of r14 (no routing violation, final database, GDS and views) has had no whole sign-off run and no flat timing or IR check, though the scan, BIST and four-state simulations pass on its final netlist; its tree is the one that r15 replaces, so the top is rebuilt from synthesis before its sign-off |
-| Top timing | on r14's routed top, after the threshold-swap ECO, setup misses by 61.4 ps at SS (the enable of the control queue copy's clock gate, which is clocked about 300 ps before its registers, and reset paths into that copy) and hold at FF by 86.4 ps (credit return inputs and shift paths on late branches); r15's tree reads +5.0 ps and -26.1 ps at global route and has not been routed |
+| Top sign-off | r16's whole run: SIGNOFF FAIL with 23 checks passed; the misses below are on the pending list; structure and crossings failed for want of listings (six ignored inputs, the slices' constant cfg_rdata[31:28]), which are now in the configuration and pass in a partial run, and the whole run has not been repeated with them |
+| Top timing | setup -88.3 ps at SS on 6 endpoints, each path crossing the slice row through a channel on M3, up to 297.5 ps in one stage; hold -55.3 ps at FF on 171 endpoints (reset register into the register block's write data, shift paths on late branches) |
+| Slice-row crossings | the channels hold no rows, so a crossing's repeaters sit at its two ends and the 200 um between them ran on M3: 21 pins over the 320 ps slew limit at SS (worst 760.9 ps) on r16; the global routing stage now obstructs M3 and M5 over the channels, which at global route cleared every slew pin and took setup from -60.1 to -4.7 ps (r17), and has not been routed |
+| Top clocks | port skew 61.7 ps at SS against 55.55 ps on 57 port registers, and clock slew at TT over 60 ps on 308 of 9,819 clock pins (worst 280.5 ps) |
+| Top IR | static drop 2.24% on VDD and 1.81% on VSS against 1.8%, at the descriptor memory's SRAM beside the PLL keep-out |
 | Top ECO | the ECO stage only swaps threshold flavours, because an incremental detailed route diverged twice on the slice; misses that need new cells go back to the stages before routing |
-| scan_mode net | scan_mode is held by case analysis, so the port buffers and the electrical repair leave it unbuffered: 736.4 ps of slew at SS on the routed top against 320 ps, one of 62 slew violations there |
 | Top scan chains | chains 24 to 30 hold 1,205 flops, over the 1,200 that the floorplan check holds them to (the per-slice beat registers added about 1,050 flops); the check fails on the top placement, and make stitches with a limit of 1,205; a ninth core_clk chain needs a 34th scan port |
 | PLL bump | on the frozen outline no bump pad lies over the PLL keep-out (the pad at (475, 25) um ends 0.37 um west of it), so all 50 bumps feed the core and the PLL's supply must come from the chip's bump plan |
 | Flat and cross-boundary checks | flat timing, port-register balance across the slice boundary and IR per slice instance (make phys) need the top's whole sign-off run and have not run on the routed top |
