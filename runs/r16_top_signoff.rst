@@ -143,3 +143,24 @@ Own checks on this final database
 ---------------------------------
 
 make sim on r16's final top netlist and the final slice netlist: sim-scan-slice PASS (6 chains, flops 901 901 901 901 901 898, each compared with the placement report), sim-scan-top PASS (33 chains: four slices' six each, core_clk chains of 1,205 x 7 and 1,201, and the fab_clk chain of 122), sim-mbist PASS (18 macros, DONE with no FAIL bit, and each planted fault on its own FAIL bit), sim-xcheck-rtl and sim-xcheck-netlist PASS (no control output unknown in 900 core_clk cycles from E6, 388 host beats, 77 egress frames).
+
+make phys on this final database and its sign-off run (2 threads a session, beside other runs; 49 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - phys-timing, flat, SS
+     - FAIL: setup -88.3 ps in func (TNS -173.8 ps) and mbist (6 endpoints, as at sign-off), shift +5,643.1 ps; hold -2.3 ps in every mode (1 endpoint); across a slice boundary setup +120.5 ps, hold +15.0 ps
+   * - phys-timing, flat, FF
+     - FAIL: setup +254.8 ps; hold -55.3 ps in func and shift (436 endpoints, TNS -3,592.1 ps) and mbist (435), against 171 endpoints at sign-off, where each slice is its timing view; across a slice boundary hold -19.6 ps, into u_slice0/u_writer.g_entry[7].data_q[221]_reg/D
+   * - phys-floorplan, database
+     - PASS: routed slice 53.0% (target 54% within 1 point), channels 9.94 um, SLVT slice 10.2%, top 1.3%, whole design 8.5% (17,650 of 208,678 logic cells)
+   * - phys-floorplan, port-register clocks
+     - FAIL: at each slice boundary the slice's port registers (2,502, 539.4 to 649.0 ps at SS) and the top registers facing them (638, 457.6 to 622.0 ps) lie within 101.0 to 123.0 ps of their mean, against 55.6 ps; the top's core_clk port registers span 472.3 to 595.0 ps
+   * - phys-ir, at 1.25 times peak
+     - PASS for every slice instance and rail: worst u_slice2 VDD 2.309% (top grid to the pins 11.66 mV, inside 1.27 mV) and u_slice0 VSS 2.237%, against 3%; the top's own worst drop is 2.797% on VDD and 2.257% on VSS at the descriptor memory's SRAM, which sign-off's ir check fails at the workload's power (2.24% and 1.81% against 1.8%)
+
+The top's IR map on VDD is runs/img/txs_top_ir_vdd.png.
+

@@ -23,7 +23,7 @@ Figures are from the commit and run that each row names; runs are described in r
 | Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top budgets in the SDC, `signoff --early` passes sdc, constrained and exceptions | r11, CI |
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
 | Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 45,897 routed | r16 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; top not run on the routed top | r11 |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 2.309% (u_slice2 VDD) against 3%; top grid alone 2.24% on VDD and 1.81% on VSS at the workload's power (sign-off) against 1.8% | r11, r16 |
 | Scan and memory BIST in simulation | pass on the final netlists | pass on the final slice netlist and r16's final top netlist: 33 chains, BIST on 18 macros with a planted fault found in each | r13, r16 |
 | No unknown control output after reset | four-state simulation | pass on the RTL, and on r16's final top netlist with the final slice | r13, r16 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
@@ -42,8 +42,8 @@ Open items:
 | Top ECO | the ECO stage only swaps threshold flavours, because an incremental detailed route diverged twice on the slice; misses that need new cells go back to the stages before routing |
 | Top scan chains | chains 24 to 30 hold 1,205 flops, over the 1,200 that the floorplan check holds them to (the per-slice beat registers added about 1,050 flops); the check fails on the top placement, and make stitches with a limit of 1,205; a ninth core_clk chain needs a 34th scan port |
 | PLL bump | on the frozen outline no bump pad lies over the PLL keep-out (the pad at (475, 25) um ends 0.37 um west of it), so all 50 bumps feed the core and the PLL's supply must come from the chip's bump plan |
-| Flat and cross-boundary checks | flat timing, port-register balance across the slice boundary and IR per slice instance (make phys) need the top's whole sign-off run and have not run on the routed top |
-| Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice, which flat timing at the top may take away |
+| Flat and cross-boundary checks | make phys on r16: flat timing fails as sign-off does (setup -88.3 ps at SS) and shows more hold misses at FF (436 endpoints, -55.3 ps), with -19.6 ps across a slice boundary into u_slice0's writer data registers; at each slice boundary the port registers of both sides lie within 101 to 123 ps of their mean against 55.6 ps, because the slice's port registers are clocked 40 to 70 ps after the top registers that face them; IR per slice instance passes |
+| Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -19.6 ps at FF on paths into the slice's writer data registers (r16) |
 | Slice utilization | 53.0% against 54%, because repair needed about 206 um2 fewer cells than the outline was frozen for; within the floorplan check's one point |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
 | Mutant survivors | slice: the engine's pick-hold flag, reached only by a STREAM_CTRL write that clears EN in the four cycles between a pick's capture and its merge in the stream's one drop turn in 64, which an AHB-Lite write cannot be placed on without calibrating the crossing for each stream; the round-reload and service collision, which cannot occur because a service lands at T+11 of its pick and a reload at T+2. Top: the distributor's ingress-credit check, which never blocks a beat because eight credits outlast the six-cycle credit loop; the pick-hold flag never cleared, which only delays a disabled stream's drops by one turn, and a control-queue hold at a stream pick, which only moves the cycle in which a control flit becomes complete; the specification fixes neither cycle |
