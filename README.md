@@ -20,7 +20,7 @@ Figures are from the commit and run that each row names; runs are described in r
 | Slice utilization | 54% on the routed slice | 53.0% on the frozen 109.728 x 193.59 um core | r11 |
 | Channels between slices | 10 um at most | 9.94 um | r12, r13 |
 | SLVT share | 35% of cells at most | slice 10.2%, top 1.3% after the ECO | r11, r16 |
-| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top budgets in the SDC, `signoff --early` passes sdc, constrained and exceptions | r11, CI |
+| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top port skew 61.7 ps at SS at sign-off (57 of 867 port registers over); the top's sdc, constrained and exceptions checks pass at sign-off | r11, r16 |
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
 | Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 45,897 routed | r16 |
 | Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 2.309% (u_slice2 VDD) against 3%; top grid alone 2.24% on VDD and 1.81% on VSS at the workload's power (sign-off) against 1.8% | r11, r16 |
