@@ -57,4 +57,4 @@ The worst setup endpoints are now the distributor copies' data registers from th
 Not done
 --------
 
-Detailed routing, the ECO stage and sign-off have not run with this change.
+make's own global routing stage (make top-route THREADS=4, commit 34d1108) repeated this run's figures exactly. Its detailed routing (12 threads, beside the r16 sign-off run and checks) went 16,301 -> 2,015 -> 922 -> 25 -> ... -> 2 markers by the 38th iteration, and was stopped there with the session, before it had written a database. The ECO stage and sign-off have not run with this change.
