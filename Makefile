@@ -7,10 +7,6 @@ export THREADS
 # the slice is finished from its ECO database, which holds the slew fix of the routed slice
 SLICE_ROUTED ?= build/txs_slice/eco.odb
 
-# The top's 9,636 core_clk scan flops need chains of 1,205 on its eight ports. The floorplan
-# check still holds a chain to 1,200 and reports the miss.
-TOP_CHAIN_LIMIT ?= 1205
-
 include $(wildcard flow/*.mk)
 include $(wildcard model/model.mk)
 include $(wildcard scripts/*.mk)
@@ -19,7 +15,7 @@ EARLY_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
 
 .PHONY: bench bench-slice bench-top mutants mutants-slice mutants-top
-.PHONY: early early-slice early-top floorplan-check ci signoff
+.PHONY: early early-slice early-top floorplan-check floorplan-check-bumps ci signoff
 
 # testbench on the RTL
 bench: bench-slice bench-top
@@ -54,10 +50,16 @@ TOP_EARLY_INPUT = $(firstword $(wildcard build/txs_top/place.odb) build/txs_top/
 floorplan-check:
 	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/ci_floorplan_check.tcl
 
+# the same check on a bump array that leaves the PLL keep-out without a pad must fail there
+floorplan-check-bumps:
+	! BUMPS=tests/cases/bumps_no_pll.txt openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/ci_floorplan_check.tcl > build/floorplan_bumps_case.log 2>&1
+	grep -q '^floorplan: FAIL top PLL bump: 0 pads over the keep-out' build/floorplan_bumps_case.log
+
 # continuous integration
 # Each step runs in a make call and log of its own and leaves a result file, so a failed step stops
 # nothing else. Steps wait for the steps whose output they read, and the rest run side by side.
-CI_STEPS = bench-slice bench-top slice-place early-slice slice-views top-synth top-floorplan early-top floorplan-check
+CI_STEPS = bench-slice bench-top slice-place early-slice slice-views top-synth top-pdn early-top floorplan-check floorplan-check-bumps
 CI_JOBS ?= 4
 
 # mutants run at every landing since the bench first passed
@@ -68,8 +70,8 @@ endif
 
 build/ci/steps/early-slice build/ci/steps/slice-views: build/ci/steps/slice-place
 build/ci/steps/early-top: build/ci/steps/top-synth build/ci/steps/slice-views
-build/ci/steps/top-floorplan: build/ci/steps/top-synth build/ci/steps/slice-views
-build/ci/steps/floorplan-check: build/ci/steps/slice-place build/ci/steps/top-floorplan
+build/ci/steps/top-pdn: build/ci/steps/top-synth build/ci/steps/slice-views
+build/ci/steps/floorplan-check build/ci/steps/floorplan-check-bumps: build/ci/steps/slice-place build/ci/steps/top-pdn
 build/ci/steps/mutants-slice: build/ci/steps/bench-slice
 build/ci/steps/mutants-top: build/ci/steps/bench-top
 

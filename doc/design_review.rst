@@ -1,7 +1,7 @@
 Hwange-TXS design review
 ========================
 
-Each row is a case that was worked through the plan step by step and broke it, with the fix that the design now carries and the bench run, model check or flow run that covers it. Rows DR-1 to DR-11 come from the review of the plan before design work, and rows SR-1 to SR-6 from the second review of the changed design. Rows BR-1 and BR-2 are faults that bench runs found in the RTL. Rows MR-1 to MR-4 are the counterexamples of the protocol models, each a variant of a model with one rule switched off, and each names the bench case that must repeat it. Bench runs are named by their +test= plusarg, and the Murphi models run with make model. A case that the bench does not have yet is marked as open.
+Each row is a case that was worked through the plan step by step and broke it, with the fix that the design now carries and the bench run, model check or flow run that covers it. Rows DR-1 to DR-11 come from the review of the plan before design work, and rows SR-1 to SR-6 from the second review of the changed design. Rows BR-1 and BR-2 are faults that bench runs found in the RTL. Rows MR-1 to MR-4 are the counterexamples of the protocol models, each a variant of a model with one rule switched off, and each names the bench case that must repeat it. Rows PR-1 to PR-7 come from the review of the changed bump plan and SRAM grid, which the reviewer worked from the requirements and the changed specification alone. Bench runs are named by their +test= plusarg, and the Murphi models run with make model. A case that the bench does not have yet is marked as open.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,38 @@ Each row is a case that was worked through the plan step by step and broke it, w
      - serious
      - A core reset resets the credit exchange of every stream. Frames and returns in flight are dropped, and the link partner sends each stream's initial credits again from E6.
      - credit.m (the variant fails as it should), and bench case core_reset_credit_restart in core_reset: after a reset under traffic and fresh initial credits from E6, each stream's STREAM_STAT credits equal the partner's free slots once traffic rests, and every stream keeps sending.
+   * - PR-1
+     - The bump array centred on the die puts the pad at (511.685, 30.815) um wholly over the keep-out, but the M8 and M9 straps are laid 2.5 um either side of every bump centre, that one too. Two straps of each rail run under the PLL's pad, so the pad either lands on core VDD and becomes a core source, against the requirement and against sign-off's list of 54 sources, or lands on nothing.
+     - serious
+     - The power grid stage keeps M8 and M9 1 um clear of every pad that touches the keep-out, and the M8 straps that it cuts stop there. The pad lands on no core shape and is left to the chip's PLL hookup, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad.
+     - the floorplan check (top PLL bump, top PLL pad clear), which fails on tests/cases/bumps_no_pll.txt, and the grid check at sign-off
+   * - PR-2
+     - The strap rules cannot be checked from the specification. "Two straps of each rail under every pad" holds only for a 5 um interleave at 10 um per rail, and the widths and pitches of M7 to M9 are not given, nor whether an M7 strap of each rail crosses each SRAM.
+     - minor
+     - The grid table gives width, pitch and offset of every layer at both levels (Power grid).
+     - the grid check at sign-off and the per-layer grid table
+   * - PR-3
+     - The south-east corner loses a VDD bump. In the south band east of x = 411.685 um the only core bump is VSS (461.685, 30.815) um, so the egress buffer and chain end, the top's densest switching, are fed VDD from 58 to 67 um away.
+     - minor
+     - No change to the plan. The drop there is read from sign-off's IR map of the top against the top's 1.8% and recorded with the run.
+     - ir at sign-off of the top, and the IR map of the top
+   * - PR-4
+     - The IR limits have no voltage base. 1.8% is 11.3 mV at 0.63 V and 12.6 mV at 0.7 V, so the 10 mV seen in the SRAM's V5 cuts uses 79 to 88% of the top's share depending on the base.
+     - minor
+     - The specification states that static drop is computed at the typical supply, 0.7 V, with the power of the peak workload (Power grid).
+     - ir at sign-off
+   * - PR-5
+     - The slice's four 5 mW SRAMs are fed by the slice's M5 straps. If those take one cut a crossing like the top's, the cuts alone take about 3.2 mV of the slice's 3.8 to 4.2 mV.
+     - minor
+     - No change to the slice. Its drop is measured at the slice's own sign-off against 0.6% and passes (r11).
+     - ir at sign-off of the slice
+   * - PR-6
+     - The slice's 0.6% is counted from its M6 power pins, which are long straps that the top feeds only where M7 crosses. If the slice run takes whole pins as ideal and the top run stops at the pins, the drop along M6 between crossings is in neither budget.
+     - minor
+     - The per-instance IR script solves each slice instance's own grid fed from the top's drop at its pins, and holds the sum to 3% at 1.25 times peak.
+     - make phys (IR per slice instance)
+   * - PR-7
+     - The plan does not say that the top's M1 to M7 power stops at the keep-out. Rails follow rows, and a placement blockage removes no rows, while no routing below M8 may lie over the keep-out.
+     - minor
+     - The keep-out's routing obstructions on M1 to M7 keep every rail and strap out of it, and the floorplan check now fails on any power shape below M8 over it.
+     - the floorplan check (top keep-out power)

@@ -586,7 +586,7 @@ The reset inputs are asserted asynchronously and released through their synchron
 IR drop
 ~~~~~~~
 
-The limit is 3% per rail at 1.25 times peak power. Static drop is proportional to current, so this equals 3% / 1.25 = 2.4% at the peak workload's own power, which is the power that sign-off computes. The drops of the two levels add, so the 2.4% is split as 0.6% inside a slice, from its M6 power pins to its cells, and 1.8% at the top, from the bumps to the slice pins and to the top's own cells. The peak workload is the bench's workload run, and the slice takes its activity from u_slice3, the slice beside the keep-out.
+The limit is 3% per rail at 1.25 times peak power. Static drop is computed at the typical supply of 0.7 V with the power of the peak workload. It is proportional to current, so this equals 3% / 1.25 = 2.4% at the peak workload's own power, which is the power that sign-off computes. The drops of the two levels add, so the 2.4% is split as 0.6% inside a slice, from its M6 power pins to its cells, and 1.8% at the top, from the bumps to the slice pins and to the top's own cells. The peak workload is the bench's workload run, and the slice takes its activity from u_slice3, the slice beside the keep-out.
 
 The models carry no power, so macro power for IR is the requirements' estimate: 5 mW per 256x128 macro (20 mW a slice, 80 mW in all) and 4 mW per 128x64 or 64x256 macro (8 mW at the top). Every IR figure that rests on them is an estimate. The drops themselves are measured at sign-off.
 
@@ -648,30 +648,34 @@ Power grid
      - Top
    * - M1, M2
      - along the rows
-     - rails on every row
-     - rails on every row of its own logic
+     - rails on every row, 0.018 um wide
+     - rails on every row of its own logic, 0.018 um wide
    * - M5
      - vertical
-     - straps over the whole slice, joined to the macros' M4 supply pins
-     - straps over its own logic and macros
+     - a VDD and VSS pair every 5.4 um, 0.12 um wide, 0.192 um apart, the first at 3.36 um, joined to the macros' M4 supply pins
+     - a pair every 5.4 um, 0.12 um wide, over its own logic; over each SRAM a pair every 2.16 um, 0.216 um wide, joined to its M4 supply pins
    * - M6
      - horizontal
-     - straps, which are the slice's power pins
-     - straps over its own logic
+     - a pair every 5.4 um, 0.288 um wide, 0.384 um apart, the first at 0.513 um; these are the slice's power pins
+     - a pair every 5.4 um, 0.288 um wide, over its own logic; over each SRAM a pair every 2.16 um, 0.288 um wide
    * - M7
      - vertical
      - none
-     - straps that join M8 to the slices' M6 pins and to the top's M6 straps
+     - a pair every 10.8 um, 0.544 um wide, 5.4 um apart, over the whole top, joining M8 to the slices' M6 pins, the top's M6 and the SRAM grids
    * - M8
      - horizontal
      - none
-     - power only
+     - power only, VDD and VSS alternating every 5 um, 1.6 um wide, 2.5 um either side of each bump row
    * - M9
      - vertical
      - none
-     - power only, a strap of the bump's rail under each bump pad
+     - power only, VDD and VSS alternating every 5 um, 1.6 um wide, 2.5 um either side of each bump column, so every pad covers two straps of each rail
 
-Core VDD and VSS come from bumps on a 50 um grid over the whole top, the first at (25, 25) um, with VDD and VSS alternating in a checkerboard. Each core bump feeds the M9 straps of its rail under its 16 um pad. A bump whose pad touches the keep-out feeds the PLL and is not a core source. On the planned outline the grid had 10 columns by 5 rows, and only the bump at (475, 25) um touched the keep-out. On the frozen outline (523.37 x 261.63 um) the grid also has 10 columns by 5 rows, but the keep-out starts at x 483.37 um, so the pad of the bump at (475, 25) um ends 0.37 um west of it and no bump touches it. The core has all 50 bumps, 25 VDD and 25 VSS, and no bump lies over the PLL. The PLL's supply must then come from a bump outside this block's grid, which the chip's bump plan has to provide. The grid is checked against the IR budgets above, and the IR maps at 1.25 times peak power are part of the hand-off.
+Vias join every pair of adjacent grid layers where their straps of one rail cross, and the M2 rails join M5 directly. The V6 arrays are set to a 0.078 um cut pitch and the V8 arrays to 0.114 um, wider than the LEF spacing, because the DRC deck wants it. Nothing of the grid below M8 lies over the PLL keep-out, whose routing obstructions cover M1 to M7.
+
+Core VDD and VSS come from bumps on a 50 um grid over the whole top, with VDD and VSS alternating in a checkerboard. The array is centred on the die, so on the frozen outline (523.37 x 261.63 um) it has 11 columns from x = 11.685 um and 5 rows from y = 30.815 um, and every 16 um pad lies inside the die. Each core bump feeds the M9 straps of its rail under its pad. The M8 and M9 straps are laid from the same origin, 2.5 um either side of each bump centre, so each pad covers two straps of each rail. A bump whose pad touches the PLL keep-out feeds the PLL and is not a core source. The pad of the bump at (511.685, 30.815) um lies wholly over the keep-out (x 483.37 to 523.37 um, y 0 to 40 um), so that bump feeds the PLL, and no other pad touches the keep-out. M8 and M9 stay 1 um clear of that pad, and the M8 straps that it cuts stop there, so the pad lands on no core shape. Its connection down to the PLL belongs to the chip's PLL hookup, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad. The core therefore has 54 bumps, 27 VDD and 27 VSS, and loses the VDD bump of the south-east corner, beside the end of the egress chain. The bump table is written by the power grid stage (bumps.txt among the top's reports), and the sign-off bump sources are generated from it (signoff/txs_top.bumps.toml). The floorplan check fails when no pad lies over the keep-out or when a core bump touches it.
+
+The two top SRAMs draw 4 mW each through M4 supply pins. Over each of them the grid has M5 and M6 straps of its own, 0.216 um wide on M5 and 0.288 um on M6, at a 2.16 um pitch for each rail, joined to the M4 pins, to each other and to the core's M7 straps. The core's M5 straps, 0.12 um wide, take one V5 cut at each crossing, and at the descriptor SRAM those single cuts alone took about 10 mV of drop (r16). The grid is checked against the IR budgets above, and the IR maps at 1.25 times peak power are part of the hand-off.
 
 Test
 ----

@@ -394,6 +394,78 @@ if {$top_db eq ""} {
       }
     }
     judge "top keep-out pins" [expr {[llength $along] == 0}] "[llength $along] pins along it [join [lrange $along 0 4] {, }]"
+    set powered {}
+    foreach net {VDD VSS} {
+      foreach wire [[$block findNet $net] getSWires] {
+        foreach shape [$wire getWires] {
+          if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+            set layer [[$via getBottomLayer] getName]
+          } else {
+            set layer [[$shape getTechLayer] getName]
+          }
+          if {$layer ni {M8 M9}} {
+            if {[$shape xMax] > [$keepout xMin] && [$shape xMin] < [$keepout xMax] && [$shape yMin] < [$keepout yMax] && [$shape yMax] > [$keepout yMin]} {
+              lappend powered "$net $layer"
+            }
+          }
+        }
+      }
+    }
+    judge "top keep-out power" [expr {[llength $powered] == 0}] "[llength $powered] power shapes below M8 over it [join [lrange [lsort -unique $powered] 0 4] {, }]"
+
+    # bumps: at least one pad lies over the keep-out and feeds the PLL, and no core bump touches it
+    set bump_report [expr {[info exists ::env(BUMPS)] ? $::env(BUMPS) : "build/txs_top/reports/bumps.txt"}]
+    if {![file exists $bump_report]} {
+      judge "top PLL bump" 0 "no bump report $bump_report"
+    } else {
+      set file [open $bump_report]
+      set lines [split [read $file] \n]
+      close $file
+      set pad 16.0
+      set box [lmap value [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] {um $block $value}]
+      lassign $box keep_x1 keep_y1 keep_x2 keep_y2
+      set pll {}
+      set core_over {}
+      set bumps 0
+      set unread {}
+      foreach line $lines {
+        if {$line eq "" || [string match "#*" $line] || [string match "x_um *" $line]} continue
+        if {![regexp {^([-0-9.]+) ([-0-9.]+) (VDD|VSS|PLL)$} $line -> x y net]} {
+          lappend unread $line
+          continue
+        }
+        incr bumps
+        set touches [expr {$x + $pad / 2 >= $keep_x1 && $x - $pad / 2 <= $keep_x2 && $y + $pad / 2 >= $keep_y1 && $y - $pad / 2 <= $keep_y2}]
+        if {$touches && $net eq "PLL"} {
+          lappend pll "($x, $y)"
+        } elseif {$touches || $net eq "PLL"} {
+          lappend core_over "($x, $y) $net"
+        }
+      }
+      judge "top bump report" [expr {$bumps > 0 && ![llength $unread]}] "$bumps bumps in $bump_report, [llength $unread] lines unread"
+      judge "top PLL bump" [expr {[llength $pll] > 0 && ![llength $core_over]}] \
+        "[llength $pll] pads over the keep-out feed the PLL {[join $pll {, }]}, [llength $core_over] bumps misassigned {[join $core_over {, }]}"
+
+      # no core strap on M8 or M9 runs under a PLL pad
+      set under {}
+      foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+          foreach shape [$wire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M8 M9}} continue
+            foreach centre $pll {
+              scan $centre "(%f, %f)" x y
+              if {[um $block [$shape xMax]] > $x - $pad / 2 && [um $block [$shape xMin]] < $x + $pad / 2 && \
+                  [um $block [$shape yMax]] > $y - $pad / 2 && [um $block [$shape yMin]] < $y + $pad / 2} {
+                lappend under "$net [[$shape getTechLayer] getName] [box_um $block $shape]"
+              }
+            }
+          }
+        }
+      }
+      judge "top PLL pad clear" [expr {[llength $pll] > 0 && ![llength $under]}] \
+        "[llength $under] core strap shapes under the PLL pads [join [lrange $under 0 3] {, }]"
+    }
   }
 
   # slices in one row, west to east, with narrow channels

@@ -12,18 +12,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps
 # M5 and M6 carry the top's own logic and stop at the slices, which block M1 to M6. M7 crosses the
-# slices and lands on their M6 pins. M8 and M9 alternate VDD and VSS every 5 um, centred 2.5 um off
-# the 50 um bump grid, so that every 16 um pad has two straps of each rail under it.
+# slices and lands on their M6 pins. M8 and M9 alternate VDD and VSS every 5 um, centred 2.5 um
+# either side of each bump. The 50 um bump array is centred on the die, as flow/top/bumps.py lays
+# it, so that every 16 um pad has two straps of each rail under it.
 set core_box [[ord::get_db_block] getCoreArea]
-set upper_offset [expr {2.5 - [ord::dbu_to_microns [$core_box xMin]]}]
+set die_box [[ord::get_db_block] getDieArea]
+proc bump_origin {length} {
+  expr {8.0 + fmod($length - 16.0, 50.0) / 2.0}
+}
+proc strap_offset {origin core_edge} {
+  expr {fmod($origin - 2.5 - $core_edge + 100.0, 10.0)}
+}
+set m9_offset [strap_offset [bump_origin [ord::dbu_to_microns [$die_box dx]]] [ord::dbu_to_microns [$core_box xMin]]]
+set m8_offset [strap_offset [bump_origin [ord::dbu_to_microns [$die_box dy]]] [ord::dbu_to_microns [$core_box yMin]]]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $upper_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $upper_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m9_offset
 
 # vias
 # V6 and V8 arrays are spread to the pitch that the DRC deck wants, wider than the LEF's spacing
@@ -39,8 +48,52 @@ define_pdn_grid -name slices -macro -cells txs_slice -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # memories
+# An SRAM draws its 4 to 5 mW through M4 pins. On the core's M5 straps, 0.12 um wide, every V5
+# crossing is one cut, and at the descriptor SRAM those cuts alone took 10 mV. Over each SRAM the
+# grid has M5 and M6 straps of its own, wide enough for cut arrays, joined to the core's M7.
 define_pdn_grid -name memories -macro -cells {fakeram7_128x64 fakeram7_64x256} -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+
+# PLL bump
+# The pad that lies over the keep-out feeds the PLL, so no core strap may run under it. M8 and M9
+# are kept 1 um clear of its pad, and the M8 straps it would cut stop there, since east of the pad
+# they would join nothing.
+set keepout ""
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} {
+    set keepout [$blockage getBBox]
+  }
+}
+if {$keepout eq ""} {
+  fail "no PLL keep-out blockage"
+}
+set pad 16.0
+set clearance 1.0
+set pll_pads 0
+set first_x [bump_origin [ord::dbu_to_microns [$die_box dx]]]
+set first_y [bump_origin [ord::dbu_to_microns [$die_box dy]]]
+for {set x $first_x} {$x + $pad / 2 <= [ord::dbu_to_microns [$die_box xMax]]} {set x [expr {$x + 50.0}]} {
+  for {set y $first_y} {$y + $pad / 2 <= [ord::dbu_to_microns [$die_box yMax]]} {set y [expr {$y + 50.0}]} {
+    set x1 [ord::microns_to_dbu [expr {$x - $pad / 2}]]
+    set y1 [ord::microns_to_dbu [expr {$y - $pad / 2}]]
+    set x2 [ord::microns_to_dbu [expr {$x + $pad / 2}]]
+    set y2 [ord::microns_to_dbu [expr {$y + $pad / 2}]]
+    if {$x2 < [$keepout xMin] || $x1 > [$keepout xMax] || $y2 < [$keepout yMin] || $y1 > [$keepout yMax]} continue
+    incr pll_pads
+    set margin [ord::microns_to_dbu $clearance]
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M9] \
+      [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M8] \
+      [expr {$x1 - $margin}] [expr {$y1 - $margin}] [$die_box xMax] [expr {$y2 + $margin}]
+  }
+}
+if {$pll_pads == 0} {
+  fail "no bump pad lies over the PLL keep-out"
+}
 
 pdngen
 
