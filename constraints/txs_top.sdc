@@ -57,14 +57,14 @@ set_output_delay {*}$test -max $tap_budget [get_ports tap_tdo]
 set_output_delay {*}$test -min 0 [get_ports tap_tdo]
 
 # scan chains, 20% of the period outside
-# chains 0 to 31 shift on core_clk and chain 32 on fab_clk
-set fab_scan_in [get_ports {scan_in[32]}]
-set fab_scan_out [get_ports {scan_out[32]}]
+# chains 0 to 32 shift on core_clk and chain 33 on fab_clk
+set fab_scan_in [get_ports {scan_in[33]}]
+set fab_scan_out [get_ports {scan_out[33]}]
 set core_scan_inputs {}
 set core_scan_outputs {}
 foreach port [get_ports {scan_in* scan_out*}] {
   set name [get_full_name $port]
-  if {$name in {scan_in[32] scan_out[32]}} continue
+  if {$name in {scan_in[33] scan_out[33]}} continue
   if {[string match scan_in* $name]} {
     lappend core_scan_inputs $port
   } else {

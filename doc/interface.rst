@@ -436,10 +436,10 @@ Scan (west edge)
    * - scan_en
      - in
      - Shift enable. 0 in functional use.
-   * - scan_in[32:0]
+   * - scan_in[33:0]
      - in
-     - Chain inputs. Chains 0 to 23 are the slices' (six each, slice s owns 6 s to 6 s + 5), 24 to 31 the top's core_clk flops, 32 the top's fab_clk flops.
-   * - scan_out[32:0]
+     - Chain inputs. Chains 0 to 23 are the slices' (six each, slice s owns 6 s to 6 s + 5), 24 to 32 the top's core_clk flops, 33 the top's fab_clk flops.
+   * - scan_out[33:0]
      - out
      - Chain outputs. SDFH scan flops invert, so a chain of odd length returns its input inverted.
 

@@ -575,7 +575,7 @@ Top port budgets
      - this specification
    * - scan_in, scan_out
      - in, out
-     - core_clk (chains 0 to 31), fab_clk (chain 32)
+     - core_clk (chains 0 to 32), fab_clk (chain 33)
      - 20% of the period, 2 ns in shift
      - this specification
 
@@ -605,7 +605,7 @@ The slices stand 10 um apart, the most that the requirements allow. Top signals 
 Scan chains
 ~~~~~~~~~~~
 
-The ports carry 33 chains. Chains 0 to 23 are the slices' (six each, slice s owns chains 6s to 6s+5), 24 to 31 the top's core_clk flops and 32 the top's fab_clk flops. The plan holds a chain to about 1,200 flops. A slice's 5,403 flops give about 900 a chain. Seven core_clk chains held 1,227 flops each at the first placement (its chain report), so an eighth chain was added, which gave about 1,074 a chain. The per-slice beat registers then added about 1,050 flops, and the top now scans 9,636 core_clk flops and 122 fab_clk flops (r12). Chains 24 to 30 hold 1,205 flops, chain 31 holds 1,201 and chain 32 holds 122, so the core_clk chains are 5 flops over the plan's figure. A ninth core_clk chain would need a 34th scan port. At 100 MHz a chain of 1,205 flops shifts in 12.1 us.
+The ports carry 34 chains. Chains 0 to 23 are the slices' (six each, slice s owns chains 6s to 6s+5), 24 to 32 the top's core_clk flops and 33 the top's fab_clk flops. The plan holds a chain to about 1,200 flops. A slice's 5,403 flops give about 900 a chain. The top scans 9,636 core_clk flops and 122 fab_clk flops (r12). On eight core_clk chains that was 1,205 flops a chain, 5 over the plan's figure, so a ninth chain and a 34th scan port were added, which give about 1,071 a chain. At 100 MHz a chain of 1,071 flops shifts in 10.7 us.
 
 Floorplan
 ---------

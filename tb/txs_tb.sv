@@ -49,8 +49,8 @@ module txs_tb;
   logic         tap_tdo;
   logic         scan_mode;
   logic         scan_en;
-  logic [32:0]  scan_in;
-  logic [32:0]  scan_out;
+  logic [33:0]  scan_in;
+  logic [33:0]  scan_out;
 
   txs_top dut (
     .core_clk         (core_clk),

@@ -20,8 +20,8 @@ set_routing_layers -signal M1-M7 -clock M1-M7
 # thousands of M2 markers there once the tree and hold buffers had joined it.
 global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1
 
-# scan chains, stitched by location: 24 to 31 on core_clk, 32 on fab_clk
-scan_stitch {core_clk {24 25 26 27 28 29 30 31} fab_clk {32}} $::env(CHAIN_LIMIT) $reports/scan_chains.txt
+# scan chains, stitched by location: 24 to 32 on core_clk, 33 on fab_clk
+scan_stitch {core_clk {24 25 26 27 28 29 30 31 32} fab_clk {33}} $::env(CHAIN_LIMIT) $reports/scan_chains.txt
 
 # port buffers, electrical repair, setup repair and legalization
 # The scan enable and scan_mode are released from their case analysis for the port buffers and

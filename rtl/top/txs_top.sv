@@ -33,8 +33,8 @@ module txs_top (
   output logic [31:0]  ahb_hrdata,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [32:0]  scan_in,
-  output logic [32:0]  scan_out
+  input  logic [33:0]  scan_in,
+  output logic [33:0]  scan_out
 );
 
   // resets and modes
@@ -313,7 +313,7 @@ module txs_top (
     .scan_out        (scan_out[23:18])
   );
 
-  assign scan_out[32:24] = '0;
+  assign scan_out[33:24] = '0;
 
   // north strip
   txs_distributor u_distributor (

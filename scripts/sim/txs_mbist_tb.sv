@@ -75,7 +75,7 @@ module txs_mbist_tb;
     .ahb_hrdata       (),
     .scan_en          (1'b0),
     .scan_mode        (1'b0),
-    .scan_in          (33'd0),
+    .scan_in          (34'd0),
     .scan_out         ()
   );
 

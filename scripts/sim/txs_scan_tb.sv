@@ -3,7 +3,7 @@
 module txs_scan_tb;
 
 `ifdef SCAN_TOP
-  localparam int CHAINS = 33;
+  localparam int CHAINS = 34;
 `else
   localparam int CHAINS = 6;
 `endif

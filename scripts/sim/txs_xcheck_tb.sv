@@ -66,7 +66,7 @@ module txs_xcheck_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
-  logic [32:0]  scan_out;
+  logic [33:0]  scan_out;
 
   txs_top dut (
     .core_clk         (core_clk),
@@ -103,7 +103,7 @@ module txs_xcheck_tb;
     .ahb_hrdata       (ahb_hrdata),
     .scan_en          (1'b0),
     .scan_mode        (1'b0),
-    .scan_in          (33'd0),
+    .scan_in          (34'd0),
     .scan_out         (scan_out)
   );
 
