@@ -63,9 +63,9 @@ TOP_SLICE_LAYOUT ?= build/txs_slice/final.gds
 TOP_GDS = $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_LAYOUT)
 
 # clock tree, with the slices and SRAMs balanced against the top's registers, and repair at SS and FF
-top-cts: top-place
+top-cts: top-place $(if $(TOP_VIEW_TARGET),slice-port-clocks)
 	$(TOP_ENV) $(TOP_STAGE) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/logs/cts.log \
-	  $(TOP_COMMON) $(TOP_TIMING) flow/top/cts.tcl \
+	  $(TOP_COMMON) $(TOP_TIMING) flow/top/cts.tcl $(SLICE_VIEWS)/txs_slice_port_clocks_SS.txt $(SLICE_VIEWS)/txs_slice_port_clocks_FF.txt \
 	  $(TOP_BUILD)/place.odb.sha256 -- $(TOP_OPENROAD) flow/top/cts.tcl
 
 top-grt: top-cts

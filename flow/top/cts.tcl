@@ -58,6 +58,79 @@ free_scan_controls
 estimate_parasitics -placement
 report_tree $reports/cts_registers.rpt $corners
 
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# clock slew
+# Without sink clustering a leaf buffer can serve registers 100 um apart, and legalization moves it
+# further, so some leaves reached 200 ps of slew at TT against the 60 ps that sign-off allows at
+# clock pins. A leaf net whose worst slew at a register or clock gate is over the limit at SS is
+# split: those sinks are cut into groups by location, each driven by a clock buffer at its centre.
+# The leaves are aimed at the registers' mean arrival afterwards, which takes up the added stage.
+# The limit at SS stands for about 55 ps at TT. Buffer inputs are no clock pins of the check, so a
+# net that drives only buffers is left as it is.
+set clock_slew_limit 75.0
+proc sink_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+set split_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [regexp {^(SDF|ICG|DFF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]] || [llength $loads] < 2} continue
+    set pins [lmap iterm $loads {get_pins [iterm_name $iterm]}]
+    set worst [sink_slew $pins]
+    if {$worst <= $clock_slew_limit} continue
+    lappend split [list $net $driver $loads [expr {min([llength $loads], int(ceil($worst / $clock_slew_limit)) + 1)}]]
+  }
+  puts "clock slew, round $round: [llength $split] leaf nets over [format %.0f $clock_slew_limit] ps at SS"
+  if {![llength $split]} break
+  foreach entry $split {
+    lassign $entry net driver loads groups
+    set placed [lmap iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      list $iterm $x $y
+    }]
+    set xs [lmap member $placed {lindex $member 1}]
+    set ys [lmap member $placed {lindex $member 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set size [expr {int(ceil(double([llength $placed]) / $groups))}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+      incr split_count
+      insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] \
+        -load_pins [lmap member $group {get_pins [iterm_name [lindex $member 0]]}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkslew_$split_count -net_name clkslew_$split_count
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock slew: $split_count buffers added"
+
 proc arrival_at {pin corner} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -90,22 +163,18 @@ proc ungated_from {net port} {
 }
 
 # slice insertion delay
-# Each view gives the earliest and latest clock arrival inside the slice as clock tree paths. A
-# slice's clock pin is driven early by the mean of the two, so that its registers see the clock
-# when the top's own registers do.
-proc view_value {text type} {
-  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $type]
-  if {![regexp $pattern $text -> value]} {
-    fail "no $type arc at core_clk in the slice view"
-  }
-  return $value
-}
+# The slice's port registers face the top's registers, so a slice's clock pin is driven early by
+# their mean clock arrival inside the slice, measured on the routed slice at each corner. The
+# slice's other registers are within a few ps of that mean.
 set insertion {}
 foreach corner $corners {
-  set file [open $::env(SLICE_VIEWS)/txs_slice_$corner.lib]
+  set file [open $::env(SLICE_VIEWS)/txs_slice_port_clocks_$corner.txt]
   set text [read $file]
   close $file
-  dict set insertion $corner [expr {([view_value $text min_clock_tree_path] + [view_value $text max_clock_tree_path]) / 2.0}]
+  if {![regexp {port_registers \d+ min_ps [-0-9.]+ mean_ps ([-0-9.]+)} $text -> value]} {
+    fail "no port-register arrival for $corner in the slice's port clocks"
+  }
+  dict set insertion $corner $value
 }
 
 # branches
@@ -114,8 +183,10 @@ foreach corner $corners {
 # nearest its target. Stages are then added at the sink end while it is early, and the last stage
 # is sized down for the rest. The sinks are the macros' clock pins, aimed at the registers' mean
 # arrival less the slice's insertion delay, and the leaf buffers whose registers arrive more than
-# 40 ps after the mean, aimed so that they arrive at it.
+# 20 ps off the mean, aimed so that they arrive at it. The window is a third of the 55.6 ps that
+# registers on either side of a boundary may lie from their mean.
 set register_latency [mean_clock_arrival core_clk SS]
+set leaf_window 20.0
 set sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set stage_estimate 30.0
 set stage_length [ord::microns_to_dbu 60.0]
@@ -155,10 +226,6 @@ proc off_slices {x y} {
     }
   }
   return [list $x $y]
-}
-
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # a buffer between the pin and its present driver, at x y
@@ -221,7 +288,7 @@ set handled {}
 for {set round 1} {$round <= 2} {incr round} {
   set taps {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]]} continue
+    if {![regexp {^(clkbuf|delaybuf|wire|clkslew)} [$inst getName]]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL"} continue
     set net [$output getNet]
@@ -251,7 +318,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     if {![llength $times]} continue
     set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $register_latency}]
-    if {abs($late) > 40.0 && $name ni $handled} {
+    if {abs($late) > $::leaf_window && $name ni $handled} {
       set input [[$block findInst $name] findITerm A]
       lappend sinks [list $input [expr {[arrival_at [get_pins $name/A] SS] - $late}] 0]
       lappend moved_leaves $name
@@ -331,6 +398,41 @@ for {set round 1} {$round <= 2} {incr round} {
     dict set branches "$round $name" $branch
   }
 }
+
+# A leaf moved to a branch of its own can leave the buffers that fed it driving nothing.
+set removed 0
+for {set pass 1} {$pass <= 32} {incr pass} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      lappend idle [list $inst ""]
+      continue
+    }
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      lappend idle [list $inst $net]
+    }
+  }
+  if {![llength $idle]} break
+  foreach entry $idle {
+    lassign $entry inst net
+    odb::dbInst_destroy $inst
+    if {$net ne ""} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "clock buffers without loads removed: $removed"
 global_connect
 
 set_placement_padding -global -left 0 -right 0
@@ -352,8 +454,39 @@ foreach entry $slice_clocks {
   set pin [lindex $entry 0]
   foreach corner $corners {
     set inside [expr {[arrival_at [get_pins [iterm_name $pin]] $corner] + [dict get $insertion $corner]}]
-    puts [format "%s corner %s registers_ps %.1f offset_ps %+.1f" [[$pin getInst] getName] $corner $inside \
+    puts [format "%s corner %s port_registers_ps %.1f offset_ps %+.1f" [[$pin getInst] getName] $corner $inside \
       [expr {$inside - [mean_clock_arrival core_clk $corner]}]]
+  }
+}
+
+# the top's registers facing each slice, against the slice's port registers
+foreach entry $slice_clocks {
+  set inst [[lindex $entry 0] getInst]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[regexp {/(core_clk|scan_\w+)(\[\d+\])?$} [get_full_name $pin]]} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set cells [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells -trace_arcs timing] \
+    [get_fanout -from $outputs -flat -endpoints_only -only_cells -trace_arcs timing]]
+  set clocks [lsort -unique [lmap cell $cells {
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    expr {[llength $pin] == 1 && [get_full_name $cell] ne [$inst getName] ? [get_full_name $pin] : [continue]}
+  }]]
+  foreach corner $corners {
+    set times [lmap name $clocks {arrival_at [get_pins $name] $corner}]
+    set inside [expr {[arrival_at [get_pins [$inst getName]/core_clk] $corner] + [dict get $insertion $corner]}]
+    set all [concat $times [lrepeat [llength $times] $inside]]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    puts [format "%s corner %s facing_registers %d min_ps %.1f mean_ps %.1f max_ps %.1f farthest_from_boundary_mean_ps %.1f" \
+      [$inst getName] $corner [llength $times] [tcl::mathfunc::min {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times] \
+      [tcl::mathfunc::max [expr {abs([tcl::mathfunc::min {*}$times] - $mean)}] [expr {abs([tcl::mathfunc::max {*}$times] - $mean)}]]]
   }
 }
 utl::teeFileEnd
