@@ -583,6 +583,13 @@ Every mode's constraints set all of these delays. The fixed delays are the same 
 
 The reset inputs are asserted asynchronously and released through their synchronizers, so they carry a maximum delay of one core_clk period from the port instead of a budget, and no hold check. Every path between two of the three clocks ends in a synchronizer, or in held data that a synchronized flag qualifies, and is bounded the same way by one core_clk period, with no hold check.
 
+Clock tree
+~~~~~~~~~~
+
+Sign-off holds the registers on the top's port paths within 5% of the period of their mean, 55.6 ps, at every corner, and the registers on both sides of every slice boundary are held to the same window about their common mean. On the routed slice its port registers lie 241.2 to 310.7 ps after its clock pin at SS, 268.1 ps on average (make slice-port-clocks), so they span 70 ps and sit within 9.5 ps of the mean of all the slice's registers. The slice's tree therefore needs no change for the boundary, and the top drives each slice's clock pin 268.1 ps before the mean arrival of its own registers. The top registers facing a slice may then lie 55.6 ps either side of that mean, less the slice's own 35 ps where the two sets meet, so they must lie within about 20 ps of the mean to leave room for extraction. That is the figure for the top's leaves: every leaf whose registers arrive more than 20 ps from the mean on average is aimed at it again.
+
+Hold sets the same order of figure for registers next to each other. A shift path from one scan flop to the next has about 35 ps of clock-to-output and wire at FF, against the SI hold time and the 10 ps of uncertainty, so neighbours on a chain take no hold buffer while their clocks lie within about 20 ps. Chains are stitched by location, so neighbours share a leaf or its neighbour. Over all of the top's core_clk registers the spread must stay within twice the port window, 111 ps at SS, so that any set of port registers can meet it.
+
 IR drop
 ~~~~~~~
 

@@ -45,6 +45,34 @@ foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
 # resistance hid 450 ps on one net.
 estimate_parasitics -placement
 repair_design -max_wire_length 150
+
+# Synthesis gives one tie cell for each constant, so the tie-high of the TAP's and the reset
+# synchronizers' set pins reached 59 pins over 43 um and 365 ps of slew at global route (r18).
+# Each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+
+# The tree builder roots each of the payload chain's gated clocks in one buffer that drives 32 to
+# 64 leaf buffers over 95 um, whose inputs reached 354 ps of slew at global route (r18). Roots of
+# 32 loads or more take the strongest clock buffer.
+set strong_roots 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver ne "" && $loads >= 32 && [[$driver getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
+    $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    incr strong_roots
+  }
+}
+puts "clock roots of 32 loads or more: $strong_roots sized up"
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
