@@ -1,0 +1,38 @@
+r19 Top tree with each branch's first buffer beside its tap
+=========================================================
+
+This run judged one change to the clock tree stage at the tree stage only, from r18's place.odb in a scratch folder at 3 threads. It has not been routed, and the change is not in the flow yet.
+
+Cause
+-----
+
+A branch is a chain of clock buffers from a net of the tree (its tap) to a sink that must see the clock at its own time. Its stages were laid at 1/n, 2/n, ... n/n of the way from the tap to the sink, so the last buffer sat at the sink and the tap's own net carried the first 1/n of the distance, for a one-stage branch the whole of it, on top of its other loads. Branches therefore arrived later than planned (r18: 50 to 70 ps for many one-stage leaf branches and both SRAM clocks, for example u_control_queue's SRAM at 660.9 ps against 592.7 ps), and they slowed the other loads of their taps.
+
+Fix
+---
+
+Stage k is laid at (k-1)/n of the way, so the first buffer sits beside the tap and every stage drives the wire to the next one.
+
+.. list-table:: Tree stage, SS, placement estimate, r18's placement
+   :header-rows: 1
+
+   * - Figure
+     - r18
+     - This run
+   * - core_clk register latency, min, mean, max
+     - 551.7, 600.7, 744.2 ps
+     - 551.1, 591.8, 687.1 ps
+   * - top registers facing each slice, farthest from the boundary mean
+     - 108 to 124 ps
+     - 64 to 71 ps (limit 55.6 ps)
+   * - hold before repair, SS and FF
+     - -179.4, -119.5 ps
+     - -131.8, -97.6 ps
+   * - hold buffers inserted at the tree stage
+     - 1,760
+     - 6,903
+   * - after repair, setup SS, hold SS, hold FF
+     - +1.3, +5.0, +2.6 ps
+     - +0.8, +5.1, +2.6 ps
+
+The spread fell from 192 to 136 ps and the facing registers came within 9 to 16 ps of the boundary window, but the hold repair took four times the buffers, and why has not been read from the paths yet. A rule that aims clock gates on ungated leaves by their own registers was tried in the same run and found no gate more than 20 ps off once the leaves had been aimed, so it was left out. The change waits for that reading before it goes into the flow.
