@@ -176,3 +176,19 @@ An ECO stage that inserts and sizes cells on the routed database was tried on r1
     eco_timing  corner FF setup_wns  115.4 setup_tns     0.0 hold_wns -38.8 hold_tns  -527.2
 
 The worst path is again the distributor's double crossing of the slice row into the control-queue copy's clock-gate enable. The changed nets were routed around fixed wires, and a crossing that repair had given new repeaters took a long detour. The stage was therefore not adopted, and this run's ECO is the threshold-swap stage of r16. The trial, with a step that copies the gated clock roots of 32 loads or more so that no leaf input passes 320 ps, is kept for the next attempt. This is the first of the attempts at an ECO with new cells.
+
+Detailed routing
+----------------
+
+make top-route at 12 threads, beside the checks of this session::
+
+    16,748 -> 2,048 -> 1,211 -> 96 -> 43 -> 42 -> 42 -> 39 -> 39 -> 39 -> 38 markers
+
+The markers left are shorts on M3 (14) and M5 (21) and spacing on M6 (2), which puts them where the channel obstructions on M3 and M5 meet pins at the slice edges, not yet read from the report. r16 went from 9 to 0 over its last iterations. Sign-off, the ECO and the final stage have not run on r18.
+
+Not done
+--------
+
+- The whole top sign-off run on r18, and make sim and make phys on its final netlists.
+- The late tail of the tree (r19 narrows it at the cost of hold buffers), the boundary window at the slice ports, and the payload chain's gated roots, which the ECO trial copies but which need the tree stage or a working ECO.
+- Moving the distributor's control-queue counters and a north copy of func_live_q, each a placement or RTL change with its own review.

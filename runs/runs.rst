@@ -186,3 +186,23 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - not run
      - channels obstructed on M3 and M5, no pin over the slew limit
      - r17_top_channel_layers.rst
+   * - r18
+     - top
+     - global route, then detailed routing
+     - +1.6 ps at global route
+     - 0
+     - -1.3 ps at FF at global route
+     - 0
+     - see the record
+     - PLL bump, SRAM grid, nine core_clk chains, tree reworked, 45 gated leaf-buffer inputs over the slew limit at global route
+     - r18_top_bumps_tree.rst
+   * - r19
+     - top
+     - tree, judged there
+     - +0.8 ps
+     - 0
+     - +2.6 ps at FF
+     - not run
+     - not run
+     - register latency 551 to 687 ps at SS, 6,903 hold buffers at the tree stage
+     - r19_top_branch_stages.rst

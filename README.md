@@ -4,7 +4,7 @@ Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster i
 
 ![txs_top routed (r16): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_final.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline, SIGNOFF PASS with 28 checks (r11, run again in this state of the flow). The top was rebuilt from synthesis by make and routed with no violation through its threshold-swap ECO, final database, views and GDS (r16), and its first whole sign-off run ends SIGNOFF FAIL: 23 checks pass, including DRC, LVS, gate-level simulation, equivalence and power, and slack, electrical, clocks, ir, structure and crossings fail (record r16 in runs/). The last two were missing listings in the configuration, now added and passing in a partial run; the others are on the pending list. The scan, BIST and four-state simulations pass on r16's final netlists. A change to the top's global routing stage that clears the slice-row crossings behind most of the setup and slew misses (r17) has been judged at global routing only, so make builds a top that differs from r16's from global routing on. The RTL is frozen at commit 14c155b.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r11's database, run again at commit f6d8188). The top's last whole sign-off run is r16's, SIGNOFF FAIL with 23 checks passed and slack, electrical, clocks, ir, structure and crossings failed. Since then the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, and the tree, tie cells and clock roots have been reworked. The top rebuilt with these changes (r18) met setup and hold within 1.6 ps at global routing, with no overflow. Its detailed routing stood at 38 markers after ten iterations, slowly falling, and it has not reached its ECO or sign-off. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
 
 ## Targets
 
@@ -12,9 +12,9 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top -88.3 ps at sign-off (6 endpoints, TNS -173.8 ps), every path a crossing of the slice row; -4.7 ps at global route with the channels closed below M7 | r11, r16, r17 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top -88.3 ps at sign-off (r16, 6 endpoints, TNS -173.8 ps), every path a crossing of the slice row; +1.6 ps at global route on r18 | r11, r16, r18 |
 | fab_clk | 2.0 ns | met at sign-off on the routed top | r16 |
-| Hold at FF | no violation | slice +1.4 ps, extracted; top -55.3 ps at sign-off (171 endpoints, -2.261 ns in all), -15.3 ps at TT, -2.3 ps at SS | r11, r16 |
+| Hold at FF | no violation | slice +1.4 ps, extracted; top -55.3 ps at sign-off (r16, 171 endpoints, -2.261 ns in all), -15.3 ps at TT, -2.3 ps at SS; -1.3 ps at FF at global route on r18 | r11, r16, r18 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
 | Slice utilization | 54% on the routed slice | 53.0% on the frozen 109.728 x 193.59 um core | r11 |
@@ -24,27 +24,27 @@ Figures are from the commit and run that each row names; runs are described in r
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
 | Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 45,897 routed | r16 |
 | Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 2.309% (u_slice2 VDD) against 3%; top grid alone 2.24% on VDD and 1.81% on VSS at the workload's power (sign-off) against 1.8% | r11, r16 |
-| Scan and memory BIST in simulation | pass on the final netlists | pass on the final slice netlist and r16's final top netlist: 33 chains, BIST on 18 macros with a planted fault found in each | r13, r16 |
+| Scan and memory BIST in simulation | pass on the final netlists | pass on the final slice netlist and r16's final top netlist: 33 chains then, BIST on 18 macros with a planted fault found in each | r13, r16 |
 | No unknown control output after reset | four-state simulation | pass on the RTL, and on r16's final top netlist with the final slice | r13, r16 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 27 checks passed with --record (commit 471c6c1), and 28 with record on the flow of commit 7864ddd; top SIGNOFF FAIL, 23 checks passed and slack, electrical, clocks, ir, structure and crossings failed (commit fa80e97, --record) | r11, r16 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 29 checks passed under the locked limits with the die-area goal (commit f6d8188; 27 with --record at commit 471c6c1); top SIGNOFF FAIL, 23 checks passed and slack, electrical, clocks, ir, structure and crossings failed (r16, commit fa80e97, --record) | r11, r16 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
-| Top sign-off | r16's whole run: SIGNOFF FAIL with 23 checks passed; the misses below are on the pending list; structure and crossings failed for want of listings (six ignored inputs, the slices' constant cfg_rdata[31:28]), which are now in the configuration and pass in a partial run, and the whole run has not been repeated with them |
-| Top timing | setup -88.3 ps at SS on 6 endpoints, each path crossing the slice row through a channel on M3, up to 297.5 ps in one stage; hold -55.3 ps at FF on 171 endpoints (reset register into the register block's write data, shift paths on late branches) |
-| Slice-row crossings | the channels hold no rows, so a crossing's repeaters sit at its two ends and the 200 um between them ran on M3: 21 pins over the 320 ps slew limit at SS (worst 760.9 ps) on r16; the global routing stage now obstructs M3 and M5 over the channels, which at global route cleared every slew pin and took setup from -60.1 to -4.7 ps (r17), and has not been routed |
-| Top clocks | port skew 61.7 ps at SS against 55.55 ps on 57 port registers, and clock slew at TT over 60 ps on 308 of 9,819 clock pins (worst 280.5 ps) |
-| Top IR | static drop 2.24% on VDD and 1.81% on VSS against 1.8%, at the descriptor memory's SRAM beside the PLL keep-out |
-| Top ECO | the ECO stage only swaps threshold flavours, because an incremental detailed route diverged twice on the slice; misses that need new cells go back to the stages before routing |
-| Top scan chains | chains 24 to 30 hold 1,205 flops, over the 1,200 that the floorplan check holds them to (the per-slice beat registers added about 1,050 flops); the check fails on the top placement, and make stitches with a limit of 1,205; a ninth core_clk chain needs a 34th scan port |
-| PLL bump | on the frozen outline no bump pad lies over the PLL keep-out (the pad at (475, 25) um ends 0.37 um west of it), so all 50 bumps feed the core and the PLL's supply must come from the chip's bump plan |
+| Top sign-off | r16's whole run: SIGNOFF FAIL with 23 checks passed; the misses below are on the pending list; structure and crossings failed for want of listings, which are now in the configuration and pass in a partial run; r18 has not reached sign-off |
+| Top timing | r16: setup -88.3 ps at SS on 6 endpoints, each a crossing of the slice row; hold -55.3 ps at FF on 171 endpoints. r18 at global route: setup +1.6 ps at SS, hold +5.2 ps at SS and -1.3 ps at FF |
+| Slice-row crossings | the global routing stage obstructs M3 and M5 over the channels, so every crossing runs on M7 (r17); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl, none failing setup at global route; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not |
+| Top clocks | r16: port skew 61.7 ps at SS against 55.55 ps, and clock slew at TT over 60 ps on 308 of 9,819 clock pins. r18 splits leaf nets over 75 ps at SS and aims each slice pin at its port registers; its tree's register latency spreads 552 to 744 ps at SS and 45 payload-chain leaf-buffer inputs read up to 384.9 ps at global route; r19 narrows the spread to 551 to 687 ps at the tree stage with four times the hold buffers |
+| Top IR | r16: 2.24% on VDD and 1.81% on VSS against 1.8% at the descriptor SRAM; r18 gives both top SRAMs a denser M5/M6 grid and has not reached sign-off |
+| Top ECO | the ECO stage only swaps threshold flavours; an ECO with new cells and an incremental route of the changed nets alone ended clean on r16's routed top but read -356.6 ps of setup at SS afterwards, since the changed crossings detoured round the fixed wires (r18) |
+| Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
+| PLL bump | the bump array is centred on the die and the pad at (511.685, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); the top's IR drop on this grid is judged at sign-off |
 | Flat and cross-boundary checks | make phys on r16: flat timing fails as sign-off does (setup -88.3 ps at SS) and shows more hold misses at FF (436 endpoints, -55.3 ps), with -19.6 ps across a slice boundary into u_slice0's writer data registers; at each slice boundary the port registers of both sides lie within 101 to 123 ps of their mean against 55.6 ps, because the slice's port registers are clocked 40 to 70 ps after the top registers that face them; IR per slice instance passes |
 | Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -19.6 ps at FF on paths into the slice's writer data registers (r16) |
-| Slice utilization | 53.0% against 54%, because repair needed about 206 um2 fewer cells than the outline was frozen for; within the floorplan check's one point |
+| Slice utilization | 53.0% on the routed slice against the specification's 54%. The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
 | Mutant survivors | slice: the engine's pick-hold flag, reached only by a STREAM_CTRL write that clears EN in the four cycles between a pick's capture and its merge in the stream's one drop turn in 64, which an AHB-Lite write cannot be placed on without calibrating the crossing for each stream; the round-reload and service collision, which cannot occur because a service lands at T+11 of its pick and a reload at T+2. Top: the distributor's ingress-credit check, which never blocks a beat because eight credits outlast the six-cycle credit loop; the pick-hold flag never cleared, which only delays a disabled stream's drops by one turn, and a control-queue hold at a stream pick, which only moves the cycle in which a control flit becomes complete; the specification fixes neither cycle |
 | Placed instances | about 185,000 with taps and repair buffers, against about 112,000 planned |
@@ -60,10 +60,11 @@ Open items:
 | `make slice-views` | the slice's abstract LEF, netlist, SDC, and a Liberty view and SPEF a corner, from the final slice (from placement in CI) |
 | `make top-views` | the top's Liberty at SS, TT and FF, one session a corner, beside the LEF, netlist, SPEF and SDC that the final stage writes |
 | `make signoff THREADS=8` | both levels to GDS, `signoff run` on the slice and then the top, and the checks below |
-| `make sim` | scan shift through all 33 chains, memory BIST on the 18 macros through the TAP, and the four-state check of the control outputs, on the final netlists |
+| `make sim` | scan shift through all 34 top chains and the slice's six, memory BIST on the 18 macros through the TAP, and the four-state check of the control outputs, on the final netlists |
 | `make phys` | flat timing of both levels in every mode at SS and FF, the routed slice's utilization, channels, SLVT share, clock balance at the port registers, and static IR per rail for every slice instance at 1.25 times peak with grid tables and IR maps |
 | `make early` | `signoff run --early` on both levels |
-| `make floorplan-check` | holds the placed design and the flow settings to the floorplan and scan targets |
+| `make floorplan-check` | holds the placed design and the flow settings to the floorplan, bump and scan targets; `make floorplan-check-bumps` shows it failing on a bump array that leaves the PLL without a pad |
+| `make slice-port-clocks` | the clock arrival at the slice's port registers per corner, which the top's tree aims at |
 | `make model` | the Murphi models, outside CI (needs the Debian package rumur) |
 
 The project needs the machine's `signoff` command, which is its sign-off, together with OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, OpenSTA, KLayout with its Python module ($PYTHON_EXE) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only SIGNOFF PASS counts as signed off. A stage is redone when the content of one of its inputs changes, so build/ can be a link to a folder that outlives the checkout.
