@@ -28,11 +28,11 @@ Stage k is laid at (k-1)/n of the way, so the first buffer sits beside the tap a
    * - hold before repair, SS and FF
      - -179.4, -119.5 ps
      - -131.8, -97.6 ps
-   * - hold buffers inserted at the tree stage
-     - 1,760
-     - 6,903
+   * - hold cells inserted at the tree stage, and their area
+     - 1,760, +1.0%
+     - 6,903, +1.0%
    * - after repair, setup SS, hold SS, hold FF
      - +1.3, +5.0, +2.6 ps
      - +0.8, +5.1, +2.6 ps
 
-The spread fell from 192 to 136 ps and the facing registers came within 9 to 16 ps of the boundary window, but the hold repair took four times the buffers, and why has not been read from the paths yet. A rule that aims clock gates on ungated leaves by their own registers was tried in the same run and found no gate more than 20 ps off once the leaves had been aimed, so it was left out. The change waits for that reading before it goes into the flow.
+The spread fell from 192 to 136 ps and the facing registers came within 9 to 16 ps of the boundary window. The hold repair took four times the cells but the same area, 1.0% of the design in both runs (RSZ's own summary), so r18's repair used mostly the larger delay cells and this one smaller buffers; the paths behind the difference have not been read. A rule that aims clock gates on ungated leaves by their own registers was tried in the same run and found no gate more than 20 ps off once the leaves had been aimed, so it was left out. The change is meant for the next rebuild of the top.

@@ -204,5 +204,5 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - +2.6 ps at FF
      - not run
      - not run
-     - register latency 551 to 687 ps at SS, 6,903 hold buffers at the tree stage
+     - register latency 551 to 687 ps at SS, 6,903 hold cells (+1.0% area) at the tree stage
      - r19_top_branch_stages.rst

@@ -37,7 +37,7 @@ Open items:
 | Top sign-off | r16's whole run: SIGNOFF FAIL with 23 checks passed; the misses below are on the pending list; structure and crossings failed for want of listings, which are now in the configuration and pass in a partial run; r18 has not reached sign-off |
 | Top timing | r16: setup -88.3 ps at SS on 6 endpoints, each a crossing of the slice row; hold -55.3 ps at FF on 171 endpoints. r18 at global route: setup +1.6 ps at SS, hold +5.2 ps at SS and -1.3 ps at FF |
 | Slice-row crossings | the global routing stage obstructs M3 and M5 over the channels, so every crossing runs on M7 (r17); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl, none failing setup at global route; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not |
-| Top clocks | r16: port skew 61.7 ps at SS against 55.55 ps, and clock slew at TT over 60 ps on 308 of 9,819 clock pins. r18 splits leaf nets over 75 ps at SS and aims each slice pin at its port registers; its tree's register latency spreads 552 to 744 ps at SS and 45 payload-chain leaf-buffer inputs read up to 384.9 ps at global route; r19 narrows the spread to 551 to 687 ps at the tree stage with four times the hold buffers |
+| Top clocks | r16: port skew 61.7 ps at SS against 55.55 ps, and clock slew at TT over 60 ps on 308 of 9,819 clock pins. r18 splits leaf nets over 75 ps at SS and aims each slice pin at its port registers; its tree's register latency spreads 552 to 744 ps at SS and 45 payload-chain leaf-buffer inputs read up to 384.9 ps at global route; r19 narrows the spread to 551 to 687 ps at the tree stage, with four times the hold cells for the same area |
 | Top IR | r16: 2.24% on VDD and 1.81% on VSS against 1.8% at the descriptor SRAM; r18 gives both top SRAMs a denser M5/M6 grid and has not reached sign-off |
 | Top ECO | the ECO stage only swaps threshold flavours; an ECO with new cells and an incremental route of the changed nets alone ended clean on r16's routed top but read -356.6 ps of setup at SS afterwards, since the changed crossings detoured round the fixed wires (r18) |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
