@@ -182,9 +182,9 @@ Detailed routing
 
 make top-route at 12 threads, beside the checks of this session::
 
-    16,748 -> 2,048 -> 1,211 -> 96 -> 43 -> 42 -> 42 -> 39 -> 39 -> 39 -> 38 markers
+    16,748 -> 2,048 -> 1,211 -> 96 -> 43 -> 42 -> 42 -> 39 -> 39 -> 39 -> 38 -> ... -> 35 -> 43 markers
 
-The markers left are shorts on M3 (14) and M5 (21) and spacing on M6 (2), which puts them where the channel obstructions on M3 and M5 meet pins at the slice edges, not yet read from the report. r16 went from 9 to 0 over its last iterations. Sign-off, the ECO and the final stage have not run on r18.
+At the tenth iteration the markers were shorts on M3 (14) and M5 (21) and spacing on M6 (2), the two layers that the channel obstructions close; where they lie has not been read, since the router writes its report only at the end. The count stayed between 35 and 43 from the fourth to the eighteenth iteration, about 3 hours 45 minutes into the stage, and the run was stopped without a database, as not converging. r16 went from 9 to 0 over its last iterations. Sign-off, the ECO and the final stage have not run on r18.
 
 Not done
 --------

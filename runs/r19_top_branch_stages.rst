@@ -1,7 +1,7 @@
 r19 Top tree with each branch's first buffer beside its tap
 =========================================================
 
-This run judged one change to the clock tree stage at the tree stage only, from r18's place.odb in a scratch folder at 3 threads. It has not been routed, and the change is not in the flow yet.
+This run judged one change to the clock tree stage, from r18's place.odb in a scratch folder at 3 threads, at the tree stage and then through the flow's global routing stage of commit ee8f6c6. It has not been routed in detail, and the change is not in the flow yet.
 
 Cause
 -----
@@ -36,3 +36,27 @@ Stage k is laid at (k-1)/n of the way, so the first buffer sits beside the tap a
      - +0.8, +5.1, +2.6 ps
 
 The spread fell from 192 to 136 ps and the facing registers came within 9 to 16 ps of the boundary window. The hold repair took four times the cells but the same area, 1.0% of the design in both runs (RSZ's own summary), so r18's repair used mostly the larger delay cells and this one smaller buffers; the paths behind the difference have not been read. A rule that aims clock gates on ungated leaves by their own registers was tried in the same run and found no gate more than 20 ps off once the leaves had been aimed, so it was left out. The change is meant for the next rebuild of the top.
+
+.. list-table:: Global routing, after repair, same stage script
+   :header-rows: 1
+
+   * - Figure
+     - r18
+     - This run
+   * - setup WNS SS
+     - +1.6 ps
+     - +1.7 ps
+   * - hold WNS SS, FF
+     - +5.2, -1.3 ps
+     - +5.0, +5.0 ps
+   * - pins over the 320 ps slew limit, SS
+     - 45, up to 384.9 ps
+     - 19, up to 325.3 ps, all payload chain gated leaf-buffer inputs
+   * - core_clk register latency SS, min, mean, max
+     - 582.7, 652.5, 843.4 ps
+     - 550.1, 609.8, 754.2 ps
+   * - overflow, wirelength
+     - 0, 795,039 um
+     - 0, 795,036 um
+
+At global routing the tail of late registers grows again (687 to 754 ps), on the same payload chain gated branches whose roots drive 64 leaf buffers, so those roots are the next thing to change at the tree stage.

@@ -188,21 +188,21 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - r17_top_channel_layers.rst
    * - r18
      - top
-     - global route, then detailed routing
+     - detailed routing, stopped
      - +1.6 ps at global route
      - 0
      - -1.3 ps at FF at global route
      - 0
-     - see the record
+     - 35 to 43 markers from the 4th to the 18th iteration
      - PLL bump, SRAM grid, nine core_clk chains, tree reworked, 45 gated leaf-buffer inputs over the slew limit at global route
      - r18_top_bumps_tree.rst
    * - r19
      - top
-     - tree, judged there
-     - +0.8 ps
+     - global route, judged there
+     - +1.7 ps at global route
      - 0
-     - +2.6 ps at FF
+     - +5.0 ps at FF at global route
+     - 0
      - not run
-     - not run
-     - register latency 551 to 687 ps at SS, 6,903 hold cells (+1.0% area) at the tree stage
+     - register latency 550 to 754 ps at SS at global route, 19 gated leaf inputs up to 325.3 ps; 6,903 hold cells (+1.0% area) at the tree stage
      - r19_top_branch_stages.rst

@@ -4,7 +4,7 @@ Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster i
 
 ![txs_top routed (r16): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_final.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r11's database, run again at commit f6d8188). The top's last whole sign-off run is r16's, SIGNOFF FAIL with 23 checks passed and slack, electrical, clocks, ir, structure and crossings failed. Since then the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, and the tree, tie cells and clock roots have been reworked. The top rebuilt with these changes (r18) met setup and hold within 1.6 ps at global routing, with no overflow. Its detailed routing stood at 38 markers after ten iterations, slowly falling, and it has not reached its ECO or sign-off. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r11's database, run again at commit f6d8188). The top's last whole sign-off run is r16's, SIGNOFF FAIL with 23 checks passed and slack, electrical, clocks, ir, structure and crossings failed. Since then the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, and the tree, tie cells and clock roots have been reworked. The top rebuilt with these changes (r18) met setup and hold within 1.6 ps at global routing, with no overflow. Its detailed routing stayed between 35 and 43 markers, shorts on the two layers that the channel obstructions close, from the fourth to the eighteenth iteration and was stopped as not converging, so it has not reached its ECO or sign-off. The same flow with each clock branch laid from its tap (r19) met setup and hold at global routing with 5 ps of hold margin at FF. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
 
 ## Targets
 
@@ -37,7 +37,7 @@ Open items:
 | Top sign-off | r16's whole run: SIGNOFF FAIL with 23 checks passed; the misses below are on the pending list; structure and crossings failed for want of listings, which are now in the configuration and pass in a partial run; r18 has not reached sign-off |
 | Top timing | r16: setup -88.3 ps at SS on 6 endpoints, each a crossing of the slice row; hold -55.3 ps at FF on 171 endpoints. r18 at global route: setup +1.6 ps at SS, hold +5.2 ps at SS and -1.3 ps at FF |
 | Slice-row crossings | the global routing stage obstructs M3 and M5 over the channels, so every crossing runs on M7 (r17); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl, none failing setup at global route; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not |
-| Top clocks | r16: port skew 61.7 ps at SS against 55.55 ps, and clock slew at TT over 60 ps on 308 of 9,819 clock pins. r18 splits leaf nets over 75 ps at SS and aims each slice pin at its port registers; its tree's register latency spreads 552 to 744 ps at SS and 45 payload-chain leaf-buffer inputs read up to 384.9 ps at global route; r19 narrows the spread to 551 to 687 ps at the tree stage, with four times the hold cells for the same area |
+| Top clocks | r16: port skew 61.7 ps at SS against 55.55 ps, and clock slew at TT over 60 ps on 308 of 9,819 clock pins. r18 splits leaf nets over 75 ps at SS and aims each slice pin at its port registers; its tree's register latency spreads 552 to 744 ps at SS and 45 payload-chain leaf-buffer inputs read up to 384.9 ps at global route; r19 narrows the spread to 551 to 687 ps at the tree stage, with four times the hold cells for the same area, and leaves 19 of those inputs at up to 325.3 ps at global route |
 | Top IR | r16: 2.24% on VDD and 1.81% on VSS against 1.8% at the descriptor SRAM; r18 gives both top SRAMs a denser M5/M6 grid and has not reached sign-off |
 | Top ECO | the ECO stage only swaps threshold flavours; an ECO with new cells and an incremental route of the changed nets alone ended clean on r16's routed top but read -356.6 ps of setup at SS afterwards, since the changed crossings detoured round the fixed wires (r18) |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
