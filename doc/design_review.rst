@@ -1,7 +1,7 @@
 Hwange-TXS design review
 ========================
 
-Each row is a case that was worked through the plan step by step and broke it, with the fix that the design now carries and the bench run, model check or flow run that covers it. Rows DR-1 to DR-11 come from the review of the plan before design work, and rows SR-1 to SR-6 from the second review of the changed design. Rows BR-1 and BR-2 are faults that bench runs found in the RTL. Rows MR-1 to MR-4 are the counterexamples of the protocol models, each a variant of a model with one rule switched off, and each names the bench case that must repeat it. Rows PR-1 to PR-7 come from the review of the changed bump plan and SRAM grid, which the reviewer worked from the requirements and the changed specification alone. Bench runs are named by their +test= plusarg, and the Murphi models run with make model. A case that the bench does not have yet is marked as open.
+Each row is a case that was worked through the plan step by step and broke it, with the fix that the design now carries and the bench run, model check or flow run that covers it. Rows DR-1 to DR-11 come from the review of the plan before design work, and rows SR-1 to SR-6 from the second review of the changed design. Rows BR-1 and BR-2 are faults that bench runs found in the RTL. Rows MR-1 to MR-4 are the counterexamples of the protocol models, each a variant of a model with one rule switched off, and each names the bench case that must repeat it. Rows PR-1 to PR-7 come from the review of the changed bump plan and SRAM grid, made from the requirements and the changed specification alone. Bench runs are named by their +test= plusarg, and the Murphi models run with make model. A case that the bench does not have yet is marked as open.
 
 .. list-table::
    :header-rows: 1
