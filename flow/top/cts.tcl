@@ -52,6 +52,59 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# wide clock roots
+# The tree builder roots each gated clock of the payload chain in one buffer that drives 64 leaf
+# buffers over about 95 um, and their inputs reached 385 ps of slew at global route against the
+# 320 ps limit, with the chain's registers the latest of the tree. A clock buffer with 32 loads or
+# more keeps the first 16 by location and gets a copy for each further 16, fed from its own input,
+# so the branch keeps its depth. Each copy stands halfway from the root to its group, which keeps
+# the clock gate's own net short.
+set root_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 32 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set input [[$driver findITerm A] getNet]
+  lassign [$driver getLocation] root_x root_y
+  set placed [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]
+  set xs [lmap member $placed {lindex $member 1}]
+  set ys [lmap member $placed {lindex $member 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lsort -integer -index $axis $placed]
+  for {set first 16} {$first < [llength $placed]} {incr first 16} {
+    set group [lrange $placed $first [expr {$first + 15}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+    incr root_copies
+    set copy [odb::dbInst_create $block [$driver getMaster] clkroot_$root_copies]
+    $copy setLocation [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    set copy_net [odb::dbNet_create $block clkroot_${root_copies}_clk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach member $group {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect $copy_net
+    }
+  }
+}
+puts "wide clock roots: $root_copies copies"
+global_connect
+detailed_placement
+
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 free_scan_controls
@@ -288,7 +341,7 @@ set handled {}
 for {set round 1} {$round <= 2} {incr round} {
   set taps {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf|wire|clkslew)} [$inst getName]]} continue
+    if {![regexp {^(clkbuf|clkroot|delaybuf|wire|clkslew)} [$inst getName]]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL"} continue
     set net [$output getNet]
@@ -360,7 +413,7 @@ for {set round 1} {$round <= 2} {incr round} {
     $pin connect $net
     set buffers {}
     for {set stage 1} {$stage <= $stages} {incr stage} {
-      set share [expr {double($stage) / $stages}]
+      set share [expr {double($stage - 1) / $stages}]
       lassign [off_slices [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]] \
         stage_x stage_y
       lappend buffers [branch_stage $pin $stage_x $stage_y clkbranch${round}_${name}_$stage]

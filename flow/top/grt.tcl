@@ -21,8 +21,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # The channels between slices, with the 1.08 um that each slice's obstructions leave free at its
 # edge, hold no cells, so a net that crosses the slice row through one on M3 runs 200 um without a
-# repeater (up to 640 ps of slew at SS on r14, extracted). Their vertical layers below M7 are
-# obstructed, so crossings run on M7.
+# repeater (up to 640 ps of slew at SS on r14, extracted). Global routing is kept off their vertical
+# layers below M7, so crossings run on M7. Obstructions did the same at global route, but detailed
+# routing then kept 35 shorts on M3 and M5 for fourteen iterations (r18), so the channels are closed
+# to the global router alone and the detailed router follows its guides.
 set block [ord::get_db_block]
 set slices [lsort -integer -index 0 [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "txs_slice"} continue
@@ -31,11 +33,13 @@ set slices [lsort -integer -index 0 [lmap inst [$block getInsts] {
 }]]
 set edge [ord::microns_to_dbu 1.08]
 foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
-  set region [list [expr {[lindex $left 2] - $edge}] [lindex $left 1] [expr {[lindex $right 0] + $edge}] [lindex $left 3]]
+  set region [lmap value [list [expr {[lindex $left 2] - $edge}] [lindex $left 1] [expr {[lindex $right 0] + $edge}] [lindex $left 3]] {
+    ord::dbu_to_microns $value
+  }]
   foreach layer {M3 M5} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$region
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
   }
-  puts "channel [lmap v $region {ord::dbu_to_microns $v}] obstructed on M3 and M5"
+  puts "channel $region closed to global routing on M3 and M5"
 }
 
 # electrical repair
@@ -113,6 +117,8 @@ report_corners $reports/grt_timing.rpt $corners
 report_endpoints $reports/grt_paths.rpt SS max 20
 report_endpoints $reports/grt_hold_paths.rpt FF min 20
 report_tree $reports/grt_tree.rpt $corners
+report_port_skew $reports/grt_port_skew_core.rpt core_clk 0.05
+report_port_skew $reports/grt_port_skew_fab.rpt fab_clk 0.05
 
 write_guides $build/grt.guide
 write_db $build/grt.odb
