@@ -242,6 +242,8 @@ set register_latency [mean_clock_arrival core_clk SS]
 set leaf_window 20.0
 set sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set stage_estimate 30.0
+set sink_stage 30.0
+set tap_uses 6
 set stage_length [ord::microns_to_dbu 60.0]
 
 # The slices stand in one row, so the top's clock sinks lie north of it, south of it or beside
@@ -334,14 +336,41 @@ proc leaf_registers {net gated} {
   return $found
 }
 
-# Branches that a first round moves to other parents shift the leaves that share those parents,
-# so a second round takes the leaves that are still off.
-set branches {}
-set handled {}
-for {set round 1} {$round <= 2} {incr round} {
+# the tap whose arrival plus the chain's estimate lies nearest the target, on the sink's side
+proc pick_tap {pin_x pin_y target least taps uses} {
+  set best ""
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    if {[dict exists $uses [$net getName]] && [dict get $uses [$net getName]] >= $::tap_uses} continue
+    set sides [lsort -unique [list [row_side $y] [row_side $pin_y]]]
+    if {$sides eq {north south}} continue
+    set stages [expr {max($least, int(ceil(double(abs($pin_x - $x) + abs($pin_y - $y)) / $::stage_length)))}]
+    set miss [expr {abs($arrival + $stages * $::stage_estimate - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net $x $y $stages]
+    }
+  }
+  return [lrange [expr {$best eq "" ? {0 {} 0 0 0} : $best}] 1 end]
+}
+
+# stages from the tap at x y to the pin, the first beside the tap
+proc build_chain {pin x y stages pin_x pin_y prefix} {
+  set buffers {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage - 1) / $stages}]
+    lassign [off_slices [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]] \
+      stage_x stage_y
+    lappend buffers [branch_stage $pin $stage_x $stage_y ${prefix}_$stage]
+  }
+  return $buffers
+}
+
+# taps: nets of the core_clk tree that no clock gate follows, with their latest arrival
+proc find_taps {skip} {
   set taps {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(clkbuf|clkroot|delaybuf|wire|clkslew)} [$inst getName]]} continue
+    if {[$inst getName] in $skip} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL"} continue
     set net [$output getNet]
@@ -355,6 +384,15 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     lappend taps [list $net $x $y $latest [$inst getName]]
   }
+  return $taps
+}
+
+# Branches that a first round moves to other parents shift the leaves that share those parents,
+# so a second round takes the leaves that are still off.
+set branches {}
+set handled {}
+for {set round 1} {$round <= 2} {incr round} {
+  set taps [find_taps {}]
 
   set sinks {}
   foreach entry [expr {$round == 1 ? [concat $slice_clocks $sram_clocks] : {}}] {
@@ -390,43 +428,62 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$least} {
       set pin_y [expr {$pin_y - [ord::microns_to_dbu 3.0]}]
     }
-    set best ""
-    foreach tap $taps {
-      lassign $tap net x y arrival
-      if {[dict exists $uses [$net getName]] && [dict get $uses [$net getName]] >= 2} continue
-      set sides [lsort -unique [list [row_side $y] [row_side $pin_y]]]
-      if {$sides eq {north south}} continue
-      set stages [expr {max($least, int(ceil(double(abs($pin_x - $x) + abs($pin_y - $y)) / $stage_length)))}]
-      set miss [expr {abs($arrival + $stages * $stage_estimate - $target)}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $net $x $y $stages]
-      }
-    }
-    if {$best eq ""} {
+    lassign [pick_tap $pin_x $pin_y $target $least $taps $uses] net x y stages
+    if {$net eq ""} {
       fail "no clock tap on the side of [iterm_name $pin]"
     }
-    lassign $best miss net x y stages
     dict incr uses [$net getName]
     if {[$pin getNet] ne "NULL"} {
       $pin disconnect
     }
     $pin connect $net
-    set buffers {}
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set share [expr {double($stage - 1) / $stages}]
-      lassign [off_slices [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]] \
-        stage_x stage_y
-      lappend buffers [branch_stage $pin $stage_x $stage_y clkbranch${round}_${name}_$stage]
-    }
+    set buffers [build_chain $pin $x $y $stages $pin_x $pin_y clkbranch${round}_${name}]
     dict set round_branches $name [list $pin $target $buffers [$net getName] $pin_x $pin_y]
   }
 
   set arrivals [branch_arrivals $round_branches]
+
+  # A late branch cannot be mended by stages or sizes. Taps are measured before the round's
+  # branches hang on the tree, and a tap that feeds other branches or lies deep in it can arrive
+  # 70 to 90 ps later than measured (r20, r21). Late branches are laid again from the taps as
+  # they arrive once the round is built.
+  set late {}
+  dict for {name branch} $round_branches {
+    if {[dict get $arrivals $name] > [lindex $branch 1] + 0.6 * $sink_stage} {
+      lappend late $name
+    }
+  }
+  puts "branches, round $round: [llength $late] late, laid again"
+  if {[llength $late]} {
+    set taps [find_taps $moved_leaves]
+    foreach name $late {
+      lassign [dict get $round_branches $name] pin target buffers tap pin_x pin_y
+      $pin disconnect
+      foreach buffer $buffers {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+      }
+      dict incr uses $tap -1
+      set least [expr {[[[$pin getInst] getMaster] isBlock]}]
+      lassign [pick_tap $pin_x $pin_y $target $least $taps $uses] net x y stages
+      if {$net eq ""} {
+        fail "no clock tap on the side of [iterm_name $pin]"
+      }
+      dict incr uses [$net getName]
+      $pin connect $net
+      set buffers [build_chain $pin $x $y $stages $pin_x $pin_y clkbranch${round}_${name}_again]
+      puts [format "branch %s: %.1f ps against %.1f from %s, again from %s in %d stages" $name [dict get $arrivals $name] $target $tap [$net getName] $stages]
+      dict set round_branches $name [list $pin $target $buffers [$net getName] $pin_x $pin_y]
+    }
+    set arrivals [branch_arrivals $round_branches]
+  }
+
   for {set step 1} {$step <= 8} {incr step} {
     set added 0
     dict for {name branch} $round_branches {
       lassign $branch pin target buffers tap pin_x pin_y
-      if {[dict get $arrivals $name] < $target - 0.6 * $stage_estimate} {
+      if {[dict get $arrivals $name] < $target - 0.6 * $sink_stage} {
         lappend buffers [branch_stage $pin $pin_x $pin_y clkbranch${round}_${name}_extra$step]
         dict set round_branches $name [list $pin $target $buffers $tap $pin_x $pin_y]
         incr added
