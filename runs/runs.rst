@@ -206,3 +206,43 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - not run
      - register latency 550 to 754 ps at SS at global route, 19 gated leaf inputs up to 325.3 ps; 6,903 hold cells (+1.0% area) at the tree stage
      - r19_top_branch_stages.rst
+   * - r20
+     - top
+     - detailed routing, stopped after its first iteration
+     - +10.4 ps at global route
+     - 0
+     - -23.4 ps at FF at global route (TNS -65.8 ps)
+     - 0
+     - 16,810 after the first iteration
+     - copied clock roots, no pin over the slew limit; 4 port registers over the window at SS (+109.0 ps); register latency 557 to 795 ps at SS
+     - r20_top_root_copies.rst
+   * - r21
+     - top
+     - clock tree, judged there
+     - +5.3 ps at the tree stage
+     - 0
+     - +4.6 ps at FF at the tree stage
+     - not run
+     - not run
+     - stage estimate 55 ps: register latency 557 to 697 ps at SS, facing registers up to 95 ps from the boundary mean
+     - r21_top_branch_taps.rst
+   * - r22
+     - top
+     - clock tree, judged there
+     - +2.6 ps at the tree stage
+     - 0
+     - +5.0 ps at FF at the tree stage
+     - not run
+     - not run
+     - late branches planned again: register latency 566 to 722 ps at SS
+     - r21_top_branch_taps.rst
+   * - r23
+     - top
+     - global route (tree and global routing adopted by the flow), detailed routing running
+     - +1.5 ps at global route
+     - 0
+     - +3.8 ps at FF at global route
+     - 0
+     - 
+     - six branches a tap: register latency 550 to 676 ps at SS at global route, port registers within +45.7 ps of the mean
+     - r21_top_branch_taps.rst
