@@ -590,6 +590,8 @@ Sign-off holds the registers on the top's port paths within 5% of the period of 
 
 Hold sets the same order of figure for registers next to each other. A shift path from one scan flop to the next has about 35 ps of clock-to-output and wire at FF, against the SI hold time and the 10 ps of uncertainty, so neighbours on a chain take no hold buffer while their clocks lie within about 20 ps. Chains are stitched by location, so neighbours share a leaf or its neighbour. Over all of the top's core_clk registers the spread must stay within twice the port window, 111 ps at SS, so that any set of port registers can meet it.
 
+The top's tree is built by the tree builder on its registers, with the SRAMs and the slices taken off it, and then mended in three steps. A clock buffer of 32 loads or more gets a copy for every further 16 loads, fed from its own input, so that no buffer drives more than 16. A leaf net whose register or clock-gate slew exceeds 75 ps at SS is split among buffers at the centres of its groups. The SRAM and slice clock pins, and every leaf whose registers arrive more than 20 ps from the mean, are then driven by a chain of clock buffers, one every 60 um, from the tree net whose arrival plus 30 ps a stage lies nearest the target. A chain that arrives early gets stages and a smaller last stage, and one that arrives late is laid again from another net. One tree net feeds at most six chains.
+
 IR drop
 ~~~~~~~
 
@@ -608,6 +610,8 @@ Channels
 ~~~~~~~~
 
 The slices stand 10 um apart, the most that the requirements allow. Top signals run in the north strip, the west column and the south band, so no signal bus has to pass between the slices.
+
+The nets that must cross the slice row, about 27 of them in 11 classes (a script lists them from the placed top), have no repeater site in a channel, because the channels hold no rows. The global routing stage therefore closes the channels to the global router on M3 and M5 by region adjustment, so every crossing is routed over the slices on M7, and its driver is sized for the distance by repair. The detailed router follows those guides, and no routing obstruction is placed in the channels.
 
 Scan chains
 ~~~~~~~~~~~

@@ -1,0 +1,407 @@
+Hwange-TXS integration notes
+============================
+
+Hwange-TXS is the transmit QoS flit scheduler of one network port. It serves 96 connection streams held in four instances of the slice partition txs_slice, and its top, txs_top, picks one stream or host control flit every six cycles of core_clk and sends a six-beat frame of 256-bit beats to the link layer, 153.6 Gb/s of payload at 900 MHz. The design is given in the Hwange-TXS specification and what is seen at its ports and registers in the Hwange-TXS interface. These notes give what the chip needs to place, clock, power and test it.
+
+The slice passes sign-off on its frozen outline (r11). The top's last whole sign-off run is r16, which failed on the items listed under Open items. Top figures are those of the latest recorded run that measured them, named beside each, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in func and mbist
+     - Period in shift
+     - Setup uncertainty
+   * - core_clk
+     - south edge, beside the PLL keep-out
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - 33 ps
+   * - fab_clk
+     - west edge
+     - 2.0 ns (500 MHz)
+     - 10 ns
+     - 60 ps
+   * - tap_tck
+     - west edge
+     - 20 ns
+     - 20 ns
+     - 60 ps
+
+The three clocks are asynchronous to each other. Hold uncertainty is 10 ps on each, with 5% on-chip variation. Timing is signed off at SS (0.63 V, 100 C), and hold also at FF. The logic on each clock and the modes are given in Clocks, resets and modes in the Hwange-TXS specification.
+
+.. list-table:: Clock arrival at the registers from the clock pin, min, mean and max (spread)
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - FF
+     - Run
+   * - slice, its 2,502 port registers
+     - 241.2, 268.1, 310.7 ps (69.5 ps)
+     - 156.8, 173.9, 192.0 ps (35.2 ps)
+     - r11
+   * - top, its own core_clk registers
+     - 457.6, 534.0, 629.1 ps (171.5 ps)
+     - 293.6, 339.1, 473.5 ps (179.9 ps)
+     - r16
+   * - top, the slices' port registers in place
+     - 539.4 to 649.0 ps (109.6 ps)
+     - not reported
+     - r16
+   * - top, fab_clk registers
+     - 196.6, 221.3, 238.1 ps (41.5 ps)
+     - not reported
+     - r16
+
+The slice figures were measured on r11's routed slice with make slice-port-clocks (in r18's session), with no driver on the slice's clock pin. The mean over all 5,407 slice registers is 277.6 ps at SS and 176.1 ps at FF. The top drives each slice's clock pin 268.1 ps ahead of the mean of its own registers, as Clock tree in the Hwange-TXS specification derives. The reworked tree of r19 reads 551.1, 591.8 and 687.1 ps at SS at the tree stage and 550.1, 609.8 and 754.2 ps at global route, with no detailed route yet. No tap_tck figures are reported.
+
+core_clk enters at the east end of the south pin row, about x = 480.9 um on M5, 2 um west of the keep-out, so that a source in or beside the keep-out reaches it over a short route. The top's timing expects the following of that source:
+
+* It drives the pin at least as strongly as BUFx2_ASAP7_75t_R, which the constraints set on every input.
+* No source latency is modelled. Port budgets are counted from the clock arrival at the top register nearest the mean (534.0 ps after the pin at SS in r16). The chip's registers on the host, egress and credit interfaces must therefore be clocked at that arrival.
+* Its period jitter and the chip's skew to those registers fit within the 33 ps of setup and 10 ps of hold uncertainty.
+* In shift the pin takes the tester's 100 MHz clock, and the chip must be able to select it in place of the source.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Release
+     - First live edge
+   * - core_rst_n
+     - core_clk
+     - through a two-stage reset synchronizer
+     - E6
+   * - fab_rst_n
+     - fab_clk
+     - through a two-stage reset synchronizer
+     - F3
+   * - tap_trst_n
+     - tap_tck
+     - asynchronous
+     - the next tap_tck edge
+
+All three resets are active low and asserted asynchronously. E1 is the first core_clk edge that samples core_rst_n high, and F1 the same for fab_clk, as defined in Clocks and resets in the Hwange-TXS interface. Each clock must run while its reset is asserted, because every register outside the synchronizers and the TAP has a synchronous reset. The core reset passes three register stages before the slice logic, which is reset at the fourth core_clk edge after core_rst_n falls. core_rst_n must therefore stay low for at least four core_clk edges.
+
+No order is required among the three resets. At power-up all three are asserted, and tap_trst_n must be among them, because MBIST_CTRL powers up unknown and a set MODE bit holds the core in reset. tap_trst_n can be held low whenever the TAP is not in use. The testbench releases tap_trst_n, then fab_rst_n, then core_rst_n.
+
+.. list-table:: Reset of one domain alone, at the ports
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After release
+   * - core_rst_n
+     - host_ready, host_free_valid and egr_valid fall at once, crd_valid is ignored and a frame on egress is cut short. AHB-Lite accesses to core_clk registers end with ERROR. The fab_clk registers and the descriptor SRAM keep their contents.
+     - A host beat and a credit return are taken at E6, and a credit return at E5 is lost. Accesses to core_clk registers complete normally at most 8 fab_clk cycles after E6.
+   * - fab_rst_n
+     - ahb_hreadyout is high and ahb_hresp is OKAY, and no transfer is taken. Core traffic carries on, and a core-register request in flight is dropped.
+     - An address phase at F3 is taken, including one to a core_clk register.
+   * - tap_trst_n
+     - tap_tdo is low. MBIST_CTRL clears, which aborts a running BIST, and the core restarts from its reset state.
+     - The TAP moves from Test-Logic-Reset as IEEE 1149.1 gives.
+
+While MBIST_CTRL.MODE holds the core, the host, egress and credit ports behave as in a core reset. With each core reset the link partner resets its side of the credit exchange and sends every stream's initial credits again from E6 (see Credit return in the Hwange-TXS interface). The descriptor memory is cleared by no reset and is unknown after power-up. Software must write the descriptor of every valid stream before enabling it.
+
+Ports and pins
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Side
+     - Delay outside
+   * - host_valid, host_data[255:0], host_stream[6:0], host_ctrl
+     - core_clk
+     - north
+     - 500 ps in
+   * - host_ready, host_free_valid, host_free_stream[6:0]
+     - core_clk
+     - north
+     - 500 ps out
+   * - egr_valid, egr_data[255:0], egr_sof
+     - core_clk
+     - south
+     - 444 ps out
+   * - egr_ready
+     - core_clk
+     - south
+     - 444 ps in
+   * - crd_valid, crd_data[15:0]
+     - core_clk
+     - south
+     - 555 ps in
+   * - ahb_hsel, ahb_haddr[15:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready, ahb_hreadyout, ahb_hresp, ahb_hrdata[31:0]
+     - fab_clk
+     - west
+     - 800 ps in and out
+   * - tap_tms, tap_tdi, tap_tdo
+     - tap_tck
+     - west
+     - 4 ns in and out
+   * - scan_in[33:0], scan_out[33:0]
+     - core_clk, fab_clk for chain 33
+     - west
+     - 2 ns in and out in shift
+
+scan_en, scan_mode, the three resets, fab_clk and tap_tck are on the west edge, and core_clk is on the south edge. Every minimum delay is 0. Inputs are driven by BUFx2_ASAP7_75t_R and outputs load 5 fF. In func and mbist the scan ports keep 20% of the period outside (222 ps of core_clk, 400 ps of fab_clk), and the reset inputs carry a maximum delay of one core_clk period from the port with no hold check. The budgets and their reasons are in Top port budgets in the Hwange-TXS specification, and the behaviour of each port in the Hwange-TXS interface.
+
+The host pins sit together in the middle of the north edge at a 0.48 um pitch on M5, over the ingress skid buffer. On the south edge crd\_, egr\_ and core_clk follow each other from west to east at a 0.48 um pitch on M5 and end 2 um west of the keep-out. On the west edge, on M4, fab_clk, fab_rst_n and the ahb\_ pins lie above the control queue at a 0.96 um pitch, and core_rst_n, the tap\_ and the scan pins below it at 0.576 um. The east edge has no pins, and no pin lies along the keep-out.
+
+The slice's ports are all on core_clk, and each boundary path is one register-to-register cycle with 40% of the period outside the slice (444 ps in func and mbist, 4 ns in shift). The 272 ing\_ pins spread along the slice's north edge, and the other 393 signal pins lie within the west 60 um of its south edge, all on M5. The power pins are on M6. The slice pin order is listed in the generated table Slice pin order, and the slice's port timing is given in Slice partition ports in the Hwange-TXS interface.
+
+Floorplan and PLL keep-out
+--------------------------
+
+The top is 523.37 by 261.63 um. The four slices, u_slice0 to u_slice3 from west to east, are 111.888 by 195.75 um each and stand in one row at a 121.824 um pitch, 9.936 um apart. The PLL keep-out is 40 by 40 um in the south-east corner, from x = 483.37 to 523.37 um and y = 0 to 40 um, under u_slice3. In the top it is a placement blockage and a routing blockage on M1 to M7, and only M8 and M9 power straps cross it. See Floorplan and Frozen outline in the Hwange-TXS specification.
+
+The bump at (511.685, 30.815) um is the one site of the core array whose pad lies over the keep-out. It feeds the PLL. M8 and M9 stay 1 um clear of its pad, which lands on no core shape. Its connection to the PLL belongs to the chip, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad. No other pad touches the keep-out.
+
+Supply
+------
+
+Core VDD and VSS enter from bumps with 16 um pads on a 50 um grid centred on the die, 11 columns from x = 11.685 um and 5 rows from y = 30.815 um. Counting columns and rows from 0 at the south-west, a site is VDD where its column and row numbers add up to an even number, and VSS otherwise. The PLL takes the VDD site in column 10 of row 0, which leaves the core 27 VDD and 27 VSS bumps (r18). Each core bump must be joined only to the M9 straps of its own rail under its pad. Sign-off places 216 VDD and 208 VSS sources on those straps (r18), generated from the power grid stage's bump table.
+
+From the bumps down, the grid is built as follows:
+
+* M9 (vertical) and M8 (horizontal) carry power only, in 1.6 um straps that alternate VDD and VSS every 5 um, 2.5 um either side of each bump column and row. Every pad covers two straps of each rail.
+* M7 pairs every 10.8 um join M8 to the slices' M6 power pins, to the top's own M6 straps and to the denser grids over the two top SRAMs.
+* Each slice's power pins are its M6 straps, which feed its M5 straps and M1 and M2 rails.
+
+Widths, pitches and via rules are in Power grid in the Hwange-TXS specification. The IR limit is 3% per rail at 1.25 times peak power, split as 0.6% inside a slice and 1.8% at the top (see IR drop in the Hwange-TXS specification).
+
+.. list-table:: Power and static IR drop (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power at TT on the peak workload
+     - 34.28 mW a slice, 30.26 mW of it the macros, and 167.6 mW for the top with its slices
+     - r11, r16
+   * - drop inside a slice, against 0.6%
+     - VDD 0.181%, VSS 0.187%
+     - r11
+   * - drop at each slice instance from the bumps, at 1.25 times peak, against 3%
+     - at most 2.309% (u_slice2 VDD)
+     - r16
+   * - drop of the top grid at the workload's power, against 1.8%
+     - VDD 2.24%, VSS 1.81%, at the descriptor SRAM, on the bump array before the PLL pad
+     - r16
+
+Scan
+----
+
+Scan is full mux-D scan on SDFH flops. Their output inverts, and a chain of odd length returns its input inverted. Every flop is on a chain except the reset synchronizer stages, the other synchronizer first stages and the TAP. Clock gates take scan_en as test enable, and gated registers shift. See Scan in the Hwange-TXS interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops a chain
+     - Run
+   * - 6s to 6s+5 for u_slice s (0 to 23)
+     - slice
+     - core_clk
+     - 901, 901, 901, 901, 901, 898
+     - r11
+   * - 24 to 32
+     - top
+     - core_clk
+     - 1,068 to 1,071
+     - r18
+   * - 33
+     - top
+     - fab_clk
+     - 122
+     - r16
+
+.. list-table:: Test setup in shift
+   :header-rows: 1
+
+   * - Ports
+     - Setting
+   * - scan_mode, scan_en
+     - 1
+   * - core_clk, fab_clk
+     - up to 100 MHz from the tester
+   * - core_rst_n, fab_rst_n
+     - held low, since scan_mode takes the reset synchronizers out of the path
+   * - tap_trst_n
+     - held low
+   * - functional inputs
+     - constant (0, and ahb_hready 1, in the scan simulation)
+
+The scan simulation changes scan_in and samples scan_out on the falling edge. The longest chain holds 1,071 flops and loads in 10.71 us at 100 MHz. scan_mode also forces MBIST_CTRL.MODE to 0. Capture (scan_mode 1 with scan_en 0) is not one of the signed-off modes, and its timing is not covered by sign-off. Scan shift passed in simulation on r16's final netlists with 33 chains, and the nine core_clk chains of the 34-port top are checked so far at placement only (r18).
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- with a solid and a checkerboard background on all 18 macros in parallel at core_clk speed, driven through the TAP. The TAP has a 4-bit instruction register, and codes not listed select BYPASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0001
+     - IDCODE, selected at TAP reset
+     - 32 bits, 0x1A51_C001
+   * - 1000
+     - MBIST_CTRL
+     - 2 bits, [0] MODE and [1] START, 0 after TAP reset, updated in Update-DR
+   * - 1001
+     - MBIST_STATUS
+     - 19 bits, captured in Capture-DR, [0] DONE and [18:1] FAIL
+   * - 1111
+     - BYPASS
+     - 1 bit
+
+FAIL bit 4s+b is payload bank b of u_slice s, bit 16 the descriptor memory and bit 17 the control queue. A test runs as follows:
+
+#. Reset the TAP with tap_trst_n or five tap_tck cycles with tap_tms high.
+#. Load MBIST_CTRL with 01. A few core_clk cycles after Update-DR the core is held in reset, STATUS.CORE_LIVE reads 0 and core-register accesses end with ERROR.
+#. Load MBIST_CTRL with 11. The rise of START is taken once.
+#. Read MBIST_STATUS until DONE is 1. Each FAIL bit then tells whether its macro failed. DONE and FAIL read 0 before and during the test.
+#. Load MBIST_CTRL with 00. The core leaves reset as after a core reset, with E1 at the first core_clk edge that sees the cleared MODE, and is live from E6.
+
+A fall of MODE, by the TAP or by tap_trst_n, aborts a running test. The descriptor memory contents and the link credits are lost. Software must write the descriptors and stream registers again, and the link partner must send its initial credits again. The sequence is given in full in Memory BIST and TAP in the Hwange-TXS interface.
+
+The controller makes one memory operation a cycle and ten a word for each background. A 256-word payload SRAM takes 2 x 10 x 256 = 5,120 core_clk cycles, the descriptor memory 2,560 and the control queue 1,280. START reaches the controllers through its two-stage synchronizer, the sequencer's register and the slice's register, and DONE returns through the slice's and the sequencer's registers. DONE therefore rises in core_clk about 5,127 cycles after the Update-DR of START, 5.70 us at 900 MHz, and reaches MBIST_STATUS two to three tap_tck cycles later, 60 ns at most at 50 MHz. The interface bounds the test at 12,000 cycles. The simulation on the netlists read DONE 6,115 core_clk cycles after START, a figure that includes its TAP polling (r13), and the test passed on r16's final netlists with a planted fault found on each macro's own FAIL bit.
+
+SRAM models
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Words x bits
+     - Power for IR
+   * - fakeram_256x128
+     - 16, four in each slice
+     - 256 x 128
+     - 5 mW each
+   * - fakeram7_128x64
+     - 1, descriptor memory
+     - 128 x 64
+     - 4 mW
+   * - fakeram7_64x256
+     - 1, control queue
+     - 64 x 256
+     - 4 mW
+
+The fakeram Liberty files are typical only. They are used at every corner with a 10% derate on their arcs, and every timing figure through a macro is an estimate. The models carry no characterised power, and power and IR use the estimates above. The slice's sign-off counted 30.26 mW for its four macros at TT (r11), more than the 20 mW of the estimate, since the nominal internal power in the fakeram Liberty files is counted as well. The kit has no layout for the macros, and they are empty cells in both GDS files. The behavioural models used in simulation are the project's own, given in Memories in the Hwange-TXS specification. When the real macros replace them, timing, power and IR have to be closed again.
+
+Hand-off views
+--------------
+
+make handoff builds the views of both levels from their final databases into build/handoff/txs_slice and build/handoff/txs_top. In the table, LEVEL stands for txs_slice or txs_top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner
+     - Mode
+   * - layout
+     - LEVEL.gds
+     - all
+     - all
+   * - abstract
+     - LEVEL.lef
+     - all
+     - all
+   * - timing model
+     - LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib
+     - SS, TT, FF
+     - func
+   * - netlist without physical-only cells
+     - LEVEL.v
+     - all
+     - all
+   * - netlist with physical-only cells and supply pins
+     - LEVEL_phys.v
+     - all
+     - all
+   * - parasitics
+     - LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef
+     - SS, TT, FF
+     - all
+   * - constraints
+     - LEVEL_func.sdc, LEVEL_shift.sdc, LEVEL_mbist.sdc
+     - all
+     - func, shift, mbist
+
+The slice's views come from r11's final database, and the top's from the release run. The timing models are written from the extracted final database with ideal input drive and carry no power. The three SPEF files of a level hold the same extraction, because the kit has one set of extraction rules. The SRAMs are empty cells in the GDS (see SRAM models). The IR maps at 1.25 times peak power go with the views, and r16's top map on VDD is runs/img/txs_top_ir_vdd.png.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figures
+     - Run
+   * - top sign-off
+     - SIGNOFF FAIL, 23 checks passed, slack, electrical, clocks and ir failed. Structure and crossings failed for want of listings, which have been added and pass in a partial run.
+     - r16
+   * - top setup at SS
+     - -88.3 ps on 6 endpoints (TNS -173.8 ps), each path a crossing of the slice row. +1.6 ps at global route in r18.
+     - r16, r18
+   * - top hold
+     - -55.3 ps at FF on 171 endpoints (-2.261 ns in all), -15.3 ps at TT and -2.3 ps at SS. Flat timing reads 436 endpoints at FF and -19.6 ps across a slice boundary into u_slice0's writer data registers. -1.3 ps at FF at global route in r18, +5.0 ps in r19.
+     - r16, r18, r19
+   * - top slew
+     - 21 pins over 320 ps at SS, worst 760.9 ps at repeater inputs of slice-row crossings. At global route 45 payload-chain gated leaf-buffer inputs reach 384.9 ps in r18 and 19 reach 325.3 ps in r19.
+     - r16, r18, r19
+   * - top clocks
+     - port skew 61.7 ps at SS against 55.55 ps on 57 of 867 port registers, clock slew at TT 280.5 ps against 60 ps on 308 of 9,819 clock pins
+     - r16
+   * - clock window at the slice boundaries
+     - the registers on both sides of each boundary lie 101.0 to 123.0 ps from their mean against 55.6 ps. 108 to 124 ps at the tree stage in r18, 64 to 71 ps in r19.
+     - r16, r18, r19
+   * - top IR (estimate)
+     - VDD 2.24% and VSS 1.81% against 1.8% at the descriptor SRAM. The denser SRAM grid and the bump array with the PLL pad are not yet judged.
+     - r16, r18
+   * - top detailed routing
+     - stopped after 35 to 43 markers, shorts on M3 and M5, from the 4th to the 18th iteration
+     - r18
+   * - top ECO
+     - threshold swaps only. An ECO with new cells on r16's routed top read -356.6 ps of setup at SS after its incremental route.
+     - r18
+   * - slice-row crossings
+     - 27 nets in 11 classes, all on M7, none failing setup at global route. The distributor's control-queue counters and the north loads of func_live_q still cross.
+     - r18
+   * - slice hold margin
+     - +1.4 ps at FF on the mbist_mode input, +2.0 ps inside the slice
+     - r11
+   * - slice utilization
+     - 53.0% against 54%, inside the floorplan check's one point
+     - r11
+   * - simulation on the final netlists
+     - scan, BIST and the four-state check passed with 33 chains. The 34-chain top has no final netlist yet.
+     - r16
+   * - sizes
+     - slice 36,961 cells after synthesis against 25,000 planned, top 28,515 after synthesis and 45,897 routed against 12,000, about 185,000 placed instances against 112,000
+     - r01, r11, r16
+   * - bench mutants
+     - slice 29 of 30 killed (19 of 20 in control logic), top 29 of 30 (18 of 20). Each survivor is out of reach from the ports or moves only a cycle that the Hwange-TXS interface leaves free.
+     - CI
