@@ -128,7 +128,7 @@ Each row is a case that was worked through the plan step by step and broke it, w
      - A core reset resets the credit exchange of every stream. Frames and returns in flight are dropped, and the link partner sends each stream's initial credits again from E6.
      - credit.m (the variant fails as it should), and bench case core_reset_credit_restart in core_reset: after a reset under traffic and fresh initial credits from E6, each stream's STREAM_STAT credits equal the partner's free slots once traffic rests, and every stream keeps sending.
    * - PR-1
-     - The bump array centred on the die puts the pad at (511.685, 30.815) um wholly over the keep-out, but the M8 and M9 straps are laid 2.5 um either side of every bump centre, that one too. Two straps of each rail run under the PLL's pad, so the pad either lands on core VDD and becomes a core source, against the requirement and against sign-off's list of 54 sources, or lands on nothing.
+     - The bump array centred on the die puts the pad at (511.684, 30.815) um wholly over the keep-out, but the M8 and M9 straps are laid 2.5 um either side of every bump centre, that one too. Two straps of each rail run under the PLL's pad, so the pad either lands on core VDD and becomes a core source, against the requirement and against sign-off's list of 54 sources, or lands on nothing.
      - serious
      - The power grid stage keeps M8 and M9 1 um clear of every pad that touches the keep-out, and the M8 straps that it cuts stop there. The pad lands on no core shape and is left to the chip's PLL hookup, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad.
      - the floorplan check (top PLL bump, top PLL pad clear), which fails on tests/cases/bumps_no_pll.txt, and the grid check at sign-off
@@ -138,7 +138,7 @@ Each row is a case that was worked through the plan step by step and broke it, w
      - The grid table gives width, pitch and offset of every layer at both levels (Power grid).
      - the grid check at sign-off and the per-layer grid table
    * - PR-3
-     - The south-east corner loses a VDD bump. In the south band east of x = 411.685 um the only core bump is VSS (461.685, 30.815) um, so the egress buffer and chain end, the top's densest switching, are fed VDD from 58 to 67 um away.
+     - The south-east corner loses a VDD bump. In the south band east of x = 411.684 um the only core bump is VSS (461.684, 30.815) um, so the egress buffer and chain end, the top's densest switching, are fed VDD from 58 to 67 um away.
      - minor
      - No change to the plan. The drop there is read from sign-off's IR map of the top against the top's 1.8% and recorded with the run.
      - ir at sign-off of the top, and the IR map of the top

@@ -166,12 +166,12 @@ Floorplan and PLL keep-out
 
 The top is 523.37 by 261.63 um. The four slices, u_slice0 to u_slice3 from west to east, are 111.888 by 195.75 um each and stand in one row at a 121.824 um pitch, 9.936 um apart. The PLL keep-out is 40 by 40 um in the south-east corner, from x = 483.37 to 523.37 um and y = 0 to 40 um, under u_slice3. In the top it is a placement blockage and a routing blockage on M1 to M7, and only M8 and M9 power straps cross it. See Floorplan and Frozen outline in the Hwange-TXS specification.
 
-The bump at (511.685, 30.815) um is the one site of the core array whose pad lies over the keep-out. It feeds the PLL. M8 and M9 stay 1 um clear of its pad, which lands on no core shape. Its connection to the PLL belongs to the chip, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad. No other pad touches the keep-out.
+The bump at (511.684, 30.815) um is the one site of the core array whose pad lies over the keep-out. It feeds the PLL. M8 and M9 stay 1 um clear of its pad, which lands on no core shape. Its connection to the PLL belongs to the chip, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad. No other pad touches the keep-out.
 
 Supply
 ------
 
-Core VDD and VSS enter from bumps with 16 um pads on a 50 um grid centred on the die, 11 columns from x = 11.685 um and 5 rows from y = 30.815 um. Counting columns and rows from 0 at the south-west, a site is VDD where its column and row numbers add up to an even number, and VSS otherwise. The PLL takes the VDD site in column 10 of row 0, which leaves the core 27 VDD and 27 VSS bumps (r18). Each core bump must be joined only to the M9 straps of its own rail under its pad. Sign-off places 216 VDD and 208 VSS sources on those straps (r18), generated from the power grid stage's bump table.
+Core VDD and VSS enter from bumps with 16 um pads on a 50 um grid centred on the die, 11 columns from x = 11.684 um and 5 rows from y = 30.815 um. Counting columns and rows from 0 at the south-west, a site is VDD where its column and row numbers add up to an even number, and VSS otherwise. The PLL takes the VDD site in column 10 of row 0, which leaves the core 27 VDD and 27 VSS bumps (r18). Each core bump must be joined only to the M9 straps of its own rail under its pad. Sign-off places 216 VDD and 208 VSS sources on those straps (r18), generated from the power grid stage's bump table.
 
 From the bumps down, the grid is built as follows:
 

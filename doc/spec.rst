@@ -684,7 +684,7 @@ Power grid
 
 Vias join every pair of adjacent grid layers where their straps of one rail cross, and the M2 rails join M5 directly. The V6 arrays are set to a 0.078 um cut pitch and the V8 arrays to 0.114 um, wider than the LEF spacing, because the DRC deck wants it. Nothing of the grid below M8 lies over the PLL keep-out, whose routing obstructions cover M1 to M7.
 
-Core VDD and VSS come from bumps on a 50 um grid over the whole top, with VDD and VSS alternating in a checkerboard. The array is centred on the die, so on the frozen outline (523.37 x 261.63 um) it has 11 columns from x = 11.685 um and 5 rows from y = 30.815 um, and every 16 um pad lies inside the die. Each core bump feeds the M9 straps of its rail under its pad. The M8 and M9 straps are laid from the same origin, 2.5 um either side of each bump centre, so each pad covers two straps of each rail. A bump whose pad touches the PLL keep-out feeds the PLL and is not a core source. The pad of the bump at (511.685, 30.815) um lies wholly over the keep-out (x 483.37 to 523.37 um, y 0 to 40 um), so that bump feeds the PLL, and no other pad touches the keep-out. M8 and M9 stay 1 um clear of that pad, and the M8 straps that it cuts stop there, so the pad lands on no core shape. Its connection down to the PLL belongs to the chip's PLL hookup, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad. The core therefore has 54 bumps, 27 VDD and 27 VSS, and loses the VDD bump of the south-east corner, beside the end of the egress chain. The bump table is written by the power grid stage (bumps.txt among the top's reports), and the sign-off bump sources are generated from it (signoff/txs_top.bumps.toml). The floorplan check fails when no pad lies over the keep-out or when a core bump touches it.
+Core VDD and VSS come from bumps on a 50 um grid over the whole top, with VDD and VSS alternating in a checkerboard. The array is centred on the die, so on the frozen outline (523.37 x 261.63 um) it has 11 columns from x = 11.684 um and 5 rows from y = 30.815 um, and every 16 um pad lies inside the die. Each core bump feeds the M9 straps of its rail under its pad. The M8 and M9 straps are laid from the same origin, 2.5 um either side of each bump centre, so each pad covers two straps of each rail. A bump whose pad touches the PLL keep-out feeds the PLL and is not a core source. The pad of the bump at (511.684, 30.815) um lies wholly over the keep-out (x 483.37 to 523.37 um, y 0 to 40 um), so that bump feeds the PLL, and no other pad touches the keep-out. M8 and M9 stay 1 um clear of that pad, and the M8 straps that it cuts stop there, so the pad lands on no core shape. Its connection down to the PLL belongs to the chip's PLL hookup, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad. The core therefore has 54 bumps, 27 VDD and 27 VSS, and loses the VDD bump of the south-east corner, beside the end of the egress chain. The bump table is written by the power grid stage (bumps.txt among the top's reports), and the sign-off bump sources are generated from it (signoff/txs_top.bumps.toml). The floorplan check fails when no pad lies over the keep-out or when a core bump touches it.
 
 The two top SRAMs draw 4 mW each through M4 supply pins. Over each of them the grid has M5 and M6 straps of its own, 0.216 um wide on M5 and 0.288 um on M6, at a 2.16 um pitch for each rail, joined to the M4 pins, to each other and to the core's M7 straps. The core's M5 straps, 0.12 um wide, take one V5 cut at each crossing, and at the descriptor SRAM those single cuts alone took about 10 mV of drop (r16). The grid is checked against the IR budgets above, and the IR maps at 1.25 times peak power are part of the hand-off.
 

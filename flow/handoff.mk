@@ -39,12 +39,15 @@ handoff-slice: slice-final slice-views
 	done
 
 # The top's timing models are those of top-views, written with the slice's final models. Its SPEF
-# files are copies of one extraction, as the slice's are.
+# files are copies of one extraction, as the slice's are. Its abstract leaves the keep-out and the
+# PLL pad open, since the chip places the PLL there.
 handoff-top: top-gds top-views
 	@test "$(SLICE_VIEWS)" = "$(SLICE_BUILD)/views" -a "$(SLICE_VIEW_DB)" = "$(SLICE_BUILD)/final.odb" || \
 	  { echo "handoff: the top is timed with $(SLICE_VIEWS) from $(SLICE_VIEW_DB), not the final slice views" >&2; exit 1; }
 	$(call handoff_copy,$(TOP_BUILD)/final.gds,$(HANDOFF)/txs_top/txs_top.gds)
-	$(call handoff_copy,$(TOP_BUILD)/views/txs_top.lef,$(HANDOFF)/txs_top/txs_top.lef)
+	$(STAGE) $(HANDOFF)/txs_top/txs_top.lef $(HANDOFF)/logs/txs_top.lef.log scripts/handoff/lef_openings.py \
+	  $(TOP_BUILD)/views/txs_top.lef $(TOP_BUILD)/final.def -- python3 scripts/handoff/lef_openings.py \
+	  --lef $(TOP_BUILD)/views/txs_top.lef --def $(TOP_BUILD)/final.def --out $(HANDOFF)/txs_top/txs_top.lef
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_copy,$(TOP_BUILD)/views/txs_top_$$corner.lib,$(HANDOFF)/txs_top/txs_top_$$corner.lib) || exit 1; \
 	  $(call handoff_copy,$(TOP_BUILD)/views/txs_top.spef,$(HANDOFF)/txs_top/txs_top_$$corner.spef) || exit 1; \

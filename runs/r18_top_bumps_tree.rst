@@ -6,7 +6,7 @@ This run rebuilt the top from synthesis with make at 4 threads (12 for detailed 
 Bump array and PLL pad
 ----------------------
 
-The array laid from (25, 25) um left the pad of its last column 0.37 um west of the keep-out, so no bump fed the PLL. The array is now centred on the die, 11 columns from x = 11.685 um and 5 rows from y = 30.815 um, and the M8 and M9 straps are laid from the same origin. The pad at (511.685, 30.815) um lies wholly over the keep-out and feeds the PLL. The review of the changed plan (rows PR-1 to PR-7) found that the straps still ran under that pad, so M8 and M9 are now kept 1 um clear of it. The bump report of the power grid stage::
+The array laid from (25, 25) um left the pad of its last column 0.37 um west of the keep-out, so no bump fed the PLL. The array is now centred on the die, 11 columns from x = 11.684 um and 5 rows from y = 30.815 um, and the M8 and M9 straps are laid from the same origin. The pad at (511.684, 30.815) um lies wholly over the keep-out and feeds the PLL. The review of the changed plan (rows PR-1 to PR-7) found that the straps still ran under that pad, so M8 and M9 are now kept 1 um clear of it. The bump report of the power grid stage::
 
     511.684 30.815 PLL
     # VDD: 27 bumps, 216 source points

@@ -41,7 +41,7 @@ Open items:
 | Top IR | r16: 2.24% on VDD and 1.81% on VSS against 1.8% at the descriptor SRAM; r18 gives both top SRAMs a denser M5/M6 grid and has not reached sign-off |
 | Top ECO | the ECO stage only swaps threshold flavours; an ECO with new cells and an incremental route of the changed nets alone ended clean on r16's routed top but read -356.6 ps of setup at SS afterwards, since the changed crossings detoured round the fixed wires (r18) |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
-| PLL bump | the bump array is centred on the die and the pad at (511.685, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); the top's IR drop on this grid is judged at sign-off |
+| PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); the top's IR drop on this grid is judged at sign-off |
 | Flat and cross-boundary checks | make phys on r16: flat timing fails as sign-off does (setup -88.3 ps at SS) and shows more hold misses at FF (436 endpoints, -55.3 ps), with -19.6 ps across a slice boundary into u_slice0's writer data registers; at each slice boundary the port registers of both sides lie within 101 to 123 ps of their mean against 55.6 ps, because the slice's port registers are clocked 40 to 70 ps after the top registers that face them; IR per slice instance passes |
 | Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -19.6 ps at FF on paths into the slice's writer data registers (r16) |
 | Slice utilization | 53.0% on the routed slice against the specification's 54%. The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
