@@ -243,6 +243,9 @@ set leaf_window 20.0
 set sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set stage_estimate 30.0
 set sink_stage 30.0
+# A tap feeds up to six branches. With two, the early taps of the south band went to the sinks
+# planned first, and the rest could reach only late taps (up to 124 ps late in r20). Each branch
+# loads its tap with one buffer input, since its first stage stands beside the tap.
 set tap_uses 6
 set stage_length [ord::microns_to_dbu 60.0]
 
@@ -443,10 +446,8 @@ for {set round 1} {$round <= 2} {incr round} {
 
   set arrivals [branch_arrivals $round_branches]
 
-  # A late branch cannot be mended by stages or sizes. Taps are measured before the round's
-  # branches hang on the tree, and a tap that feeds other branches or lies deep in it can arrive
-  # 70 to 90 ps later than measured (r20, r21). Late branches are laid again from the taps as
-  # they arrive once the round is built.
+  # A late branch cannot be mended by stages or sizes, so it is laid again from the taps as they
+  # arrive once the round is built.
   set late {}
   dict for {name branch} $round_branches {
     if {[dict get $arrivals $name] > [lindex $branch 1] + 0.6 * $sink_stage} {
