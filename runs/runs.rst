@@ -238,11 +238,11 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - r21_top_branch_taps.rst
    * - r23
      - top
-     - global route (tree and global routing adopted by the flow), detailed routing running
-     - +1.5 ps at global route
+     - sign-off (SIGNOFF OPEN, 25 passed; slack, clocks, electrical and ir open)
+     - -1.4 ps at sign-off (+1.5 ps at global route)
+     - -2.0 ps
+     - -8.9 ps at FF at sign-off, 5 endpoints (+3.8 ps at global route)
      - 0
-     - +3.8 ps at FF at global route
-     - 0
-     - 
-     - six branches a tap: register latency 550 to 676 ps at SS at global route, port registers within +45.7 ps of the mean
-     - r21_top_branch_taps.rst
+     - 0 after 7 iterations
+     - six branches a tap; 46,172 cells, 96,504 um2; port skew 58.1 ps, 35 clock pins over 60 ps at TT, 25 slew pins, IR VDD 2.04%
+     - r21_top_branch_taps.rst, r23_top_routed.rst

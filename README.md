@@ -2,9 +2,9 @@
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster interconnect adapter. It holds 96 connection streams in four slices of 24. Each stream has link credits for its virtual channel, a bandwidth reservation over rounds of 2,048 frame slots, pacing, and a priority that grows while it waits. Every six cycles of core_clk the block picks one eligible stream, or a queued host control flit, and sends a six-beat frame of 256-bit beats to the link layer, which is 153.6 Gb/s of payload at 900 MHz. It is hardened in ASAP7 as a slice partition, txs_slice, placed four times, and a top, txs_top, which holds the global pick, the framer, the control queue, the descriptor memory, the AHB-Lite registers, memory BIST and the TAP.
 
-![txs_top routed (r16): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_final.png)
+![txs_top routed (r23): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_final.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r11's database, run again at commit f6d8188). The top's last whole sign-off run is r16's, SIGNOFF FAIL with 23 checks passed and slack, electrical, clocks, ir, structure and crossings failed. Since then the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, and the tree, tie cells and clock roots have been reworked. The top rebuilt with these changes (r18) met setup and hold within 1.6 ps at global routing, with no overflow. Its detailed routing stayed between 35 and 43 markers, shorts on the two layers that the channel obstructions close, from the fourth to the eighteenth iteration and was stopped as not converging, so it has not reached its ECO or sign-off. The same flow with each clock branch laid from its tap (r19) met setup and hold at global routing with 5 ps of hold margin at FF. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r11's database, run again at commit f6d8188). The top's latest whole sign-off run is r23's, SIGNOFF OPEN with 25 checks passed and four open on the pending list: slack (setup -1.4 ps at SS on 2 endpoints, hold -8.9 ps at FF on 5), clocks (port skew 58.1 ps against 55.55 ps, clock slew at TT 81.1 ps against 60 ps on 35 pins), electrical (25 pins over the 320 ps slew limit) and ir (VDD 2.04% against the top's 1.8% at the descriptor SRAM). r16, the run before, failed six checks by far more (setup -88.3 ps, hold -55.3 ps). Since r16 the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, the clock tree stage has been reworked, and the channels between slices are closed to the global router rather than obstructed, which let detailed routing converge. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
 
 ## Targets
 
@@ -12,36 +12,36 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top -88.3 ps at sign-off (r16, 6 endpoints, TNS -173.8 ps), every path a crossing of the slice row; +1.6 ps at global route on r18 | r11, r16, r18 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top -1.4 ps at sign-off (r23, 2 endpoints, TNS -2.0 ps, func_live_q to the distributor's first copy); r16 read -88.3 ps | r11, r23 |
 | fab_clk | 2.0 ns | met at sign-off on the routed top | r16 |
-| Hold at FF | no violation | slice +1.4 ps, extracted; top -55.3 ps at sign-off (r16, 171 endpoints, -2.261 ns in all), -15.3 ps at TT, -2.3 ps at SS; -1.3 ps at FF at global route on r18 | r11, r16, r18 |
+| Hold at FF | no violation | slice +1.4 ps, extracted; top -8.9 ps at sign-off (r23, 5 endpoints, -16.1 ps in all, the control queue SRAM's write data and three inputs of u_slice0), +3.2 ps at TT, +4.2 ps at SS; r16 read -55.3 ps | r11, r23 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
 | Slice utilization | 54% on the routed slice | 53.0% on the frozen 109.728 x 193.59 um core | r11 |
 | Channels between slices | 10 um at most | 9.94 um | r12, r13 |
-| SLVT share | 35% of cells at most | slice 10.2%, top 1.3% after the ECO | r11, r16 |
-| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top port skew 61.7 ps at SS at sign-off (57 of 867 port registers over); the top's sdc, constrained and exceptions checks pass at sign-off | r11, r16 |
+| SLVT share | 35% of cells at most | slice 10.2%, top 1.0% after the ECO | r11, r23 |
+| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top port skew 58.1 ps at SS at sign-off (23 of 871 port registers over, the distributor's entry registers early); the top's sdc, constrained and exceptions checks pass at sign-off | r11, r23 |
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
-| Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 45,897 routed | r16 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 2.309% (u_slice2 VDD) against 3%; top grid alone 2.24% on VDD and 1.81% on VSS at the workload's power (sign-off) against 1.8% | r11, r16 |
-| Scan and memory BIST in simulation | pass on the final netlists | pass on the final slice netlist and r16's final top netlist: 33 chains then, BIST on 18 macros with a planted fault found in each | r13, r16 |
-| No unknown control output after reset | four-state simulation | pass on the RTL, and on r16's final top netlist with the final slice | r13, r16 |
+| Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 46,172 routed with taps | r16, r23 |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 2.333% (u_slice2 VDD) against 3%, u_slice3 beside the keep-out 1.515% VDD and 1.913% VSS; top grid alone 2.04% on VDD and 1.50% on VSS at the workload's power (sign-off) against 1.8%; estimates, since they rest on the SRAM power estimate | r11, r23 |
+| Scan and memory BIST in simulation | pass on the final netlists | pass on r23's final top netlist with the final slice: 34 chains (24 of 898 to 901 flops, nine of 1,068 to 1,071, one of 122) and BIST on 18 macros with a planted fault found in each | r23 |
+| No unknown control output after reset | four-state simulation | pass on the RTL, and on r23's final top netlist with the final slice | r23 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 29 checks passed under the locked limits with the die-area goal (commit f6d8188; 27 with --record at commit 471c6c1); top SIGNOFF FAIL, 23 checks passed and slack, electrical, clocks, ir, structure and crossings failed (r16, commit fa80e97, --record) | r11, r16 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 29 checks passed under the locked limits with the die-area goal (commit f6d8188; 27 with --record at commit 471c6c1); top SIGNOFF OPEN, 25 checks passed and slack, clocks, electrical and ir open on the pending list (r23, --record) | r11, r23 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
-| Top sign-off | r16's whole run: SIGNOFF FAIL with 23 checks passed; the misses below are on the pending list; structure and crossings failed for want of listings, which are now in the configuration and pass in a partial run; r18 has not reached sign-off |
-| Top timing | r16: setup -88.3 ps at SS on 6 endpoints, each a crossing of the slice row; hold -55.3 ps at FF on 171 endpoints. r18 at global route: setup +1.6 ps at SS, hold +5.2 ps at SS and -1.3 ps at FF |
-| Slice-row crossings | the global routing stage obstructs M3 and M5 over the channels, so every crossing runs on M7 (r17); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl, none failing setup at global route; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not |
-| Top clocks | r16: port skew 61.7 ps at SS against 55.55 ps, and clock slew at TT over 60 ps on 308 of 9,819 clock pins. r18 splits leaf nets over 75 ps at SS and aims each slice pin at its port registers; its tree's register latency spreads 552 to 744 ps at SS and 45 payload-chain leaf-buffer inputs read up to 384.9 ps at global route; r19 narrows the spread to 551 to 687 ps at the tree stage, with four times the hold cells for the same area, and leaves 19 of those inputs at up to 325.3 ps at global route |
-| Top IR | r16: 2.24% on VDD and 1.81% on VSS against 1.8% at the descriptor SRAM; r18 gives both top SRAMs a denser M5/M6 grid and has not reached sign-off |
-| Top ECO | the ECO stage only swaps threshold flavours; an ECO with new cells and an incremental route of the changed nets alone ended clean on r16's routed top but read -356.6 ps of setup at SS afterwards, since the changed crossings detoured round the fixed wires (r18) |
+| Top sign-off | r23's whole run: SIGNOFF OPEN with 25 checks passed, structure and crossings among them; slack, clocks, electrical and ir are on the pending list |
+| Top timing | r23: setup -1.4 ps at SS on 2 endpoints from func_live_q, whose north loads cross the slice row; hold -8.9 ps at FF on 5 endpoints, the worst at the control queue SRAM, whose clock branch the tree leaves 70 ps late, so its write data needs slower paths than the estimate at global routing showed |
+| Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss |
+| Top clocks | r23: port skew 58.1 ps at SS against 55.55 ps on 23 of 871 port registers (the distributor's entry registers, early), and clock slew at TT over 60 ps on 35 of 9,819 clock pins (worst 81.1 ps); the register latency spreads 504.8 to 627.0 ps at SS on the final database, against 457.6 to 629.1 ps in r16; r16 had 57 registers and 308 pins over |
+| Top IR | r23: VDD 2.04% against 1.8% at the descriptor SRAM, which stands under a VSS bump with the nearest VDD bumps 50 um to either side; VSS 1.50% passes; r16 read 2.24% and 1.81% |
+| Top ECO | the ECO stage only swaps threshold flavours, which left 25 pins over the slew limit (worst 401.4 ps) in r23; an ECO with new cells needs a full detailed route: on the routed slice, 40 inserted buffers and an incremental global route made the detailed router's first iteration take as long as the first route's (55 minutes at 3 threads, stopped there), and r18's trial with every other net held read -356.6 ps of setup |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
-| PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); the top's IR drop on this grid is judged at sign-off |
+| PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
 | Flat and cross-boundary checks | make phys on r16: flat timing fails as sign-off does (setup -88.3 ps at SS) and shows more hold misses at FF (436 endpoints, -55.3 ps), with -19.6 ps across a slice boundary into u_slice0's writer data registers; at each slice boundary the port registers of both sides lie within 101 to 123 ps of their mean against 55.6 ps, because the slice's port registers are clocked 40 to 70 ps after the top registers that face them; IR per slice instance passes |
 | Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -19.6 ps at FF on paths into the slice's writer data registers (r16) |
 | Slice utilization | 53.0% on the routed slice against the specification's 54%. The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
@@ -59,6 +59,8 @@ Open items:
 | `make slice-final`, `make top-gds` | each level through the clock tree, routing, ECO and fill to its final database, DEF, netlist and GDS |
 | `make slice-views` | the slice's abstract LEF, netlist, SDC, and a Liberty view and SPEF a corner, from the final slice (from placement in CI) |
 | `make top-views` | the top's Liberty at SS, TT and FF, one session a corner, beside the LEF, netlist, SPEF and SDC that the final stage writes |
+| `make handoff` | the hand-off views of both levels in build/handoff/: GDS, abstract LEF (the top's with the keep-out and the PLL pad open), Liberty at SS, TT and FF, netlists with and without physical-only cells, SPEF a corner and SDC a mode, from the final databases (see the integration notes) |
+| `make slice-pin-table`, `make handoff-liberty-check` | the generated slice pin order table in doc/, and the slice's Liberty against flat timing at one boundary path each way |
 | `make signoff THREADS=8` | both levels to GDS, `signoff run` on the slice and then the top, and the checks below |
 | `make sim` | scan shift through all 34 top chains and the slice's six, memory BIST on the 18 macros through the TAP, and the four-state check of the control outputs, on the final netlists |
 | `make phys` | flat timing of both levels in every mode at SS and FF, the routed slice's utilization, channels, SLVT share, clock balance at the port registers, and static IR per rail for every slice instance at 1.25 times peak with grid tables and IR maps |
@@ -73,7 +75,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 | Folder | Contents |
 | --- | --- |
-| doc/ | spec.rst (the specification with floorplan and clocking), interface.rst (ports, registers, timing at the ports), design_review.rst |
+| doc/ | spec.rst (the specification with floorplan and clocking), interface.rst (ports, registers, timing at the ports), integration.rst (integration notes), slice_pins.rst (generated pin order), design_review.rst |
 | rtl/ | SystemVerilog: the package, common wrappers, slice/ and top/ |
 | tb/, model/ | self-checking testbench, reference model, macro models, Murphi models |
 | constraints/ | SDC by level and mode |
