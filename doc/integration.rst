@@ -3,7 +3,7 @@ Hwange-TXS integration notes
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port. It serves 96 connection streams held in four instances of the slice partition txs_slice, and its top, txs_top, picks one stream or host control flit every six cycles of core_clk and sends a six-beat frame of 256-bit beats to the link layer, 153.6 Gb/s of payload at 900 MHz. The design is given in the Hwange-TXS specification and what is seen at its ports and registers in the Hwange-TXS interface. These notes give what the chip needs to place, clock, power and test it.
 
-The slice passes sign-off on its frozen outline (r11). The top's last whole sign-off run is r16, which failed on the items listed under Open items. Top figures are those of the latest recorded run that measured them, named beside each, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
+The slice passes sign-off on its frozen outline (r11). The top's latest whole sign-off run is r23, which left slack, clocks, electrical and ir open, as listed under Open items. Top figures are those of the latest recorded run that measured them, named beside each, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
 
 Clocks
 ------
@@ -46,24 +46,24 @@ The three clocks are asynchronous to each other. Hold uncertainty is 10 ps on ea
      - 156.8, 173.9, 192.0 ps (35.2 ps)
      - r11
    * - top, its own core_clk registers
-     - 457.6, 534.0, 629.1 ps (171.5 ps)
-     - 293.6, 339.1, 473.5 ps (179.9 ps)
-     - r16
+     - 504.8, 562.9, 627.0 ps (122.2 ps)
+     - 311.8, 357.7, 411.8 ps (100.0 ps)
+     - r23
    * - top, the slices' port registers in place
-     - 539.4 to 649.0 ps (109.6 ps)
+     - 552.1 to 671.2 ps (119.1 ps)
      - not reported
-     - r16
+     - r23
    * - top, fab_clk registers
-     - 196.6, 221.3, 238.1 ps (41.5 ps)
-     - not reported
-     - r16
+     - 206.0, 214.6, 229.3 ps (23.3 ps)
+     - 114.2, 122.4, 137.6 ps (23.4 ps)
+     - r23
 
-The slice figures were measured on r11's routed slice with make slice-port-clocks (in r18's session), with no driver on the slice's clock pin. The mean over all 5,407 slice registers is 277.6 ps at SS and 176.1 ps at FF. The top drives each slice's clock pin 268.1 ps ahead of the mean of its own registers, as Clock tree in the Hwange-TXS specification derives. The reworked tree of r19 reads 551.1, 591.8 and 687.1 ps at SS at the tree stage and 550.1, 609.8 and 754.2 ps at global route, with no detailed route yet. No tap_tck figures are reported.
+The slice figures were measured on r11's routed slice with make slice-port-clocks (in r18's session), with no driver on the slice's clock pin. The mean over all 5,407 slice registers is 277.6 ps at SS and 176.1 ps at FF. The top drives each slice's clock pin 268.1 ps ahead of the mean of its own registers, as Clock tree in the Hwange-TXS specification derives. No tap_tck figures are reported.
 
 core_clk enters at the east end of the south pin row, about x = 480.9 um on M5, 2 um west of the keep-out, so that a source in or beside the keep-out reaches it over a short route. The top's timing expects the following of that source:
 
 * It drives the pin at least as strongly as BUFx2_ASAP7_75t_R, which the constraints set on every input.
-* No source latency is modelled. Port budgets are counted from the clock arrival at the top register nearest the mean (534.0 ps after the pin at SS in r16). The chip's registers on the host, egress and credit interfaces must therefore be clocked at that arrival.
+* No source latency is modelled. Port budgets are counted from the clock arrival at the top register nearest the mean (562.9 ps after the pin at SS in r23). The chip's registers on the host, egress and credit interfaces must therefore be clocked at that arrival.
 * Its period jitter and the chip's skew to those registers fit within the 33 ps of setup and 10 ps of hold uncertainty.
 * In shift the pin takes the tester's 100 MHz clock, and the chip must be able to select it in place of the source.
 
@@ -188,17 +188,17 @@ Widths, pitches and via rules are in Power grid in the Hwange-TXS specification.
      - Value
      - Run
    * - power at TT on the peak workload
-     - 34.28 mW a slice, 30.26 mW of it the macros, and 167.6 mW for the top with its slices
-     - r11, r16
+     - 34.28 mW a slice, 30.26 mW of it the macros, and 168.5 mW for the top with its slices
+     - r11, r23
    * - drop inside a slice, against 0.6%
      - VDD 0.181%, VSS 0.187%
      - r11
    * - drop at each slice instance from the bumps, at 1.25 times peak, against 3%
-     - at most 2.309% (u_slice2 VDD)
-     - r16
+     - at most 2.333% (u_slice2 VDD), u_slice3 beside the keep-out 1.515% VDD and 1.913% VSS
+     - r23
    * - drop of the top grid at the workload's power, against 1.8%
-     - VDD 2.24%, VSS 1.81%, at the descriptor SRAM, on the bump array before the PLL pad
-     - r16
+     - VDD 2.04% at the descriptor SRAM, VSS 1.50%
+     - r23
 
 Scan
 ----
@@ -361,35 +361,32 @@ Open items
      - Figures
      - Run
    * - top sign-off
-     - SIGNOFF FAIL, 23 checks passed, slack, electrical, clocks and ir failed. Structure and crossings failed for want of listings, which have been added and pass in a partial run.
-     - r16
+     - SIGNOFF OPEN, 25 checks passed, slack, clocks, electrical and ir open
+     - r23
    * - top setup at SS
-     - -88.3 ps on 6 endpoints (TNS -173.8 ps), each path a crossing of the slice row. +1.6 ps at global route in r18.
-     - r16, r18
+     - -1.4 ps on 2 endpoints from u_reset_control.func_live_q, whose north loads cross the slice row. Flat timing reads -33.1 ps on 5 endpoints in func.
+     - r23
    * - top hold
-     - -55.3 ps at FF on 171 endpoints (-2.261 ns in all), -15.3 ps at TT and -2.3 ps at SS. Flat timing reads 436 endpoints at FF and -19.6 ps across a slice boundary into u_slice0's writer data registers. -1.3 ps at FF at global route in r18, +5.0 ps in r19.
-     - r16, r18, r19
+     - -8.9 ps at FF on 5 endpoints (-16.1 ps in all), the worst at the control queue SRAM's write data. Flat timing reads -13.6 ps at FF on 655 endpoints, nearly all across the slice boundary into u_slice0's writer data registers.
+     - r23
    * - top slew
-     - 21 pins over 320 ps at SS, worst 760.9 ps at repeater inputs of slice-row crossings. At global route 45 payload-chain gated leaf-buffer inputs reach 384.9 ps in r18 and 19 reach 325.3 ps in r19.
-     - r16, r18, r19
+     - 25 pins over 320 ps at SS, worst 401.4 ps
+     - r23
    * - top clocks
-     - port skew 61.7 ps at SS against 55.55 ps on 57 of 867 port registers, clock slew at TT 280.5 ps against 60 ps on 308 of 9,819 clock pins
-     - r16
+     - port skew 58.1 ps at SS against 55.55 ps on 23 of 871 port registers, clock slew at TT 81.1 ps against 60 ps on 35 of 9,819 clock pins
+     - r23
    * - clock window at the slice boundaries
-     - the registers on both sides of each boundary lie 101.0 to 123.0 ps from their mean against 55.6 ps. 108 to 124 ps at the tree stage in r18, 64 to 71 ps in r19.
-     - r16, r18, r19
+     - the registers on both sides of each boundary lie 60.0 to 94.8 ps from their mean against 55.6 ps, the slice clock pins arriving 30 to 66 ps late
+     - r23
    * - top IR (estimate)
-     - VDD 2.24% and VSS 1.81% against 1.8% at the descriptor SRAM. The denser SRAM grid and the bump array with the PLL pad are not yet judged.
-     - r16, r18
-   * - top detailed routing
-     - stopped after 35 to 43 markers, shorts on M3 and M5, from the 4th to the 18th iteration
-     - r18
+     - VDD 2.04% and VSS 1.50% against 1.8%, the VDD worst at the descriptor SRAM, which stands under a VSS bump. Every slice instance passes at 1.25 times peak, worst 2.333% (u_slice2 VDD).
+     - r23
    * - top ECO
-     - threshold swaps only. An ECO with new cells on r16's routed top read -356.6 ps of setup at SS after its incremental route.
-     - r18
+     - threshold swaps only. An ECO with new cells costs about one full detailed route of the top.
+     - r23
    * - slice-row crossings
-     - 27 nets in 11 classes, all on M7, none failing setup at global route. The distributor's control-queue counters and the north loads of func_live_q still cross.
-     - r18
+     - 27 nets in 11 classes, all on M7. The distributor's control-queue counters and the north loads of func_live_q still cross.
+     - r18, r23
    * - slice hold margin
      - +1.4 ps at FF on the mbist_mode input, +2.0 ps inside the slice
      - r11
@@ -397,8 +394,8 @@ Open items
      - 53.0% against 54%, inside the floorplan check's one point
      - r11
    * - simulation on the final netlists
-     - scan, BIST and the four-state check passed with 33 chains. The 34-chain top has no final netlist yet.
-     - r16
+     - scan through all 34 chains, BIST on the 18 macros with a planted fault found in each, and the four-state check pass
+     - r23
    * - sizes
      - slice 36,961 cells after synthesis against 25,000 planned, top 28,515 after synthesis and 45,897 routed against 12,000, about 185,000 placed instances against 112,000
      - r01, r11, r16

@@ -136,4 +136,15 @@ The port-skew miss has turned round since global routing, where the worst port r
 Unchecked
 ---------
 
-Flat timing and the per-instance IR script were run on this database after sign-off; their results are given in the README and on the pending list. An ECO that inserts cells was not tried on this database. A trial on the routed slice (40 buffers before register inputs, their 80 nets rerouted after an incremental global route) showed that the detailed router's first iteration processes the whole block: it took 55 minutes at 3 threads, about the work of the first route's first iteration (24 minutes at 8 threads), and the trial was stopped in its second iteration, so on the top such an ECO costs about one full detailed route.
+make phys ran on this database after sign-off (its floorplan and IR parts in make calls of their own beside the flat timing)::
+
+    FAIL flat setup func SS: WNS -33.1 ps, TNS -68.6 ps, 5 endpoints under 0
+    FAIL flat hold func FF: WNS -13.6 ps, TNS -3075.4 ps, 655 endpoints under 0, least slack allowed 0 ps; across a slice boundary -13.6 ps to u_slice0/u_writer.g_entry[1].data_q[84]_reg/D
+    FAIL flat hold func SS: WNS -3.2 ps, TNS -3.6 ps, 2 endpoints under 0; across a slice boundary -3.2 ps to u_payload_chain.pay_q[528]_reg/D
+    FAIL port clocks u_slice0: 3140 registers on both sides of the boundary within 94.8 ps of their mean 615.3 ps (at most 55.6)
+    PASS ir u_slice2 VDD: 2.333% (16.33 mV) at 1.25 times peak, at most 3%
+    PASS ir u_slice3 VDD: 1.515% (10.61 mV) at 1.25 times peak, at most 3%
+
+Shift and mbist read the same hold figures (mbist setup -1.4 ps, shift setup met). The database checks pass (slice 53.0%, channels 9.94 um, SLVT 10.2% and 1.0%), and every slice instance passes IR at 1.25 times peak (worst u_slice2 VDD 2.333%, u_slice3 VSS 1.913%). Flat hold at FF misses across the boundary into u_slice0's writer registers, which sign-off times through the slice's Liberty view; that view was found optimistic at hold across the boundary by the hand-off's Liberty check, so the top's hold repair does not see these paths. The slice clock pins arrive 30 to 66 ps after the top registers that face them on the extracted flat design, against 26 to 29 ps late at the tree stage.
+
+An ECO that inserts cells was not tried on this database. A trial on the routed slice (40 buffers before register inputs, their 80 nets rerouted after an incremental global route) showed that the detailed router's first iteration processes the whole block: it took 55 minutes at 3 threads, about the work of the first route's first iteration (24 minutes at 8 threads), and the trial was stopped in its second iteration, so on the top such an ECO costs about one full detailed route.

@@ -42,8 +42,8 @@ Open items:
 | Top ECO | the ECO stage only swaps threshold flavours, which left 25 pins over the slew limit (worst 401.4 ps) in r23; an ECO with new cells needs a full detailed route: on the routed slice, 40 inserted buffers and an incremental global route made the detailed router's first iteration take as long as the first route's (55 minutes at 3 threads, stopped there), and r18's trial with every other net held read -356.6 ps of setup |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
-| Flat and cross-boundary checks | make phys on r16: flat timing fails as sign-off does (setup -88.3 ps at SS) and shows more hold misses at FF (436 endpoints, -55.3 ps), with -19.6 ps across a slice boundary into u_slice0's writer data registers; at each slice boundary the port registers of both sides lie within 101 to 123 ps of their mean against 55.6 ps, because the slice's port registers are clocked 40 to 70 ps after the top registers that face them; IR per slice instance passes |
-| Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -19.6 ps at FF on paths into the slice's writer data registers (r16) |
+| Flat and cross-boundary checks | make phys on r23: flat timing reads hold -13.6 ps at FF in every mode on 655 endpoints, nearly all across the slice boundary into u_slice0's writer data registers, which sign-off times through the slice's Liberty view and does not see; setup -33.1 ps at SS in func on 5 endpoints and -1.4 ps in mbist; at each slice boundary the port registers of both sides lie 60.0 to 94.8 ps from their mean against 55.6 ps, because the slice clock pins arrive 30 to 66 ps late on the extracted design; IR per slice instance, utilization, channels and SLVT share pass |
+| Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -13.6 ps at FF on paths into the slice's writer data registers (r23), and the slice's Liberty view was found optimistic at hold across its boundary (make handoff-liberty-check) |
 | Slice utilization | 53.0% on the routed slice against the specification's 54%. The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
 | Mutant survivors | slice: the engine's pick-hold flag, reached only by a STREAM_CTRL write that clears EN in the four cycles between a pick's capture and its merge in the stream's one drop turn in 64, which an AHB-Lite write cannot be placed on without calibrating the crossing for each stream; the round-reload and service collision, which cannot occur because a service lands at T+11 of its pick and a reload at T+2. Top: the distributor's ingress-credit check, which never blocks a beat because eight credits outlast the six-cycle credit loop; the pick-hold flag never cleared, which only delays a disabled stream's drops by one turn, and a control-queue hold at a stream pick, which only moves the cycle in which a control flit becomes complete; the specification fixes neither cycle |
