@@ -33,8 +33,8 @@ PHYS_SEQ_LIBS = $(foreach corner,$(PHYS_CORNERS),$(foreach vt,LVT RVT SLVT,$(PHY
 $(PHYS_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.part
-	grep -q 'when : "(ENA) + (!ENA \* SE)"' $<
-	! grep -q 'when : "(ENA) + (!ENA \* SE)"' $@.part
+	perl -0ne 'exit(/combinational_fall;\s*when : "\(ENA\) \+ \(!ENA \* SE\)";/ ? 0 : 1)' $<
+	! perl -0ne 'exit(/combinational_fall;\s*when : "\(ENA\) \+ \(!ENA \* SE\)";/ ? 0 : 1)' $@.part
 	mv $@.part $@
 
 # flat timing of the top with every slice instance, one session per mode and corner
