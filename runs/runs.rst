@@ -246,3 +246,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0 after 7 iterations
      - six branches a tap; 46,172 cells, 96,504 um2; port skew 58.1 ps, 35 clock pins over 60 ps at TT, 25 slew pins, IR VDD 2.04%
      - r21_top_branch_taps.rst, r23_top_routed.rst
+   * - r24
+     - top
+     - sign-off of an ECO with new cells on r23's routing (SIGNOFF FAIL, 22 passed; not adopted)
+     - +21.6 ps at sign-off
+     - 0
+     - -39.9 ps at SS and -27.1 ps at FF at sign-off, 9 scan-in endpoints
+     - not reported
+     - 0 in the router's report; sign-off's routing and drc checks fail and lvs finds 441 shorts
+     - 47,617 cells, 96,649 um2; clocks met (port skew, clock slew at TT), 1 slew pin, IR VDD 2.04%
+     - r24_top_eco_rounds.rst
