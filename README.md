@@ -42,7 +42,7 @@ Open items:
 | Top ECO | the ECO stage only swaps threshold flavours, which left 25 pins over the slew limit (worst 401.4 ps) in r23. r24 tried an ECO with new cells in two rounds (clock edits, then timing repair on the clock round's extraction) with every unchanged net held as a special net: it met port skew, clock slew and setup and left one slew pin, but held nets keep ordinary wires, which the router does not take as fixed, so the changed nets shorted 441 nets (lvs), and slew repair in the same session as hold repair left 9 scan-in hold misses (-39.9 ps at SS). The two-round script is at commit e958e02 |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
-| Flat and cross-boundary checks | make phys on r23: flat timing reads hold -13.6 ps at FF in every mode on 655 endpoints, nearly all across the slice boundary into u_slice0's writer data registers, which sign-off times through the slice's Liberty view and does not see; setup -33.1 ps at SS in func on 5 endpoints and -1.4 ps in mbist; at each slice boundary the port registers of both sides lie 60.0 to 94.8 ps from their mean against 55.6 ps, because the slice clock pins arrive 30 to 66 ps late on the extracted design; IR per slice instance, utilization, channels and SLVT share pass |
+| Flat and cross-boundary checks | make phys on r23: flat timing reads hold -13.6 ps at FF in every mode on 655 endpoints, nearly all across the slice boundary into u_slice0's writer data registers, which sign-off times through the slice's Liberty view and does not see; setup -33.1 ps at SS in func on 5 endpoints and -1.4 ps in mbist, the worst of them input paths whose budget the flat netlist counts from a later reference register than sign-off does, since its mean clock arrival takes in the slices' registers; at each slice boundary the port registers of both sides lie 60.0 to 94.8 ps from their mean against 55.6 ps, because the slice clock pins arrive 30 to 66 ps late on the extracted design; IR per slice instance, utilization, channels and SLVT share pass |
 | Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -13.6 ps at FF on paths into the slice's writer data registers (r23), and the slice's Liberty view was found optimistic at hold across its boundary (make handoff-liberty-check) |
 | Slice utilization | 53.0% on the routed slice against the specification's 54%. The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
