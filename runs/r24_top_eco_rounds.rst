@@ -6,7 +6,7 @@ r23's routed top (route.odb and its SPEF, from the flow at commit 38d5e01) was p
 ECO rounds
 ----------
 
-An edited net keeps the parasitics that it had when the session read its SPEF, so timing in a session that moves clock branches is not to be trusted. The stage therefore runs in two rounds, each in a session of its own: a clock round on route.odb, routed and extracted, and a timing round on the clock round's extraction. Every net that a round leaves unchanged is held as a special net while the changed ones route, as in r18's trial, and detailed routing of the changed nets takes 2 to 15 minutes instead of the two hours of a whole route.
+An edited net keeps the parasitics that it had when the session read its SPEF, so timing in a session that moves clock branches is not to be trusted. The stage therefore runs in two rounds, each in a session of its own: a clock round on route.odb, routed and extracted, and a timing round on the clock round's extraction. Every net that a round leaves unchanged is held as a special net while the changed ones route, as in r18's trial, and detailed routing of the changed nets takes 2 to 16 minutes instead of the two hours of a whole route.
 
 The clock round did four things:
 
@@ -17,15 +17,16 @@ The clock round did four things:
 
 After the clock round's extraction, port skew was 42.5 ps at SS against 55.55 ps (0 of 872 port registers over), and hold had fallen to -42.0 ps at SS and -37.4 ps at FF, mostly scan-in paths into the payload chain, whose gated branch one of the leaf buffers made later.
 
-The timing round delays early port registers (none were left to delay), repairs slew with 10% margin (159 buffers on 143 nets), gives sized cells their own size back (14), repairs setup by threshold swaps alone, and repairs hold at all three corners with 5 ps of margin. For hold repair only, the slice clock pins carry 15 ps and the 1,304 registers that capture slice outputs 25 ps of uncertainty over the SDC's 10 ps, since the slice's Liberty view reads boundary hold that much better than flat timing did on r23 (14.4 ps on u_slice0's ing_data[84] at FF, 25.8 ps on u_payload_chain.pay_q[528] at SS). It inserted 1,278 hold buffers and routed 2,864 nets in 15 minutes, with no marker and no open net.
+The timing round delays early port registers (none were left to delay), repairs slew with 10% margin (159 buffers on 143 nets), gives sized cells their own size back (14), repairs setup by threshold swaps alone, and repairs hold at all three corners with 5 ps of margin. For hold repair only, the slice clock pins carry 15 ps and the 1,304 registers that capture slice outputs 25 ps of uncertainty over the SDC's 10 ps, since the slice's Liberty view reads boundary hold that much better than flat timing did on r23 (14.4 ps on u_slice0's ing_data[84] at FF, 25.8 ps on u_payload_chain.pay_q[528] at SS). It inserted 1,278 hold buffers, and detailed routing of its 2,864 nets took 16 minutes, with no marker and no open net.
 
 Routing the changed nets
 ------------------------
 
-Two failures came first, each after a full timing round:
+Three timing rounds failed first:
 
-* 55 open nets and no marker. The nets of cells that repair had sized up and that legalization moved came out of the incremental global route without guides, and detailed routing left them unrouted without a message. The round now gives every sized cell its own size back (an insertion-only repair).
-* 21 open nets. The incremental global route drops the wires of some unchanged nets. The round adds every net without a wire to the route, and the check for guides came before that step. Every net that joins the detailed route without guides (59 in the run kept) now gets guides from M1 to M5 over its pins, and routes.
+* 55 open nets and no marker. Changed nets came out of the incremental global route without guides, and detailed routing left them unrouted without a message.
+* A check added before detailed routing found 53 changed nets without guides, and a second incremental pass that changed them again gave them none. Giving every cell that repair had sized its own size back (an insertion-only repair) took the count to 38, all local nets of two to seven pins within a few um, and every net that reaches the detailed route without guides now gets guides from M1 to M5 over its pins.
+* 21 open nets. The incremental global route drops the wires of some unchanged nets, and the round adds every net without a wire to the route, but that step came after the guide check. With the order changed, 59 nets got guides over their pins in the run kept, and all routed.
 
 Timing
 ------
