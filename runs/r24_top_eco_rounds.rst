@@ -25,7 +25,7 @@ Routing the changed nets
 Three timing rounds failed first:
 
 * 55 open nets and no marker. Changed nets came out of the incremental global route without guides, and detailed routing left them unrouted without a message.
-* A check added before detailed routing found 53 changed nets without guides, and a second incremental pass that changed them again gave them none. Giving every cell that repair had sized its own size back (an insertion-only repair) took the count to 38, all local nets of two to seven pins within a few um, and every net that reaches the detailed route without guides now gets guides from M1 to M5 over its pins.
+* A check added before detailed routing found 53 changed nets without guides, and a second incremental pass that changed them again gave them none. Giving every cell that repair had sized its own size back (an insertion-only repair) took the count to 38, all local nets of two to seven pins within about 10 um, and every net that reaches the detailed route without guides now gets guides from M1 to M5 over its pins.
 * 21 open nets. The incremental global route drops the wires of some unchanged nets, and the round adds every net without a wire to the route, but that step came after the guide check. With the order changed, 59 nets got guides over their pins in the run kept, and all routed.
 
 Timing
