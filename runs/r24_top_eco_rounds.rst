@@ -160,11 +160,40 @@ Flat timing's Liberty copy
 
 make phys keeps a copy of the kit's sequential Liberty files without the condition on the clock gate's falling arc. The rule that makes the copy checked that no line of the copy held the condition, but the same condition stands on the cell's power and pulse-width groups, so the rule failed on every clean build. The copies in build/ dated from an earlier rule and had hidden it. The rule now looks for the condition on the falling arc alone (commit f62bd20). Its copies equal the old ones byte for byte, and its first check fails when it is given an already stripped file as its source.
 
+Slew repair in the clock round
+------------------------------
+
+A copy of the stage with slew repair (and the return of sized cells to their own size) moved from the timing round to the end of the clock round ran in a scratch folder at 4 threads beside the sign-off, on the same route.odb. The clock round then added 169 cells and routed 336 nets, and the timing round added 1,175 cells and routed 2,348. Judged at the stage's own extraction, hold is now met where the session said it would be:
+
+.. list-table:: Extracted timing at the end of each ECO, worst slack
+   :header-rows: 1
+
+   * - ECO
+     - Setup SS
+     - Hold SS
+     - Hold TT
+     - Hold FF
+     - Port skew SS
+   * - r24, slew repair in the timing round
+     - +20.1 ps
+     - -39.9 ps
+     - -29.8 ps
+     - -27.1 ps
+     - 41.4 ps
+   * - slew repair in the clock round
+     - +15.8 ps
+     - +2.2 ps
+     - +5.5 ps
+     - +3.1 ps
+     - 38.7 ps
+
+It leaves 7 pins over the slew limit at SS in its own report (wire18288/A at 398.7 ps, as in r24, then payload-chain data pins at 350.6 and 348.9 ps and a hold buffer's input), so a last slew repair after hold repair is still needed. Its routing used the same held nets, so it shares r24's shorts, and it had no sign-off run.
+
 Not done
 --------
 
 - The ECO's routing with the held wires as special wiring, or as a plain detailed route, and its sign-off.
-- Slew repair in the clock round, with sign-off. A copy of the stage with that one change ran beside the sign-off at 4 threads in a scratch folder, and is judged below at the ECO's own extraction only.
+- Slew repair in the clock round with sign-off, and a last slew repair after hold repair.
 - The flat timing part of make phys on r24, make handoff and the Liberty check on r24's views.
 - The grid change for IR, which needs the grid stage and everything after it.
 - A clean rebuild of the top with the flow at one thread count (r23's tree and global routing stages were made at 3 threads in a scratch folder).
