@@ -218,11 +218,11 @@ The bump at (511.684, 30.815) um is the one site of the core array whose pad lie
 Supply
 ------
 
-Core VDD and VSS enter from bumps with 16 um pads on a 50 um grid centred on the die, 11 columns from x = 11.684 um and 5 rows from y = 30.815 um. Counting columns and rows from 0 at the south-west, a site is VDD where its column and row numbers add up to an even number, and VSS otherwise. The PLL takes the VDD site in column 10 of row 0, which leaves the core 27 VDD and 27 VSS bumps (r18). Each core bump must be joined only to the M9 straps of its own rail under its pad. Sign-off places 216 VDD and 208 VSS sources on those straps (r18), generated from the power grid stage's bump table.
+Core VDD and VSS enter from bumps with 16 um pads on a 50 um grid centred on the die, 11 columns from x = 11.684 um and 5 rows from y = 30.815 um. Counting columns and rows from 0 at the south-west, a site is VDD where its column and row numbers add up to an even number, and VSS otherwise. The PLL takes the VDD site in column 10 of row 0, which leaves the core 27 VDD and 27 VSS bumps (r18). Each core bump must be joined only to the M9 straps of its own rail under its pad. Sign-off places 432 VDD and 316 VSS sources on those straps (r25), generated from the power grid stage's bump table. The 0.5 um straps under a pad carry sources too, and more of them fall under VDD pads than under VSS pads.
 
 From the bumps down, the grid is built as follows:
 
-* M9 (vertical) and M8 (horizontal) carry power only, in 1.6 um straps that alternate VDD and VSS every 5 um, 2.5 um either side of each bump column and row. Every pad covers two straps of each rail.
+* M9 (vertical) and M8 (horizontal) carry power only, in 2.0 um straps that alternate VDD and VSS every 5 um, 2.5 um either side of each bump column and row, with a 0.5 um strap of each rail midway between them. Every pad covers two 2.0 um straps of each rail.
 * M7 pairs every 10.8 um join M8 to the slices' M6 power pins, to the top's own M6 straps and to the denser grids over the two top SRAMs.
 * Each slice's power pins are its M6 straps, which feed its M5 straps and M1 and M2 rails.
 

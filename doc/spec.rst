@@ -676,13 +676,15 @@ Power grid
    * - M8
      - horizontal
      - none
-     - power only, VDD and VSS alternating every 5 um, 1.6 um wide, 2.5 um either side of each bump row
+     - power only, VDD and VSS alternating every 5 um, 2.0 um wide, 2.5 um either side of each bump row, and a 0.5 um strap of each rail midway between them
    * - M9
      - vertical
      - none
-     - power only, VDD and VSS alternating every 5 um, 1.6 um wide, 2.5 um either side of each bump column, so every pad covers two straps of each rail
+     - power only, VDD and VSS alternating every 5 um, 2.0 um wide, 2.5 um either side of each bump column, so every pad covers two straps of each rail, and a 0.5 um strap of each rail midway between them
 
 Vias join every pair of adjacent grid layers where their straps of one rail cross, and the M2 rails join M5 directly. The V6 arrays are set to a 0.078 um cut pitch and the V8 arrays to 0.114 um, wider than the LEF spacing, because the DRC deck wants it. Nothing of the grid below M8 lies over the PLL keep-out, whose routing obstructions cover M1 to M7.
+
+The M8 and M9 straps are 2.0 um wide, the most that the DRC deck allows on those layers. With 1.6 um straps the top's VDD drop was 2.04% at the descriptor SRAM against its 1.8% share (r23). The 0.5 um straps in the gaps keep the 1.0 um spacing that wide M8 and M9 wires need, and on copies of r23's database the two changes together read 1.47% for VDD and 1.31% for VSS (r24 record). A second strap 0.55 um or wider in the same gap cannot be drawn by the grid generator.
 
 Core VDD and VSS come from bumps on a 50 um grid over the whole top, with VDD and VSS alternating in a checkerboard. The array is centred on the die, so on the frozen outline (523.37 x 261.63 um) it has 11 columns from x = 11.684 um and 5 rows from y = 30.815 um, and every 16 um pad lies inside the die. Each core bump feeds the M9 straps of its rail under its pad. The M8 and M9 straps are laid from the same origin, 2.5 um either side of each bump centre, so each pad covers two straps of each rail. A bump whose pad touches the PLL keep-out feeds the PLL and is not a core source. The pad of the bump at (511.684, 30.815) um lies wholly over the keep-out (x 483.37 to 523.37 um, y 0 to 40 um), so that bump feeds the PLL, and no other pad touches the keep-out. M8 and M9 stay 1 um clear of that pad, and the M8 straps that it cuts stop there, so the pad lands on no core shape. Its connection down to the PLL belongs to the chip's PLL hookup, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad. The core therefore has 54 bumps, 27 VDD and 27 VSS, and loses the VDD bump of the south-east corner, beside the end of the egress chain. The bump table is written by the power grid stage (bumps.txt among the top's reports), and the sign-off bump sources are generated from it (signoff/txs_top.bumps.toml). The floorplan check fails when no pad lies over the keep-out or when a core bump touches it.
 

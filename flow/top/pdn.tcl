@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails and straps
 # M5 and M6 carry the top's own logic and stop at the slices, which block M1 to M6. M7 crosses the
 # slices and lands on their M6 pins. M8 and M9 alternate VDD and VSS every 5 um, centred 2.5 um
-# either side of each bump. The 50 um bump array is centred on the die, as flow/top/bumps.py lays
+# either side of each bump, in 2.0 um straps, the widest that the DRC deck allows there, with a
+# 0.5 um strap of each rail in the gaps. pdngen drops a second set 0.55 um or wider there without
+# a message. The 50 um bump array is centred on the die, as flow/top/bumps.py lays
 # it, so that every 16 um pad has two straps of each rail under it.
 set core_box [[ord::get_db_block] getCoreArea]
 set die_box [[ord::get_db_block] getDieArea]
@@ -31,8 +33,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $m8_offset
+add_pdn_stripe -grid core -layer M8 -width 0.5 -spacing 4.5 -pitch 10.0 -offset [expr {fmod($m8_offset + 7.5, 10.0)}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width 0.5 -spacing 4.5 -pitch 10.0 -offset [expr {fmod($m9_offset + 7.5, 10.0)}]
 
 # vias
 # V6 and V8 arrays are spread to the pitch that the DRC deck wants, wider than the LEF's spacing
