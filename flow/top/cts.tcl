@@ -121,9 +121,10 @@ proc iterm_name {iterm} {
 # clock pins. A leaf net whose worst slew at a register or clock gate is over the limit at SS is
 # split: those sinks are cut into groups by location, each driven by a clock buffer at its centre.
 # The leaves are aimed at the registers' mean arrival afterwards, which takes up the added stage.
-# The limit at SS stands for about 55 ps at TT. Buffer inputs are no clock pins of the check, so a
-# net that drives only buffers is left as it is.
-set clock_slew_limit 75.0
+# Buffer inputs are no clock pins of the check, so a net that drives only buffers is left as it is.
+# With 75 ps here and three rounds, 8 leaf nets were still over at the end and 35 clock pins
+# read over 60 ps at TT after routing (r23), so the limit leaves room for the routed wires.
+set clock_slew_limit 65.0
 proc sink_slew {pins} {
   set worst 0.0
   foreach pin $pins {
@@ -135,7 +136,7 @@ proc sink_slew {pins} {
   return $worst
 }
 set split_count 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set split {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -218,7 +219,10 @@ proc ungated_from {net port} {
 # slice insertion delay
 # The slice's port registers face the top's registers, so a slice's clock pin is driven early by
 # their mean clock arrival inside the slice, measured on the routed slice at each corner. The
-# slice's other registers are within a few ps of that mean.
+# slice's other registers are within a few ps of that mean. The slew at the pin, which the slice
+# alone does not see, adds about 10 ps at SS (flat timing of r23: 628.8 ps against 618.3 ps
+# estimated for u_slice0), and the pin is driven that much earlier again.
+set pin_slew_delay 10.0
 set insertion {}
 foreach corner $corners {
   set file [open $::env(SLICE_VIEWS)/txs_slice_port_clocks_$corner.txt]
@@ -227,7 +231,7 @@ foreach corner $corners {
   if {![regexp {port_registers \d+ min_ps [-0-9.]+ mean_ps ([-0-9.]+)} $text -> value]} {
     fail "no port-register arrival for $corner in the slice's port clocks"
   }
-  dict set insertion $corner $value
+  dict set insertion $corner [expr {$value + $pin_slew_delay}]
 }
 
 # branches

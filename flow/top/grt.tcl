@@ -95,8 +95,32 @@ report_corners $reports/grt_before_repair.rpt $corners
 # only the last few paths.
 repair_design
 repair_timing -setup -repair_tns 100
+
+# slice boundaries
+# The slice's Liberty view reads hold across its boundary better than flat timing of the same
+# databases: 14 ps at FF on the writer's ingress data, and 26 ps on a payload output at SS (r23).
+# Hold repair takes that as uncertainty at the slice clock pins and at the registers that capture
+# slice outputs. Extracted hold after detailed routing also read 30 ps worse at FF than here
+# (r23: +3.8 ps here, -26.1 ps routed), hence the wider margin. Sign-off's own SDC keeps its 10 ps.
+set capture_pins {}
+foreach pin [get_pins -quiet u_slice*/*] {
+  if {[get_property $pin direction] ne "output"} continue
+  foreach cell [get_fanout -from $pin -endpoints_only -only_cells -flat] {
+    if {[string match u_slice* [get_full_name $cell]]} continue
+    foreach clock_pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $clock_pin name] in {CLK clk}} {
+        dict set capture_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+}
+puts "[dict size $capture_pins] registers capture slice outputs"
+set_clock_uncertainty -hold 25 [get_pins u_slice*/core_clk]
+set_clock_uncertainty -hold 35 [dict values $capture_pins]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+repair_timing -hold -hold_margin 15 -max_buffer_percent 60
+unset_clock_uncertainty -hold [get_pins u_slice*/core_clk]
+unset_clock_uncertainty -hold [dict values $capture_pins]
 global_route -start_incremental
 detailed_placement
 utl::teeFileBegin $reports/grt_usage_repair.rpt
