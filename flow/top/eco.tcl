@@ -6,32 +6,122 @@ source $::env(FLOW_DIR)/top/timing.tcl
 set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set corners {SS FF}
+set corners {SS TT FF}
+set start [clock seconds]
 
-read_db $build/route.odb
+# rounds
+# The ECO runs in two rounds, each in a session of its own. The clock round moves clock pins and
+# splits clock leaves, and the timing round repairs on the extraction of its result, because an
+# edited net loses its parasitics in the session and the clock edits move whole branches. The
+# session that make starts runs the clock round as a child and then the timing round itself.
+if {![info exists ::env(ECO_ROUND)]} {
+  exec env ECO_ROUND=clock openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+  set eco_round timing
+} else {
+  set eco_round $::env(ECO_ROUND)
+}
+set source [dict get {clock route timing eco_clock} $eco_round]
+set target [dict get {clock eco_clock timing eco} $eco_round]
+set prefix [dict get {clock eco_clock timing eco} $eco_round]
+puts "eco: $eco_round round, $source.odb to $target.odb"
+
+# Timing is judged on the routed parasitics throughout. Extraction in this session would drop the
+# router's patch shapes from the wires in memory, and the database written here keeps its routing.
+read_db $build/$source.odb
 read_top_timing $corners
 foreach corner $corners {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/$source.spef
 }
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 free_scan_controls
 set block [ord::get_db_block]
-report_corners $reports/eco_before.rpt $corners
+report_corners $reports/${prefix}_before.rpt $corners
 
-set file [open $reports/route_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $file]]
-close $file
-puts "eco: $markers routing markers after detailed routing"
+# layers and channels, as at global route
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set slices [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "txs_slice"} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set edge [ord::microns_to_dbu 1.08]
+foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
+  set region [lmap value [list [expr {[lindex $left 2] - $edge}] [lindex $left 1] [expr {[lindex $right 0] + $edge}] [lindex $left 3]] {
+    ord::dbu_to_microns $value
+  }]
+  foreach layer {M3 M5} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
+}
 
-# threshold swaps only
-# An incremental detailed route diverged twice on the slice, so this stage changes no wire. Every
-# flavour of a cell shares its layout, and a cell on a failing path takes a faster or slower one.
+# routing state after detailed routing
+proc drc_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+set route_markers [drc_markers $reports/[dict get {clock route timing eco_clock} $eco_round]_drc.rpt]
+
+proc unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set route_open [unwired_nets]
+puts "eco: $route_markers routing markers and [llength $route_open] nets without wires after detailed routing"
+
+# connections and cells before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 proc flavour {master vt} {
   regsub {_ASAP7_75t_(SL|L|R)$} $master _ASAP7_75t_$vt
 }
 
-# standard cells that drive the data part of a path, as pairs of timing and database instances
+proc layout_of {inst} {
+  list [$inst getLocation] [$inst getOrient] [flavour [[$inst getMaster] getName] R]
+}
+
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+set cells_before {}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [layout_of $inst]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+set swaps 0
+set restored 0
+set skipped_stages 0
+set clock_buffers 0
+set delayed 0
+set delay_count 0
+if {$eco_round eq "clock"} {
+
+# threshold swaps
+# Every flavour of a cell shares its layout, so a swap keeps the wires. A cell on a failing path
+# takes a faster or slower flavour.
 proc data_cells {end} {
   set cells {}
   foreach pin [[$end path] pins] {
@@ -45,7 +135,6 @@ proc data_cells {end} {
   return $cells
 }
 
-# worst slack at a cell's outputs, in ps
 proc output_slack {cell side} {
   set worst 1e9
   foreach pin [get_pins -quiet -of_objects $cell] {
@@ -58,10 +147,9 @@ proc output_slack {cell side} {
   return $worst
 }
 
-set swaps {}
 proc swap {inst master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
-  lappend ::swaps [$inst getName] $master
+  incr ::swaps
 }
 
 # Each round judges the cells of every failing path on the timing before the round, then swaps
@@ -124,9 +212,691 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "eco: hold round $round, [llength $chosen] cells to RVT"
   if {![llength $chosen]} break
 }
+puts "eco: $swaps threshold swaps"
 
-# slew: the driver of each net over the limit takes SLVT
-# The top's instance names hold brackets, so nets are found through the timing graph.
+global_route -start_incremental
+
+# slice clock pins
+# The top's tree aims each slice clock pin at the mean of the top's registers less the slice's own
+# latency to its port registers, which the slice alone gives with an ideal clock at its pin. On
+# r23 the slices' port registers came out 17 to 66 ps late against the top registers that face
+# them, 10 ps of it from the slew at the pin, which the slice alone does not see. Each slice's
+# branch skips the stages that make up its lateness: the first repeater kept takes its clock from
+# the net ahead of them, where the stages skipped lie within 10 um of it, so no wire grows long.
+# Only stages that drive nothing but the branch are skipped. In r24 the point skipped to also fed
+# three other slices and the top's register tree, which all moved with it.
+proc clock_time {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+# the buffer that drives a pin alone, so that moving it moves no other clock pin
+proc clock_buffer {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  return [expr {[string match BUF* [get_property $cell ref_name]] ? $cell : ""}]
+}
+
+proc pin_distance {first second} {
+  set a [[sta::sta_to_db_pin $first] getBBox]
+  set b [[sta::sta_to_db_pin $second] getBBox]
+  ord::dbu_to_microns [expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}]
+}
+
+set file [open $::env(SLICE_VIEWS)/txs_slice_port_clocks_SS.txt]
+regexp {port_registers \d+ min_ps \S+ mean_ps (\S+)} [read $file] -> slice_port_latency
+close $file
+set slice_penalty 10.0
+hold_scan_controls
+lassign [::clock_arrival::measure core_clk] name register_times means
+foreach slice [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]] {
+  set clock_pin [get_pins $slice/core_clk]
+  set facing {}
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -to [get_pins $slice/*] -group_path_count 5000 \
+      -endpoint_path_count 1] {
+    lappend cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+  }
+  foreach pin [get_pins $slice/*] {
+    if {[get_property $pin direction] ne "output"} continue
+    lappend cells {*}[get_fanout -from $pin -endpoints_only -only_cells -flat]
+  }
+  foreach cell $cells {
+    if {![llength $cell] || [string match u_slice* [get_full_name $cell]]} continue
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $pin name] eq "CLK" && [dict exists $register_times $pin]} {
+        dict set facing [get_full_name $pin] [sta::time_sta_ui [dict get $register_times $pin SS]]
+      }
+    }
+  }
+  set facing_mean [expr {[tcl::mathop::+ {*}[dict values $facing]] / [dict size $facing]}]
+  set pin_time [clock_time $clock_pin SS]
+  set estimate [expr {$pin_time + $slice_port_latency + $slice_penalty}]
+  set excess [expr {$estimate - $facing_mean}]
+  puts [format "eco: %s clock pin %.1f ps, port registers %.1f ps estimated, %d facing registers %.1f ps, %.1f ps late" \
+    $slice $pin_time $estimate [dict size $facing] $facing_mean $excess]
+
+  # buffers from the slice pin back towards the root, each with the input pin that it drives
+  set chain {}
+  set load $clock_pin
+  while {[set cell [clock_buffer $load]] ne ""} {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    lappend chain [list $cell $input $load]
+    puts [format "eco:   %s at %.1f ps, %.1f um from its load" [get_full_name $cell] [clock_time $input SS] \
+      [pin_distance $input $load]]
+    set load $input
+  }
+
+  # the longest run of stages, short of the last repeater, that fits the lateness
+  set best ""
+  set best_gain 0.0
+  for {set first 1} {$first < [llength $chain]} {incr first} {
+    set kept_input [lindex $chain [expr {$first - 1}] 1]
+    for {set last $first} {$last < [llength $chain]} {incr last} {
+      lassign [lindex $chain $last] cell input
+      if {[pin_distance $input $kept_input] > 10.0} break
+      set gain [expr {[clock_time $kept_input SS] - [clock_time $input SS]}]
+      if {$gain > $excess + 5.0} break
+      if {$gain > $best_gain} {
+        set best [list $first $last]
+        set best_gain $gain
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts "eco: $slice branch unchanged"
+    continue
+  }
+  lassign $best first last
+  set kept [sta::sta_to_db_pin [lindex $chain [expr {$first - 1}] 1]]
+  set source [[sta::sta_to_db_pin [lindex $chain $last 1]] getNet]
+  set skipped [lmap stage [lrange $chain $first $last] {sta::sta_to_db_inst [lindex $stage 0]}]
+  $kept disconnect
+  $kept connect $source
+  incr skipped_stages [llength $skipped]
+  puts [format "eco: %s branch skips %s, %.1f ps" $slice [join [lmap inst $skipped {$inst getName}] {, }] $best_gain]
+  foreach inst $skipped {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] + [llength [$output getBTerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+free_scan_controls
+
+# clock leaves
+# Sign-off holds every register clock pin to 60 ps of slew at TT, and the slowest leaves reach
+# 81 ps at the far end of long leaf wires (r23), about 4% under their SS figure. The registers of
+# a leaf net over 57 ps at the worst corner get a clock buffer of their own at their centre.
+# Clock gates keep their leaf, since a buffer ahead of a gate delays its whole branch (in r24,
+# the payload chain's first stage).
+set far_loads {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= 57.0} continue
+  set net [get_nets -of_objects $pin]
+  dict lappend far_loads [get_full_name $net] $pin
+}
+dict for {name pins} $far_loads {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+  incr clock_buffers
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
+    -buffer_name eco_clkleaf -net_name eco_clkleaf
+  puts "eco: clock leaf $name, [llength $pins] registers re-driven from $location"
+}
+
+# electrical repair with new cells
+# Nets that repair creates have no parasitics in this session, so their wires are missing from its
+# timing until the extraction at the end of the round. Cells that it sizes take their own size
+# again, because the incremental global route gives no guides to the nets of a sized cell, and
+# detailed routing left 55 such nets open. Its new buffers stay.
+repair_design -slew_margin 10
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] eq [layout_of $inst]} continue
+  $inst swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
+  incr restored
+}
+puts "eco: $restored cells sized by repair take their own size again"
+
+} else {
+global_route -start_incremental
+
+# port registers
+# Registers on port paths must lie within 5% of the period of their clock's mean at every
+# corner. The earliest of them get a clock buffer in front of them, which moves them about 15 ps
+# towards the mean.
+hold_scan_controls
+set port_cells [dict create]
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
+                [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+foreach clock {core_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock $clock] period]]}]
+  set early {}
+  dict for {pin latencies} $pins {
+    if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+    dict for {corner latency} $latencies {
+      set offset [expr {[sta::time_sta_ui $latency] - [sta::time_sta_ui [dict get $means $corner]]}]
+      if {$offset < 8.0 - $limit} {
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        break
+      }
+    }
+  }
+  dict for {name group} $early {
+    incr delayed [llength $group]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $group -buffer_name eco_portclk -net_name eco_portclk
+    puts "eco: [llength $group] early port registers on $name delayed"
+  }
+}
+free_scan_controls
+
+# slice boundaries
+# The slice's Liberty view reads hold across its boundary better than flat timing of the same
+# databases: 14 ps at FF on the writer's ingress data (r23), and 26 to 30 ps on the slice's
+# outputs (a payload data path at SS, and the hand-off's Liberty check). Hold repair here takes
+# that as uncertainty at the slice clock pins and at the registers that capture slice outputs.
+# Sign-off's own SDC keeps its 10 ps.
+set capture_pins {}
+foreach pin [get_pins -quiet u_slice*/*] {
+  if {[get_property $pin direction] ne "output"} continue
+  foreach cell [get_fanout -from $pin -endpoints_only -only_cells -flat] {
+    if {[string match u_slice* [get_full_name $cell]]} continue
+    foreach clock_pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $clock_pin name] in {CLK clk}} {
+        dict set capture_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold 25 [get_pins u_slice*/core_clk]
+set_clock_uncertainty -hold 35 [dict values $capture_pins]
+puts "eco: [dict size $capture_pins] registers capture slice outputs"
+
+# hold and setup repair
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -match_cell_footprint
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 5
+
+# Repair can leave a few hold endpoints. Each gets a delay cell of its own in front of its pin,
+# sized by the miss from the cells' FF delay (ps), while the SS setup slack there keeps 20 ps
+# over twice that delay.
+proc hold_misses {} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$end pin]
+    if {[llength [get_cells -quiet -of_objects $pin]]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+set delay_cells {HB1xp67_ASAP7_75t_R 15 HB2xp67_ASAP7_75t_R 22 HB3xp67_ASAP7_75t_R 30 HB4xp67_ASAP7_75t_R 38}
+for {set round 1} {$round <= 4} {incr round} {
+  set inserted 0
+  foreach name [hold_misses] {
+    set pin [get_pins $name]
+    set miss [expr {5.0 - [get_property $pin slack_min]}]
+    set cell HB4xp67_ASAP7_75t_R
+    set delay 38
+    foreach {candidate candidate_delay} $delay_cells {
+      if {$candidate_delay >= $miss} {
+        set cell $candidate
+        set delay $candidate_delay
+        break
+      }
+    }
+    if {[get_property $pin slack_max] < 20.0 + 2 * $delay} {
+      puts "eco: $name misses hold by [format %.1f $miss] ps with too little setup slack for $cell"
+      continue
+    }
+    incr delay_count
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    incr inserted
+  }
+  puts "eco: delay cell round $round, $inserted inserted"
+  if {!$inserted} break
+}
+unset_clock_uncertainty -hold [get_pins u_slice*/core_clk]
+unset_clock_uncertainty -hold [dict values $capture_pins]
+}
+report_corners $reports/${prefix}_edited.rpt $corners
+hold_scan_controls
+report_port_skew $reports/${prefix}_port_skew_edited.rpt core_clk 0.05
+free_scan_controls
+
+if {[info exists ::env(ECO_EDITS_ONLY)]} {
+  puts "eco: edits only, [expr {[clock seconds] - $start}] s"
+  exit
+}
+
+# placement of the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] eq [layout_of $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# changed cells and nets
+set added 0
+set resized 0
+set moved_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    lappend moved_cells $inst
+  } elseif {[dict get $cells_before $name] ne [layout_of $inst]} {
+    incr resized
+    lappend moved_cells $inst
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+set touched {}
+foreach inst $moved_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+puts "eco: $added cells added, $resized resized, $removed removed, [dict size $touched] nets to route again"
+
+# incremental routing
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/${prefix}_congestion.rpt
+
+# Repair can leave a net with its old pins but without its wire (seen after the incremental
+# global route), so every net without a wire joins the detailed route.
+foreach name [unwired_nets] {
+  dict set touched $name [$block findNet $name]
+}
+
+# Some of those nets come out of the incremental global route without guides, and detailed routing
+# leaves such a net open (55 nets in a first timing round, then 38 changed nets and 21 that had
+# lost their wires). Each gets guides from M1 to M5 over its pins' box, widened by 2 um.
+proc unguided {names} {
+  lmap name $names {
+    set net [[ord::get_db_block] findNet $name]
+    expr {$net eq "NULL" || [llength [$net getGuides]] ? [continue] : $name}
+  }
+}
+set missing [unguided [dict keys $touched]]
+puts "eco: [llength $missing] nets to route without guides after the incremental global route"
+set margin [ord::microns_to_dbu 2.0]
+foreach name $missing {
+  set net [$block findNet $name]
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set area [odb::Rect]
+  $area init [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbGuide_create $net $layer $layer $area 0
+  }
+  puts [format "eco:   %s, %d pins over %.1f x %.1f um" $name [llength $boxes] \
+    [ord::dbu_to_microns [expr {$x2 - $x1}]] [ord::dbu_to_microns [expr {$y2 - $y1}]]]
+}
+
+# nets that the router stopped on, named in its error line by net or by instance pin
+proc stopping_nets {text} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![regexp -line {^\[ERROR DRT-1231\].*$} $text line]} {
+    return $nets
+  }
+  foreach word [regexp -all -inline {[^\s()]+} $line] {
+    set word [string trimright $word .,:]
+    set net [$block findNet $word]
+    if {$net ne "NULL"} {
+      lappend nets $net
+      continue
+    }
+    set inst [$block findInst [file dirname $word]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return [lmap net $nets {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
+}
+
+# detailed route of the changed nets
+# On a database that holds wires the router rips up and routes every signal net again, as slowly
+# as the first route. Every other signal net is therefore held as a special net, with its shapes
+# copied into special wiring, which the router keeps as fixed. The router ignores a special net's
+# ordinary wires, and in r24 it routed the changed nets through them (441 shorts at sign-off).
+# The path iterator leaves out the router's patches, so they are read from the wire's own code.
+# Held nets lose their guides, on which the router stops (DRT-0218), and the stored access points
+# go, on which it crashes. Each held net keeps a spare copy of its wire, attached again after the
+# route in place of the special wiring.
+proc hold_net {net} {
+  set block [ord::get_db_block]
+  set wire [$net getWire]
+  $net setSpecial
+  $net clearGuides
+  if {$wire eq "NULL"} {
+    return NULL
+  }
+  set spare [odb::dbWire_create $block]
+  $spare append $wire
+  set special [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+  # A patch is coded as a rectangle around the last point, whose four offsets follow its opcode
+  # (14) in the wire's data. The decoder gives its layer and point.
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {0 0}
+  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$code == $::odb::dbWireDecoder_RECT} {
+      lappend patches [list [$decoder getLayer] {*}$point]
+    }
+  }
+  if {[llength $patches]} {
+    set offsets {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      if {([$wire getOpcode $index] & 31) == 14} {
+        lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+      }
+    }
+    if {[llength $offsets] != [llength $patches]} {
+      fail "net [$net getName]: [llength $patches] patches decoded, [llength $offsets] in its data"
+    }
+    foreach patch $patches offset $offsets {
+      lassign $patch layer x y
+      lassign $offset x1 y1 x2 y2
+      odb::dbSBox_create $special $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+      incr ::held_patches
+    }
+  }
+  odb::dbWire_destroy $wire
+  return $spare
+}
+
+proc release_net {net spare} {
+  $net destroySWires
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$spare ne "NULL"} {
+    $spare attach $net
+  }
+}
+
+# Wires held over a changed cell can leave its pins without access, and the router then keeps its
+# violations against them through every iteration (22 markers on a first trial of the clock
+# round). Every net with a wire or via on M1 to M3 over a changed cell, 0.5 um around it, is
+# therefore routed again too, if it has guides.
+set bin [ord::microns_to_dbu 5.0]
+set halo [ord::microns_to_dbu 0.5]
+set cell_bins {}
+foreach inst $moved_cells {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lassign $area x1 y1 x2 y2
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      dict lappend cell_bins $bx,$by $area
+    }
+  }
+}
+
+proc over_changed_cell {net} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > 3} continue
+      set box [$shape getBox]
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+        for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+          if {![dict exists $::cell_bins $bx,$by]} continue
+          foreach area [dict get $::cell_bins $bx,$by] {
+            lassign $area cx1 cy1 cx2 cy2
+            if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set neighbours 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL" || ![llength [$net getGuides]] || ![over_changed_cell $net]} continue
+  odb::dbWire_destroy [$net getWire]
+  dict set touched [$net getName] $net
+  incr neighbours
+}
+puts "eco: $neighbours nets over changed cells routed again"
+
+write_guides $build/logs/$prefix.guide
+set held {}
+set held_patches 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  dict set held [$net getName] [list $net [hold_net $net]]
+}
+puts "eco: [dict size $held] nets held as special wiring, $held_patches patches among them"
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+
+# The router can stop with DRT-1231, a pin without an access point, or keep markers against held
+# wiring that it cannot move. The held nets that it names lose their wires and join the route,
+# with their guides read again, and the route runs again. Twelve iterations bound each attempt,
+# since the whole top converged in seven (r23).
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  return [dict values $nets]
+}
+
+set rerouted {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/${prefix}_drc.rpt -output_maze $build/logs/${prefix}_maze.log \
+    -droute_end_iter 12 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    set cause DRT-1231
+    set nets [stopping_nets $text]
+  } elseif {[drc_markers $reports/${prefix}_drc.rpt] > $route_markers} {
+    set cause markers
+    set nets [lmap net [marker_nets $reports/${prefix}_drc.rpt] {
+      expr {[dict exists $held [$net getName]] ? $net : [continue]}
+    }]
+  } else {
+    break
+  }
+  if {$attempt >= 4 || ![llength $nets]} {
+    if {$failed} {
+      fail "detailed route: $message"
+    }
+    break
+  }
+  foreach net $nets {
+    set name [$net getName]
+    if {[dict exists $held $name]} {
+      set spare [lindex [dict get $held $name] 1]
+      if {$spare ne "NULL"} {
+        odb::dbWire_destroy $spare
+      }
+      dict unset held $name
+      release_net $net NULL
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  read_guides $build/logs/$prefix.guide
+  dict for {name entry} $held {
+    [lindex $entry 0] clearGuides
+  }
+  puts "eco: $cause on [llength $nets] held nets, [llength [lsort -unique $rerouted]] in all, routed again"
+}
+dict for {name entry} $held {
+  release_net {*}$entry
+}
+
+# routing checks
+set markers [drc_markers $reports/${prefix}_drc.rpt]
+set open [unwired_nets]
+
+# checks and reports
+hold_scan_controls
+check_supplies
+check_slvt 35
+utl::teeFileBegin $reports/${prefix}_changes.rpt
+puts "round $eco_round"
+puts "threshold_swaps $swaps"
+puts "clock_stages_skipped $skipped_stages"
+puts "clock_leaf_buffers $clock_buffers"
+puts "port_registers_delayed $delayed"
+puts "cells_added $added"
+puts "delay_cells_added $delay_count"
+puts "cells_resized $resized"
+puts "cells_removed $removed"
+puts "nets_rerouted [dict size $touched]"
+puts "nets_rerouted_over_changed_cells $neighbours"
+puts "nets_rerouted_for_access_or_markers [llength [lsort -unique $rerouted]]"
+puts "nets_held [dict size $held]"
+puts "routing_markers_before $route_markers"
+puts "routing_markers $markers"
+puts "open_nets_before [llength $route_open]"
+puts "open_nets [llength $open]"
+foreach name [lrange $open 0 9] {
+  puts "open_net $name"
+}
+puts "runtime_s [expr {[clock seconds] - $start}]"
+utl::teeFileEnd
+if {[llength $open] > [llength $route_open] || $markers > $route_markers} {
+  fail "[llength $open] open nets and $markers routing markers after the ECO,\
+    against [llength $route_open] and $route_markers before"
+}
+report_utilization $reports/${prefix}_utilization.rpt
+write_db $build/$target.odb
+
+# timing on the new routing, after the database is written because extraction drops the
+# router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$target.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/$target.spef
+}
+report_corners $reports/${prefix}_timing.rpt $corners
+report_endpoints $reports/${prefix}_paths.rpt SS max 20
+report_endpoints $reports/${prefix}_hold_paths.rpt FF min 20
+report_port_skew $reports/${prefix}_port_skew.rpt core_clk 0.05
+
+# slew: the driver of each net still over the limit takes SLVT
+# The flavours share one layout, so the routed wires and the extraction stay as they are.
+# Extraction drops the router's patches from the wires in memory, so the swaps are made again on
+# the database just written. The top's instance names hold brackets, so nets are found through
+# the timing graph.
+set slew_swaps {}
 foreach name [slew_violators] {
   set pin [get_pins -quiet $name]
   if {[llength $pin]} {
@@ -141,19 +911,18 @@ foreach name [slew_violators] {
     set master [[$inst getMaster] getName]
     set faster [flavour $master SL]
     if {$faster ne $master && [[ord::get_db] findMaster $faster] ne "NULL"} {
-      swap $inst $faster
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      lappend slew_swaps [$inst getName] $faster
     }
   }
 }
-puts "eco: [expr {[llength $swaps] / 2}] swaps, [llength [slew_violators]] slew violations left"
-
-# checks and reports
-hold_scan_controls
-check_supplies
-check_slvt 35
-report_corners $reports/eco_timing.rpt $corners
-report_endpoints $reports/eco_paths.rpt SS max 20
-report_endpoints $reports/eco_hold_paths.rpt FF min 20
-report_utilization $reports/eco_utilization.rpt
-
-eco_write_swapped $build/route.odb $swaps $build/eco.odb
+set slew_left [llength [slew_violators]]
+puts "eco: [expr {[llength $slew_swaps] / 2}] slew drivers to SLVT, $slew_left slew violations left"
+set file [open $reports/${prefix}_changes.rpt a]
+puts $file "slew_drivers_swapped [expr {[llength $slew_swaps] / 2}]"
+puts $file "slew_violations_left $slew_left"
+close $file
+if {[llength $slew_swaps]} {
+  eco_write_swapped $build/$target.odb $slew_swaps $build/$target.odb
+  report_corners $reports/${prefix}_timing_swapped.rpt $corners
+}
