@@ -256,3 +256,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0 in the router's report; sign-off's routing and drc checks fail and lvs finds 441 shorts
      - 47,617 cells, 96,649 um2; clocks met (port skew, clock slew at TT), 1 slew pin, IR VDD 2.04%
      - r24_top_eco_rounds.rst
+   * - r25
+     - top
+     - detailed routing, iteration 4 (19 violations), then lost with its machine
+     - +1.2 ps at global route
+     - 0
+     - +13.3 ps at SS, +7.8 ps at FF at global route
+     - 0
+     - not finished
+     - 120 clock slew buffers, 6,701 + 1,501 hold buffers; port skew 50.8 ps at global route; grid with 2.0 um M8 and M9 straps
+     - r25_top_rebuild_grid_tree.rst

@@ -4,7 +4,7 @@ Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster i
 
 ![txs_top routed (r23): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_final.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r11's database, run again at commit f6d8188). The top's latest whole sign-off run is r23's, SIGNOFF OPEN with 25 checks passed and four open on the pending list: slack (setup -1.4 ps at SS on 2 endpoints, hold -8.9 ps at FF on 5), clocks (port skew 58.1 ps against 55.55 ps, clock slew at TT 81.1 ps against 60 ps on 35 pins), electrical (25 pins over the 320 ps slew limit) and ir (VDD 2.04% against the top's 1.8% at the descriptor SRAM). r16, the run before, failed six checks by far more (setup -88.3 ps, hold -55.3 ps). r24, an ECO with new cells on r23's routing, met the clock items and setup and left one slew pin, but it is not adopted: its changed nets were routed through wires that the router had been told to keep and did not see, and sign-off's lvs found 441 shorts, so r23 remains the best routed top and the flow's ECO stage stays r23's. Since r16 the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, the clock tree stage has been reworked, and the channels between slices are closed to the global router rather than obstructed, which let detailed routing converge. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r11's database, run again at commit f6d8188). The top's latest whole sign-off run is r23's, SIGNOFF OPEN with 25 checks passed and four open on the pending list: slack (setup -1.4 ps at SS on 2 endpoints, hold -8.9 ps at FF on 5), clocks (port skew 58.1 ps against 55.55 ps, clock slew at TT 81.1 ps against 60 ps on 35 pins), electrical (25 pins over the 320 ps slew limit) and ir (VDD 2.04% against the top's 1.8% at the descriptor SRAM). r16, the run before, failed six checks by far more (setup -88.3 ps, hold -55.3 ps). r24, an ECO with new cells on r23's routing, met the clock items and setup and left one slew pin, but it is not adopted: its changed nets were routed through wires that the router had been told to keep and did not see, and sign-off's lvs found 441 shorts, so r23 remains the best routed top. The flow's ECO stage now holds unchanged nets as special wiring, which the router takes as fixed, and has not yet completed on a routed top. r25, the first build with the wider M8 and M9 straps and the reworked tree margins, reached detailed routing and was lost with the machine that ran it (figures at global routing only). Since r16 the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, the clock tree stage has been reworked, and the channels between slices are closed to the global router rather than obstructed, which let detailed routing converge. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
 
 ## Targets
 
@@ -38,8 +38,8 @@ Open items:
 | Top timing | r23: setup -1.4 ps at SS on 2 endpoints from func_live_q, whose north loads cross the slice row; hold -8.9 ps at FF on 5 endpoints, the worst at the control queue SRAM, whose clock branch the tree leaves 70 ps late, so its write data needs slower paths than the estimate at global routing showed |
 | Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss |
 | Top clocks | r23: port skew 58.1 ps at SS against 55.55 ps on 23 of 871 port registers (the distributor's entry registers, early), and clock slew at TT over 60 ps on 35 of 9,819 clock pins (worst 81.1 ps); the register latency spreads 504.8 to 627.0 ps at SS on the final database, against 457.6 to 629.1 ps in r16; r16 had 57 registers and 308 pins over |
-| Top IR | r23: VDD 2.04% against 1.8% at the descriptor SRAM, which stands under a VSS bump with the nearest VDD bumps 50 um to either side; VSS 1.50% passes; r16 read 2.24% and 1.81%. On copies of r23 with 2.0 um M8 and M9 straps (the widest the kit allows) and a 0.5 um second strap of each rail, signoff's ir read VDD 1.47% and VSS 1.31% (r24 record); that grid needs a rebuild from the grid stage |
-| Top ECO | the ECO stage only swaps threshold flavours, which left 25 pins over the slew limit (worst 401.4 ps) in r23. r24 tried an ECO with new cells in two rounds (clock edits, then timing repair on the clock round's extraction) with every unchanged net held as a special net: it met port skew, clock slew and setup and left one slew pin, but held nets keep ordinary wires, which the router does not take as fixed, so the changed nets shorted 441 nets (lvs), and slew repair in the same session as hold repair left 9 scan-in hold misses (-39.9 ps at SS). The two-round script is at commit e958e02 |
+| Top IR | r23: VDD 2.04% against 1.8% at the descriptor SRAM, which stands under a VSS bump with the nearest VDD bumps 50 um to either side; VSS 1.50% passes; r16 read 2.24% and 1.81%. On copies of r23 with 2.0 um M8 and M9 straps (the widest the kit allows) and a 0.5 um second strap of each rail, signoff's ir read VDD 1.47% and VSS 1.31% (r24 record); the flow now builds that grid (commit b1b983c), and no routed top with it has been extracted yet (r25 was lost in detailed routing) |
+| Top ECO | r23's ECO stage only swapped threshold flavours, which left 25 pins over the slew limit (worst 401.4 ps). r24 tried an ECO with new cells in two rounds (clock edits, then timing repair on the clock round's extraction): it met port skew, clock slew and setup and left one slew pin, but its held nets kept ordinary wires, which the router does not take as fixed, so the changed nets shorted 441 nets (lvs). The flow's ECO stage is now that two-round script with unchanged nets held as special wiring built from their routed shapes, nets over changed cells released with their guides, and up to four bounded detailed-route attempts (commit a4d87dd). On r23's routing its clock round without the release stayed at 22 to 32 routing markers and was stopped; the stage has not completed on a routed top |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
 | Flat and cross-boundary checks | make phys on r23: flat timing reads hold -13.6 ps at FF in every mode on 655 endpoints, nearly all across the slice boundary into u_slice0's writer data registers, which sign-off times through the slice's Liberty view and does not see; setup -33.1 ps at SS in func on 5 endpoints and -1.4 ps in mbist, the worst of them input paths whose budget the flat netlist counts from a later reference register than sign-off does, since its mean clock arrival takes in the slices' registers; at each slice boundary the port registers of both sides lie 60.0 to 94.8 ps from their mean against 55.6 ps, because the slice clock pins arrive 30 to 66 ps late on the extracted design; IR per slice instance, utilization, channels and SLVT share pass |
