@@ -78,4 +78,4 @@ The slice was then rebuilt from its RTL by make on a new machine at 8 threads (m
   corner SS port_registers 2502 min_ps 241.2 mean_ps 268.1 max_ps 310.7 registers 5407 mean_ps 277.6
   corner FF port_registers 2502 min_ps 156.8 mean_ps 173.9 max_ps 192.0 registers 5407 mean_ps 176.1
 
-The slice's sign-off was not run again on it. The top's rebuild on this slice was started and stopped at its grid stage.
+The slice's sign-off was not run again on it. The top's rebuild on this slice was started and had finished its tree stage, unread, when the work had to land.
