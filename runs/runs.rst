@@ -266,3 +266,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - not finished
      - 120 clock slew buffers, 6,701 + 1,501 hold buffers; port skew 50.8 ps at global route; grid with 2.0 um M8 and M9 straps
      - r25_top_rebuild_grid_tree.rst
+   * - r26
+     - slice, top
+     - slice: final, SIGNOFF PASS; top: detailed routing (0 violations), final stage and sign-off without the ECO stage
+     - top -64.0 ps (+1.2 ps at global route); slice +13.1 ps
+     - top -125.2 ps
+     - top met at SS, TT and FF at sign-off; slice +1.4 ps at FF
+     - 0
+     - 0
+     - top 96,719 um2 with slices (71.5%); IR VDD 1.27%, VSS 1.17%
+     - r26_top_clean_rebuild_routed.rst

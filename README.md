@@ -2,9 +2,9 @@
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster interconnect adapter. It holds 96 connection streams in four slices of 24. Each stream has link credits for its virtual channel, a bandwidth reservation over rounds of 2,048 frame slots, pacing, and a priority that grows while it waits. Every six cycles of core_clk the block picks one eligible stream, or a queued host control flit, and sends a six-beat frame of 256-bit beats to the link layer, which is 153.6 Gb/s of payload at 900 MHz. It is hardened in ASAP7 as a slice partition, txs_slice, placed four times, and a top, txs_top, which holds the global pick, the framer, the control queue, the descriptor memory, the AHB-Lite registers, memory BIST and the TAP.
 
-![txs_top routed (r23): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_final.png)
+![txs_top routed (r26): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r26_routed.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r11's database, run again at commit f6d8188). The top's latest whole sign-off run is r23's, SIGNOFF OPEN with 25 checks passed and four open on the pending list: slack (setup -1.4 ps at SS on 2 endpoints, hold -8.9 ps at FF on 5), clocks (port skew 58.1 ps against 55.55 ps, clock slew at TT 81.1 ps against 60 ps on 35 pins), electrical (25 pins over the 320 ps slew limit) and ir (VDD 2.04% against the top's 1.8% at the descriptor SRAM). r16, the run before, failed six checks by far more (setup -88.3 ps, hold -55.3 ps). r24, an ECO with new cells on r23's routing, met the clock items and setup and left one slew pin, but it is not adopted: its changed nets were routed through wires that the router had been told to keep and did not see, and sign-off's lvs found 441 shorts, so r23 remains the best routed top. The flow's ECO stage now holds unchanged nets as special wiring, which the router takes as fixed, and has not yet completed on a routed top. r25, the first build with the wider M8 and M9 straps and the reworked tree margins, reached detailed routing and was lost with the machine that ran it (figures at global routing only). Since r16 the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, the clock tree stage has been reworked, and the channels between slices are closed to the global router rather than obstructed, which let detailed routing converge. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r11's database, run again at commit f6d8188). The top's latest whole sign-off run is r23's, SIGNOFF OPEN with 25 checks passed and four open on the pending list: slack (setup -1.4 ps at SS on 2 endpoints, hold -8.9 ps at FF on 5), clocks (port skew 58.1 ps against 55.55 ps, clock slew at TT 81.1 ps against 60 ps on 35 pins), electrical (25 pins over the 320 ps slew limit) and ir (VDD 2.04% against the top's 1.8% at the descriptor SRAM). r16, the run before, failed six checks by far more (setup -88.3 ps, hold -55.3 ps). r24, an ECO with new cells on r23's routing, met the clock items and setup and left one slew pin, but it is not adopted: its changed nets were routed through wires that the router had been told to keep and did not see, and sign-off's lvs found 441 shorts, so r23 remains the best routed top. The flow's ECO stage now holds unchanged nets as special wiring, which the router takes as fixed, and has not yet completed on a routed top. r25, the first build with the wider M8 and M9 straps and the reworked tree margins, reached detailed routing and was lost with the machine that ran it (figures at global routing only). r26 rebuilt both levels from an empty build folder with the same flow: the slice again gives SIGNOFF PASS (29 checks), and the top routed to 0 violations. Its routed database, put through the final stage without the ECO stage, meets hold at every corner and the top's IR share (VDD 1.27%, VSS 1.17%) at sign-off, and misses setup by 64.0 ps at SS on 6 endpoints, the slew limit on 111 pins, the TT clock slew limit on 15 clock pins and port skew on one register by 0.15 ps. The ECO stage, which addresses those, had not completed its routing on r26 when this state was recorded. Since r16 the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, the clock tree stage has been reworked, and the channels between slices are closed to the global router rather than obstructed, which let detailed routing converge. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
 
 ## Targets
 
@@ -12,9 +12,9 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top -1.4 ps at sign-off (r23, 2 endpoints, TNS -2.0 ps, func_live_q to the distributor's first copy); r16 read -88.3 ps | r11, r23 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top -64.0 ps at sign-off on r26's routed database without the ECO stage (6 endpoints, the control queue copy's clock-gate enable and the control queue SRAM's write data); -1.4 ps at sign-off after r23's ECO (r23, 2 endpoints, TNS -2.0 ps, func_live_q to the distributor's first copy); r16 read -88.3 ps | r11, r23 |
 | fab_clk | 2.0 ns | met at sign-off on the routed top | r16 |
-| Hold at FF | no violation | slice +1.4 ps, extracted; top -8.9 ps at sign-off (r23, 5 endpoints, -16.1 ps in all, the control queue SRAM's write data and three inputs of u_slice0), +3.2 ps at TT, +4.2 ps at SS; r16 read -55.3 ps | r11, r23 |
+| Hold at FF | no violation | slice +1.4 ps, extracted; top met at SS, TT and FF at sign-off on r26's routed database without the ECO stage; r23 read -8.9 ps at sign-off (r23, 5 endpoints, -16.1 ps in all, the control queue SRAM's write data and three inputs of u_slice0), +3.2 ps at TT, +4.2 ps at SS; r16 read -55.3 ps | r11, r23 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
 | Slice utilization | 54% on the routed slice | 53.0% on the frozen 109.728 x 193.59 um core | r11 |
@@ -23,23 +23,23 @@ Figures are from the commit and run that each row names; runs are described in r
 | Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top port skew 58.1 ps at SS at sign-off (23 of 871 port registers over, the distributor's entry registers early); the top's sdc, constrained and exceptions checks pass at sign-off | r11, r23 |
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
 | Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 46,172 routed with taps | r16, r23 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 2.333% (u_slice2 VDD) against 3%, u_slice3 beside the keep-out 1.515% VDD and 1.913% VSS; top grid alone 2.04% on VDD and 1.50% on VSS at the workload's power (sign-off) against 1.8%; estimates, since they rest on the SRAM power estimate | r11, r23 |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | top grid on r26 (sign-off, workload's power): VDD 1.27% and VSS 1.17% against 1.8%; slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 2.333% (u_slice2 VDD) against 3%, u_slice3 beside the keep-out 1.515% VDD and 1.913% VSS; r23's top grid read 2.04% on VDD and 1.50% on VSS; the per-instance figures are r23's, since make phys has not been run on r26; estimates, since they rest on the SRAM power estimate | r11, r23, r26 |
 | Scan and memory BIST in simulation | pass on the final netlists | pass on r23's final top netlist with the final slice: 34 chains (24 of 898 to 901 flops, nine of 1,068 to 1,071, one of 122) and BIST on 18 macros with a planted fault found in each | r23 |
 | No unknown control output after reset | four-state simulation | pass on the RTL, and on r23's final top netlist with the final slice | r23 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 29 checks passed under the locked limits with the die-area goal (commit f6d8188; 27 with --record at commit 471c6c1); top SIGNOFF OPEN, 25 checks passed and slack, clocks, electrical and ir open on the pending list (r23, --record) | r11, r23 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 29 checks passed under the locked limits with the die-area goal (commit f6d8188; 27 with --record at commit 471c6c1); top SIGNOFF OPEN, 25 checks passed and slack, clocks, electrical and ir open on the pending list (r23, --record); r26 without the ECO stage: 21 checks passed, slack, clocks and electrical open, ir within its limit, drc not finished | r11, r23, r26 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
 | Top sign-off | r23's whole run: SIGNOFF OPEN with 25 checks passed, structure and crossings among them; slack, clocks, electrical and ir are on the pending list |
-| Top timing | r23: setup -1.4 ps at SS on 2 endpoints from func_live_q, whose north loads cross the slice row; hold -8.9 ps at FF on 5 endpoints, the worst at the control queue SRAM, whose clock branch the tree leaves 70 ps late, so its write data needs slower paths than the estimate at global routing showed |
+| Top timing | r26 without the ECO stage: setup -64.0 ps at SS on 6 endpoints, u_distributor.count_q[0] to the control queue copy's clock-gate enable through two long wire repeaters into the west column with the gate clocked 274 ps before its launching register, and the BIST mode register into the control queue SRAM's write data; hold met at every corner. r23: setup -1.4 ps at SS on 2 endpoints from func_live_q, whose north loads cross the slice row; hold -8.9 ps at FF on 5 endpoints, the worst at the control queue SRAM, whose clock branch the tree leaves 70 ps late, so its write data needs slower paths than the estimate at global routing showed |
 | Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss |
-| Top clocks | r23: port skew 58.1 ps at SS against 55.55 ps on 23 of 871 port registers (the distributor's entry registers, early), and clock slew at TT over 60 ps on 35 of 9,819 clock pins (worst 81.1 ps); the register latency spreads 504.8 to 627.0 ps at SS on the final database, against 457.6 to 629.1 ps in r16; r16 had 57 registers and 308 pins over |
-| Top IR | r23: VDD 2.04% against 1.8% at the descriptor SRAM, which stands under a VSS bump with the nearest VDD bumps 50 um to either side; VSS 1.50% passes; r16 read 2.24% and 1.81%. On copies of r23 with 2.0 um M8 and M9 straps (the widest the kit allows) and a 0.5 um second strap of each rail, signoff's ir read VDD 1.47% and VSS 1.31% (r24 record); the flow now builds that grid (commit b1b983c), and no routed top with it has been extracted yet (r25 was lost in detailed routing) |
-| Top ECO | r23's ECO stage only swapped threshold flavours, which left 25 pins over the slew limit (worst 401.4 ps). r24 tried an ECO with new cells in two rounds (clock edits, then timing repair on the clock round's extraction): it met port skew, clock slew and setup and left one slew pin, but its held nets kept ordinary wires, which the router does not take as fixed, so the changed nets shorted 441 nets (lvs). The flow's ECO stage is now that two-round script with unchanged nets held as special wiring built from their routed shapes, nets over changed cells released with their guides, and up to four bounded detailed-route attempts (commit a4d87dd). On r23's routing its clock round without the release stayed at 22 to 32 routing markers and was stopped; the stage has not completed on a routed top |
+| Top clocks | r26 without the ECO stage: port skew 55.7 ps at SS on 1 of 871 port registers, clock slew at TT over 60 ps on 15 clock pins (worst 92.3 ps). r23: port skew 58.1 ps at SS against 55.55 ps on 23 of 871 port registers (the distributor's entry registers, early), and clock slew at TT over 60 ps on 35 of 9,819 clock pins (worst 81.1 ps); the register latency spreads 504.8 to 627.0 ps at SS on the final database, against 457.6 to 629.1 ps in r16; r16 had 57 registers and 308 pins over |
+| Top IR | closed on r26: VDD 1.27% and VSS 1.17% at sign-off with the 2.0 um M8 and M9 straps and a second strap of each rail. Before: r23: VDD 2.04% against 1.8% at the descriptor SRAM, which stands under a VSS bump with the nearest VDD bumps 50 um to either side; VSS 1.50% passes; r16 read 2.24% and 1.81%. On copies of r23 with 2.0 um M8 and M9 straps (the widest the kit allows) and a 0.5 um second strap of each rail, signoff's ir read VDD 1.47% and VSS 1.31% (r24 record); the flow now builds that grid (commit b1b983c), and no routed top with it has been extracted yet (r25 was lost in detailed routing) |
+| Top ECO | r23's ECO stage only swapped threshold flavours, which left 25 pins over the slew limit (worst 401.4 ps). r24 tried an ECO with new cells in two rounds (clock edits, then timing repair on the clock round's extraction): it met port skew, clock slew and setup and left one slew pin, but its held nets kept ordinary wires, which the router does not take as fixed, so the changed nets shorted 441 nets (lvs). The flow's ECO stage is now that two-round script with unchanged nets held as special wiring built from their routed shapes, nets over changed cells released with their guides, and up to four bounded detailed-route attempts (commit a4d87dd). On r23's routing its clock round without the release stayed at 22 to 32 routing markers and was stopped; the stage has not completed on a routed top. On r26 its clock round read +13.1 ps at SS after 27 swaps and 9 clock-leaf buffers, and its first bounded route stopped at 26 markers, after which it released the 8 held nets named in them and routed again (r26 record) |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
 | Flat and cross-boundary checks | make phys on r23: flat timing reads hold -13.6 ps at FF in every mode on 655 endpoints, nearly all across the slice boundary into u_slice0's writer data registers, which sign-off times through the slice's Liberty view and does not see; setup -33.1 ps at SS in func on 5 endpoints and -1.4 ps in mbist, the worst of them input paths whose budget the flat netlist counts from a later reference register than sign-off does, since its mean clock arrival takes in the slices' registers; at each slice boundary the port registers of both sides lie 60.0 to 94.8 ps from their mean against 55.6 ps, because the slice clock pins arrive 30 to 66 ps late on the extracted design; IR per slice instance, utilization, channels and SLVT share pass |
