@@ -59,7 +59,11 @@ Register clock arrival on the routed database is 501.8 / 563.0 / 655.1 ps (min, 
 Sign-off of the routed database without the ECO stage
 -----------------------------------------------------
 
-The final stage (fill, netlist, extraction, views) was run on route.odb in a scratch copy of the build folder, with the flow files of this commit, and `signoff run -j 8 signoff/txs_top.toml` on that copy. The copy lies outside the checkout's parent, so its lock check read no lock (N/A) and the limits are those of signoff/txs_top.limits.toml as committed. The run had not finished drc when this record was written; every other check had ended:
+The final stage (fill, netlist, extraction, views) was run on route.odb in a scratch copy of the build folder, with the flow files of this commit, and `signoff run -j 8 signoff/txs_top.toml` on that copy. The copy lies outside the checkout's parent, so its lock check read no lock (N/A) and the limits are those of signoff/txs_top.limits.toml as committed. The run ended::
+
+    SIGNOFF FAIL txs_top (not signed off): 23 passed; failed: ir, levels, record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+levels failed because the scratch copy held no sign-off run of the slice beside it (the slice's own run, SIGNOFF PASS, is in the main build), and record failed because the figures recorded with r23 (setup -1.4 ps, cell area 6,857.1 um2, power) differ from this database's. drc passed on 287 of 1,431 windows with only the marker classes of stock blocks. The checks:
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +85,7 @@ The final stage (fill, netlist, extraction, views) was run on route.odb in a scr
      - 1.27% / 1.17%, within the top's 1.8%
    * - passed
      - 25
-     - size, structure, design, equiv, rtl, bench, crossings, coverage, placement, gatesim, lvs, grid, power, parasitics, corners, macros, exceptions, constrained, sdc, routing, mutants
+     - size, structure, design, equiv, rtl, bench, crossings, coverage, placement, gatesim, lvs, grid, power, parasitics, corners, macros, exceptions, constrained, sdc, routing, mutants, drc, goals
 
 The ir check itself reports FAIL, because the pending list still held a row for it::
 
@@ -99,4 +103,4 @@ The ECO stage ran on the main build in parallel. Its clock round read setup -64.
 Not run
 -------
 
-make phys (flat timing, port-register clocks at the slice boundaries, IR per slice instance) and make sim were not run on r26, so the pending rows phys-timing and phys-floorplan still carry r23's figures. The top's drc check had not ended. The IR maps in runs/img/ are r23's.
+make phys (flat timing, port-register clocks at the slice boundaries, IR per slice instance) and make sim were not run on r26, so the pending rows phys-timing and phys-floorplan still carry r23's figures. The IR maps in runs/img/ are r23's.

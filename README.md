@@ -28,7 +28,7 @@ Figures are from the commit and run that each row names; runs are described in r
 | No unknown control output after reset | four-state simulation | pass on the RTL, and on r23's final top netlist with the final slice | r23 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 29 checks passed under the locked limits with the die-area goal (commit f6d8188; 27 with --record at commit 471c6c1); top SIGNOFF OPEN, 25 checks passed and slack, clocks, electrical and ir open on the pending list (r23, --record); r26 without the ECO stage: 21 checks passed, slack, clocks and electrical open, ir within its limit, drc not finished | r11, r23, r26 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 29 checks passed under the locked limits with the die-area goal (commit f6d8188; 27 with --record at commit 471c6c1); top SIGNOFF OPEN, 25 checks passed and slack, clocks, electrical and ir open on the pending list (r23, --record); r26 without the ECO stage: 23 checks passed (drc among them), slack, clocks and electrical open, ir within its limit; levels and record failed only because the run was made in a scratch copy without the slice's run and against r23's recorded figures | r11, r23, r26 |
 
 Open items:
 
