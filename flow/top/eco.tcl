@@ -117,8 +117,6 @@ set skipped_stages 0
 set clock_buffers 0
 set delayed 0
 set delay_count 0
-if {$eco_round eq "clock"} {
-
 # threshold swaps
 # Every flavour of a cell shares its layout, so a swap keeps the wires. A cell on a failing path
 # takes a faster or slower flavour.
@@ -149,6 +147,7 @@ proc output_slack {cell side} {
 
 proc swap {inst master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
+  lappend ::swap_list [$inst getName] $master
   incr ::swaps
 }
 
@@ -165,54 +164,104 @@ proc failing_cells {corner side count} {
   return [dict values $cells]
 }
 
-# setup: cells on failing paths at SS take SLVT, where their hold at FF keeps 20 ps
-set slvt_limit [expr {int(0.35 * [llength [$block getInsts]])}]
-set slvt 0
-foreach inst [$block getInsts] {
-  if {[string match *_SL [[$inst getMaster] getName]]} {
-    incr slvt
+proc threshold_swaps {} {
+  global swaps
+  # setup: cells on failing paths at SS take SLVT, where their hold at FF keeps 20 ps
+  set block [ord::get_db_block]
+  set slvt_limit [expr {int(0.35 * [llength [$block getInsts]])}]
+  set slvt 0
+  foreach inst [$block getInsts] {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
   }
-}
-for {set round 1} {$round <= 4} {incr round} {
-  set chosen {}
-  foreach pair [failing_cells SS max 500] {
-    lassign $pair cell inst
-    set master [[$inst getMaster] getName]
-    set faster [flavour $master SL]
-    if {$faster eq $master || [[ord::get_db] findMaster $faster] eq "NULL"} continue
-    if {[output_slack $cell min] < 20.0 || $slvt + [llength $chosen] >= $slvt_limit} continue
-    lappend chosen [list $inst $faster]
+  for {set round 1} {$round <= 4} {incr round} {
+    set chosen {}
+    foreach pair [failing_cells SS max 500] {
+      lassign $pair cell inst
+      set master [[$inst getMaster] getName]
+      set faster [flavour $master SL]
+      if {$faster eq $master || [[ord::get_db] findMaster $faster] eq "NULL"} continue
+      if {[output_slack $cell min] < 20.0 || $slvt + [llength $chosen] >= $slvt_limit} continue
+      lappend chosen [list $inst $faster]
+    }
+    foreach choice $chosen {
+      swap {*}$choice
+    }
+    incr slvt [llength $chosen]
+    puts "eco: setup round $round, [llength $chosen] cells to SLVT"
+    if {![llength $chosen]} break
   }
-  foreach choice $chosen {
-    swap {*}$choice
+
+  # hold: cells on failing paths at FF take RVT, where their setup at SS keeps 30 ps
+  for {set round 1} {$round <= 4} {incr round} {
+    set chosen {}
+    foreach pair [failing_cells FF min 2000] {
+      lassign $pair cell inst
+      set master [[$inst getMaster] getName]
+      set slower [flavour $master R]
+      if {$slower eq $master || [[ord::get_db] findMaster $slower] eq "NULL"} continue
+      if {[output_slack $cell max] < 30.0} continue
+      lappend chosen [list $inst $slower]
+    }
+    foreach choice $chosen {
+      lassign $choice inst slower
+      if {[string match *_SL [[$inst getMaster] getName]]} {
+        incr slvt -1
+      }
+      swap {*}$choice
+    }
+    puts "eco: hold round $round, [llength $chosen] cells to RVT"
+    if {![llength $chosen]} break
   }
-  incr slvt [llength $chosen]
-  puts "eco: setup round $round, [llength $chosen] cells to SLVT"
-  if {![llength $chosen]} break
+  puts "eco: $swaps threshold swaps"
 }
 
-# hold: cells on failing paths at FF take RVT, where their setup at SS keeps 30 ps
-for {set round 1} {$round <= 4} {incr round} {
-  set chosen {}
-  foreach pair [failing_cells FF min 2000] {
-    lassign $pair cell inst
-    set master [[$inst getMaster] getName]
-    set slower [flavour $master R]
-    if {$slower eq $master || [[ord::get_db] findMaster $slower] eq "NULL"} continue
-    if {[output_slack $cell max] < 30.0} continue
-    lappend chosen [list $inst $slower]
+# registers on port paths
+proc port_register_cells {} {
+  set cells [dict create]
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    dict set cells [get_full_name $cell] 1
   }
-  foreach choice $chosen {
-    lassign $choice inst slower
-    if {[string match *_SL [[$inst getMaster] getName]]} {
-      incr slvt -1
-    }
-    swap {*}$choice
-  }
-  puts "eco: hold round $round, [llength $chosen] cells to RVT"
-  if {![llength $chosen]} break
+  return $cells
 }
-puts "eco: $swaps threshold swaps"
+
+# what a round leaves that threshold swaps cannot mend: setup or hold misses at a corner, port
+# registers outside 5% of the period from their clock's mean, and pins over their slew limit
+proc eco_misses {corners} {
+  set misses {}
+  foreach corner $corners {
+    foreach side {max min} {
+      set slack [sta::worst_slack -scene $corner -$side]
+      if {$slack < 0.0} {
+        lappend misses [format "%s %s %.1f ps" $corner [dict get {max setup min hold} $side] $slack]
+      }
+    }
+  }
+  hold_scan_controls
+  set port_cells [port_register_cells]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock core_clk] period]]}]
+  dict for {pin latencies} $pins {
+    if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+    dict for {corner latency} $latencies {
+      set offset [expr {[sta::time_sta_ui $latency] - [sta::time_sta_ui [dict get $means $corner]]}]
+      if {abs($offset) > $limit} {
+        lappend misses [format "port register %s %+.1f ps at %s" [get_full_name $pin] $offset $corner]
+      }
+    }
+  }
+  free_scan_controls
+  foreach pin [slew_violators] {
+    lappend misses "slew $pin"
+  }
+  return $misses
+}
+
+set swap_list {}
+if {$eco_round eq "clock"} {
+threshold_swaps
 
 global_route -start_incremental
 
@@ -328,6 +377,45 @@ foreach slice [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]] {
 }
 free_scan_controls
 
+# late port registers
+# A port register clocked more than 5% of the period after its clock's mean, less 3 ps, has the
+# buffer or gate that drives its clock leaf take its SLVT flavour. The flavours share one layout,
+# so the leaf keeps its wires and its parasitics, and the whole leaf moves earlier. r26 read
+# 55.7 ps at SS on u_register_core.ack_rdata_q[24] against 55.55 ps.
+hold_scan_controls
+set port_cells [port_register_cells]
+set late_leaves {}
+lassign [::clock_arrival::measure core_clk] name pins means
+set limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock core_clk] period]]}]
+dict for {pin latencies} $pins {
+  if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+  dict for {corner latency} $latencies {
+    set offset [expr {[sta::time_sta_ui $latency] - [sta::time_sta_ui [dict get $means $corner]]}]
+    if {$offset > $limit - 3.0} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        set cell [get_cells -of_objects $driver]
+        dict set late_leaves [get_full_name $cell] [list $cell [format "%s %+.1f ps at %s" [get_full_name $pin] \
+          $offset $corner]]
+      }
+      break
+    }
+  }
+}
+dict for {name entry} $late_leaves {
+  lassign $entry cell reason
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  set faster [flavour $master SL]
+  if {$faster eq $master || [[ord::get_db] findMaster $faster] eq "NULL"} {
+    puts "eco: late port register $reason, its leaf driver $name is $master already"
+    continue
+  }
+  swap $inst $faster
+  puts "eco: late port register $reason, its leaf driver $name takes $faster"
+}
+free_scan_controls
+
 # clock leaves
 # Sign-off holds every register clock pin to 60 ps of slew at TT, and the slowest leaves reach
 # 81 ps at the far end of long leaf wires (r23), about 4% under their SS figure. The registers of
@@ -373,6 +461,30 @@ foreach inst [$block getInsts] {
 puts "eco: $restored cells sized by repair take their own size again"
 
 } else {
+# Where the clock round's extraction leaves nothing that threshold swaps cannot mend, the timing
+# round makes its swaps alone and writes the clock round's database again with them, without a
+# route, since each route here takes as long as the first.
+threshold_swaps
+set misses [eco_misses $corners]
+if {![llength $misses]} {
+  eco_write_swapped $build/$source.odb $swap_list $build/$target.odb
+  file copy -force $build/$source.spef $build/$target.spef
+  hold_scan_controls
+  report_corners $reports/${prefix}_timing.rpt $corners
+  report_endpoints $reports/${prefix}_paths.rpt SS max 20
+  report_endpoints $reports/${prefix}_hold_paths.rpt FF min 20
+  report_port_skew $reports/${prefix}_port_skew.rpt core_clk 0.05
+  set file [open $reports/${prefix}_changes.rpt w]
+  puts $file "round $eco_round"
+  puts $file "threshold_swaps $swaps"
+  puts $file "cells_added 0"
+  puts $file "routed no"
+  puts $file "runtime_s [expr {[clock seconds] - $start}]"
+  close $file
+  puts "eco: timing round by threshold swaps alone, $swaps swaps, no route"
+  exit
+}
+puts "eco: timing round with new cells for [llength $misses] misses, first [lindex $misses 0]"
 global_route -start_incremental
 
 # port registers
@@ -380,11 +492,7 @@ global_route -start_incremental
 # corner. The earliest of them get a clock buffer in front of them, which moves them about 15 ps
 # towards the mean.
 hold_scan_controls
-set port_cells [dict create]
-foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
-                [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
-  dict set port_cells [get_full_name $cell] 1
-}
+set port_cells [port_register_cells]
 foreach clock {core_clk} {
   lassign [::clock_arrival::measure $clock] name pins means
   set limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock $clock] period]]}]
@@ -604,95 +712,9 @@ proc stopping_nets {text} {
   return [lmap net $nets {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
 }
 
-# detailed route of the changed nets
-# On a database that holds wires the router rips up and routes every signal net again, as slowly
-# as the first route. Every other signal net is therefore held as a special net, with its shapes
-# copied into special wiring, which the router keeps as fixed. The router ignores a special net's
-# ordinary wires, and in r24 it routed the changed nets through them (441 shorts at sign-off).
-# The path iterator leaves out the router's patches, so they are read from the wire's own code.
-# Held nets lose their guides, on which the router stops (DRT-0218), and the stored access points
-# go, on which it crashes. Each held net keeps a spare copy of its wire, attached again after the
-# route in place of the special wiring.
-proc hold_net {net} {
-  set block [ord::get_db_block]
-  set wire [$net getWire]
-  $net setSpecial
-  $net clearGuides
-  if {$wire eq "NULL"} {
-    return NULL
-  }
-  set spare [odb::dbWire_create $block]
-  $spare append $wire
-  set special [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-    }
-  }
-  # A patch is coded as a rectangle around the last point, whose four offsets follow its opcode
-  # (14) in the wire's data. The decoder gives its layer and point.
-  set patches {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set point {0 0}
-  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-    } elseif {$code == $::odb::dbWireDecoder_RECT} {
-      lappend patches [list [$decoder getLayer] {*}$point]
-    }
-  }
-  if {[llength $patches]} {
-    set offsets {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-      if {([$wire getOpcode $index] & 31) == 14} {
-        lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
-      }
-    }
-    if {[llength $offsets] != [llength $patches]} {
-      fail "net [$net getName]: [llength $patches] patches decoded, [llength $offsets] in its data"
-    }
-    foreach patch $patches offset $offsets {
-      lassign $patch layer x y
-      lassign $offset x1 y1 x2 y2
-      odb::dbSBox_create $special $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
-      incr ::held_patches
-    }
-  }
-  odb::dbWire_destroy $wire
-  return $spare
-}
-
-proc release_net {net spare} {
-  $net destroySWires
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {$spare ne "NULL"} {
-    $spare attach $net
-  }
-}
-
-# Wires held over a changed cell can leave its pins without access, and the router then keeps its
-# violations against them through every iteration (22 markers on a first trial of the clock
-# round). Every net with a wire or via on M1 to M3 over a changed cell, 0.5 um around it, is
-# therefore routed again too, if it has guides.
+# Wires over a changed cell can leave its pins without access (22 markers on a first trial of the
+# clock round). Every net with a wire or via on M1 to M3 over a changed cell, 0.5 um around it,
+# loses its wire and keeps its guides.
 set bin [ord::microns_to_dbu 5.0]
 set halo [ord::microns_to_dbu 0.5]
 set cell_bins {}
@@ -756,89 +778,34 @@ foreach net [$block getNets] {
 }
 puts "eco: $neighbours nets over changed cells routed again"
 
-write_guides $build/logs/$prefix.guide
-set held {}
-set held_patches 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
-  dict set held [$net getName] [list $net [hold_net $net]]
-}
-puts "eco: [dict size $held] nets held as special wiring, $held_patches patches among them"
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
-
-# The router can stop with DRT-1231, a pin without an access point, or keep markers against held
-# wiring that it cannot move. The held nets that it names lose their wires and join the route,
-# with their guides read again, and the route runs again. Twelve iterations bound each attempt,
-# since the whole top converged in seven (r23).
-proc marker_nets {report} {
-  set block [ord::get_db_block]
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set nets $name $net
-    }
-  }
-  return [dict values $nets]
-}
-
+# detailed route
+# With the other nets' wires left in place, the router routes the whole top again, as long as its
+# first route (81 min at 12 threads in r26). Holding the unchanged nets as special wiring made
+# that a few minutes in r24, but on r26's routing the router kept 26 markers against held wiring
+# through every iteration and then stopped on guides that the released nets no longer covered
+# (DRT-0218). The changed nets therefore route with the rest, from their guides. If the router
+# stops with DRT-1231, a pin without an access point, the nets that it names lose their wires
+# too and it runs again.
 set rerouted {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/${prefix}_drc.rpt -output_maze $build/logs/${prefix}_maze.log \
-    -droute_end_iter 12 -verbose 1} message]
+    -verbose 1} message]
   set text [utl::teeStringEnd]
-  if {$failed} {
-    set cause DRT-1231
-    set nets [stopping_nets $text]
-  } elseif {[drc_markers $reports/${prefix}_drc.rpt] > $route_markers} {
-    set cause markers
-    set nets [lmap net [marker_nets $reports/${prefix}_drc.rpt] {
-      expr {[dict exists $held [$net getName]] ? $net : [continue]}
-    }]
-  } else {
-    break
-  }
-  if {$attempt >= 4 || ![llength $nets]} {
-    if {$failed} {
-      fail "detailed route: $message"
-    }
-    break
+  if {!$failed} break
+  set nets [stopping_nets $text]
+  if {$attempt >= 3 || ![llength $nets]} {
+    fail "detailed route: $message"
   }
   foreach net $nets {
-    set name [$net getName]
-    if {[dict exists $held $name]} {
-      set spare [lindex [dict get $held $name] 1]
-      if {$spare ne "NULL"} {
-        odb::dbWire_destroy $spare
-      }
-      dict unset held $name
-      release_net $net NULL
-    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    lappend rerouted $name
+    lappend rerouted [$net getName]
   }
-  read_guides $build/logs/$prefix.guide
-  dict for {name entry} $held {
-    [lindex $entry 0] clearGuides
-  }
-  puts "eco: $cause on [llength $nets] held nets, [llength [lsort -unique $rerouted]] in all, routed again"
+  puts "eco: DRT-1231 on [llength $nets] nets, [llength [lsort -unique $rerouted]] in all, routed again"
 }
-dict for {name entry} $held {
-  release_net {*}$entry
-}
+
 
 # routing checks
 set markers [drc_markers $reports/${prefix}_drc.rpt]
@@ -860,8 +827,7 @@ puts "cells_resized $resized"
 puts "cells_removed $removed"
 puts "nets_rerouted [dict size $touched]"
 puts "nets_rerouted_over_changed_cells $neighbours"
-puts "nets_rerouted_for_access_or_markers [llength [lsort -unique $rerouted]]"
-puts "nets_held [dict size $held]"
+puts "nets_rerouted_for_access [llength [lsort -unique $rerouted]]"
 puts "routing_markers_before $route_markers"
 puts "routing_markers $markers"
 puts "open_nets_before [llength $route_open]"
@@ -925,4 +891,23 @@ close $file
 if {[llength $slew_swaps]} {
   eco_write_swapped $build/$target.odb $slew_swaps $build/$target.odb
   report_corners $reports/${prefix}_timing_swapped.rpt $corners
+}
+
+# last threshold swaps
+# The timing round's own extraction decides a last set of threshold swaps, setup at SS and hold at
+# FF, each kept only where the other side keeps its margin. They keep the routing, like the slew
+# swaps, and go into the database just written in the same way.
+if {$eco_round eq "timing"} {
+  set swap_list {}
+  set swaps 0
+  threshold_swaps
+  set file [open $reports/${prefix}_changes.rpt a]
+  puts $file "last_threshold_swaps $swaps"
+  close $file
+  if {[llength $swap_list]} {
+    eco_write_swapped $build/$target.odb $swap_list $build/$target.odb
+    report_corners $reports/${prefix}_timing_last.rpt $corners
+    report_endpoints $reports/${prefix}_paths_last.rpt SS max 20
+    report_port_skew $reports/${prefix}_port_skew_last.rpt core_clk 0.05
+  }
 }
