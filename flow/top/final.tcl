@@ -24,6 +24,20 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# net names
+# insert_buffer numbers the buffer and the net that it drives from one count, so the ECO's port
+# register buffers can share their name with a net, which a Verilog netlist cannot hold. Such a
+# net takes the suffix _net; the routing is unchanged.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed that shared an instance's name"
+
 # database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
 check_macros
