@@ -276,3 +276,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0
      - top 96,719 um2 with slices (71.5%); IR VDD 1.27%, VSS 1.17%
      - r26_top_clean_rebuild_routed.rst
+   * - r27
+     - top
+     - ECO stage completed on r26's routing (two rounds, each a plain detailed route to 0 violations), final stage, sign-off
+     - +5.3 ps at SS after the ECO (clock round's routing -149.6 ps)
+     - 0
+     - met at SS, TT and FF at sign-off (+2.9 ps at FF)
+     - 0
+     - 0
+     - 48,488 cells, 96,747 um2 with slices (71.5%); 281 cells added by the ECO; 6 slew pins left on the row crossings
+     - r27_top_eco_routed.rst

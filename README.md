@@ -2,9 +2,9 @@
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster interconnect adapter. It holds 96 connection streams in four slices of 24. Each stream has link credits for its virtual channel, a bandwidth reservation over rounds of 2,048 frame slots, pacing, and a priority that grows while it waits. Every six cycles of core_clk the block picks one eligible stream, or a queued host control flit, and sends a six-beat frame of 256-bit beats to the link layer, which is 153.6 Gb/s of payload at 900 MHz. It is hardened in ASAP7 as a slice partition, txs_slice, placed four times, and a top, txs_top, which holds the global pick, the framer, the control queue, the descriptor memory, the AHB-Lite registers, memory BIST and the TAP.
 
-![txs_top routed (r26): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r26_routed.png)
+![txs_top routed after its ECO stage (r27): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r27_routed.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r11's database, run again at commit f6d8188). The top's latest whole sign-off run is r23's, SIGNOFF OPEN with 25 checks passed and four open on the pending list: slack (setup -1.4 ps at SS on 2 endpoints, hold -8.9 ps at FF on 5), clocks (port skew 58.1 ps against 55.55 ps, clock slew at TT 81.1 ps against 60 ps on 35 pins), electrical (25 pins over the 320 ps slew limit) and ir (VDD 2.04% against the top's 1.8% at the descriptor SRAM). r16, the run before, failed six checks by far more (setup -88.3 ps, hold -55.3 ps). r24, an ECO with new cells on r23's routing, met the clock items and setup and left one slew pin, but it is not adopted: its changed nets were routed through wires that the router had been told to keep and did not see, and sign-off's lvs found 441 shorts, so r23 remains the best routed top. The flow's ECO stage now holds unchanged nets as special wiring, which the router takes as fixed, and has not yet completed on a routed top. r25, the first build with the wider M8 and M9 straps and the reworked tree margins, reached detailed routing and was lost with the machine that ran it (figures at global routing only). r26 rebuilt both levels from an empty build folder with the same flow: the slice again gives SIGNOFF PASS (29 checks), and the top routed to 0 violations. Its routed database, put through the final stage without the ECO stage, meets hold at every corner and the top's IR share (VDD 1.27%, VSS 1.17%) at sign-off, and misses setup by 64.0 ps at SS on 6 endpoints, the slew limit on 111 pins, the TT clock slew limit on 15 clock pins and port skew on one register by 0.15 ps. The ECO stage, which addresses those, had not completed its routing on r26 when this state was recorded. Since r16 the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, the clock tree stage has been reworked, and the channels between slices are closed to the global router rather than obstructed, which let detailed routing converge. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r26's rebuild, which repeats r11). The top's latest whole sign-off run is r27's, on r26's routing taken through the ECO stage: SIGNOFF FAIL with 26 checks passed, where slack failed only because its pending row was still listed (since removed), and clocks and electrical open. It meets setup and hold at SS, TT and FF in every mode, port skew at every corner and the top's IR share (VDD and VSS under 1.8%), passes drc, lvs and routing, and leaves two classes open on the pending list: 6 pins over the 320 ps slew limit, all at the far ends of repeater wires that cross the slice row where no row lies under them, and clock slew at TT of 60.75 ps against 60 ps on 5 of 9,819 clock pins. The ECO stage runs two rounds (clock edits, then timing repair on the clock round's extraction), each with a plain detailed route of the whole top, 75 and 60 minutes at 12 threads, so a clean `make signoff` of both levels takes longer than one working session and has not yet been run in one piece. Earlier states: r23 was the best routed top before (setup -1.4 ps, hold -8.9 ps at FF, IR VDD 2.04%); r24's ECO routed its changed nets through held wires that the router did not see (441 shorts); r26 without the ECO missed setup by 64.0 ps and the slew limit on 111 pins. Since r16 the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, the M8 and M9 straps are 2.0 um wide with a second strap of each rail, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, the clock tree stage has been reworked, and the channels between slices are closed to the global router rather than obstructed. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
 
 ## Targets
 
@@ -12,37 +12,37 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top -64.0 ps at sign-off on r26's routed database without the ECO stage (6 endpoints, the control queue copy's clock-gate enable and the control queue SRAM's write data); -1.4 ps at sign-off after r23's ECO (r23, 2 endpoints, TNS -2.0 ps, func_live_q to the distributor's first copy); r16 read -88.3 ps | r11, r23 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top met at sign-off in every mode after the ECO stage (r27; +5.3 ps at SS in the ECO's own extraction, the control queue copy's clock-gate enable); r26 without the ECO read -64.0 ps, r23 -1.4 ps, r16 -88.3 ps | r26, r27 |
 | fab_clk | 2.0 ns | met at sign-off on the routed top | r16 |
-| Hold at FF | no violation | slice +1.4 ps, extracted; top met at SS, TT and FF at sign-off on r26's routed database without the ECO stage; r23 read -8.9 ps at sign-off (r23, 5 endpoints, -16.1 ps in all, the control queue SRAM's write data and three inputs of u_slice0), +3.2 ps at TT, +4.2 ps at SS; r16 read -55.3 ps | r11, r23 |
+| Hold at FF | no violation | slice +1.4 ps, extracted; top +2.9 ps at FF, +8.1 ps at TT, +4.4 ps at SS at sign-off in every mode (r27); flat timing of both netlists +1.9 ps at FF in func (r27, make phys-timing); r23 read -8.9 ps at sign-off, r16 -55.3 ps | r26, r27 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
 | Slice utilization | 54% on the routed slice | 53.0% on the frozen 109.728 x 193.59 um core | r11 |
 | Channels between slices | 10 um at most | 9.94 um | r12, r13 |
 | SLVT share | 35% of cells at most | slice 10.2%, top 1.0% after the ECO | r11, r23 |
-| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top port skew 58.1 ps at SS at sign-off (23 of 871 port registers over, the distributor's entry registers early); the top's sdc, constrained and exceptions checks pass at sign-off | r11, r23 |
+| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top port skew met at SS, TT and FF at sign-off (r27; 53.1 ps at SS in the ECO's extraction); the top's sdc, constrained and exceptions checks pass at sign-off | r11, r27 |
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
 | Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 46,172 routed with taps | r16, r23 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | top grid on r26 (sign-off, workload's power): VDD 1.27% and VSS 1.17% against 1.8%; slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 2.333% (u_slice2 VDD) against 3%, u_slice3 beside the keep-out 1.515% VDD and 1.913% VSS; r23's top grid read 2.04% on VDD and 1.50% on VSS; the per-instance figures are r23's, since make phys has not been run on r26; estimates, since they rest on the SRAM power estimate | r11, r23, r26 |
-| Scan and memory BIST in simulation | pass on the final netlists | pass on r23's final top netlist with the final slice: 34 chains (24 of 898 to 901 flops, nine of 1,068 to 1,071, one of 122) and BIST on 18 macros with a planted fault found in each | r23 |
-| No unknown control output after reset | four-state simulation | pass on the RTL, and on r23's final top netlist with the final slice | r23 |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | top grid after the ECO (r27, sign-off, workload's power): VDD 1.445% at the descriptor SRAM and VSS 1.273% against 1.8% (r26 before the ECO: 1.27% and 1.17%); slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 2.333% (u_slice2 VDD) against 3%, u_slice3 beside the keep-out 1.515% VDD and 1.913% VSS; r23's top grid read 2.04% on VDD and 1.50% on VSS; the per-instance figures are r23's, since make phys-ir has not been run on r26 or r27; estimates, since they rest on the SRAM power estimate | r11, r23, r26 |
+| Scan and memory BIST in simulation | pass on the final netlists | pass on r27's final top netlist with the final slice: 34 chains (24 of 898 to 901 flops, nine of 1,068 to 1,071, one of 122) and BIST on 18 macros with a planted fault found in each | r27 |
+| No unknown control output after reset | four-state simulation | pass on the RTL, and on r27's final top netlist with the final slice | r27 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 29 checks passed under the locked limits with the die-area goal (commit f6d8188; 27 with --record at commit 471c6c1); top SIGNOFF OPEN, 25 checks passed and slack, clocks, electrical and ir open on the pending list (r23, --record); r26 without the ECO stage: 23 checks passed (drc among them), slack, clocks and electrical open, ir within its limit; levels and record failed only because the run was made in a scratch copy without the slice's run and against r23's recorded figures | r11, r23, r26 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 29 checks passed under the locked limits with the die-area goal (r26); top after the ECO stage: SIGNOFF FAIL, 26 checks passed (drc, lvs, ir, routing, levels and goals among them); slack failed only on its stale pending row, since removed, with setup and hold met in every mode and corner; clocks and electrical open on the pending list (r27, --record) | r26, r27 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
-| Top sign-off | r23's whole run: SIGNOFF OPEN with 25 checks passed, structure and crossings among them; slack, clocks, electrical and ir are on the pending list |
-| Top timing | r26 without the ECO stage: setup -64.0 ps at SS on 6 endpoints, u_distributor.count_q[0] to the control queue copy's clock-gate enable through two long wire repeaters into the west column with the gate clocked 274 ps before its launching register, and the BIST mode register into the control queue SRAM's write data; hold met at every corner. r23: setup -1.4 ps at SS on 2 endpoints from func_live_q, whose north loads cross the slice row; hold -8.9 ps at FF on 5 endpoints, the worst at the control queue SRAM, whose clock branch the tree leaves 70 ps late, so its write data needs slower paths than the estimate at global routing showed |
+| Top sign-off | r27's whole run after the ECO stage: 26 checks passed; clocks (clock slew at TT 60.75 ps on 5 pins) and electrical (6 slew pins on the slice-row crossings) are on the pending list; slack failed only because its pending row had not yet been removed |
+| Top timing | met at sign-off in every mode and corner on r27. Flat timing of both final netlists (make phys-timing, r27) reads setup -15.6 ps at SS in func on 2 endpoints, host_valid into u_distributor.count_q[0] and room_q, input paths whose budget the flat netlist counts from a later reference register than sign-off does, since its mean clock arrival takes in the slices' registers; flat hold is met at SS and FF |
 | Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss |
-| Top clocks | r26 without the ECO stage: port skew 55.7 ps at SS on 1 of 871 port registers, clock slew at TT over 60 ps on 15 clock pins (worst 92.3 ps). r23: port skew 58.1 ps at SS against 55.55 ps on 23 of 871 port registers (the distributor's entry registers, early), and clock slew at TT over 60 ps on 35 of 9,819 clock pins (worst 81.1 ps); the register latency spreads 504.8 to 627.0 ps at SS on the final database, against 457.6 to 629.1 ps in r16; r16 had 57 registers and 308 pins over |
-| Top IR | closed on r26: VDD 1.27% and VSS 1.17% at sign-off with the 2.0 um M8 and M9 straps and a second strap of each rail. Before: r23: VDD 2.04% against 1.8% at the descriptor SRAM, which stands under a VSS bump with the nearest VDD bumps 50 um to either side; VSS 1.50% passes; r16 read 2.24% and 1.81%. On copies of r23 with 2.0 um M8 and M9 straps (the widest the kit allows) and a 0.5 um second strap of each rail, signoff's ir read VDD 1.47% and VSS 1.31% (r24 record); the flow now builds that grid (commit b1b983c), and no routed top with it has been extracted yet (r25 was lost in detailed routing) |
-| Top ECO | r23's ECO stage only swapped threshold flavours, which left 25 pins over the slew limit (worst 401.4 ps). r24 tried an ECO with new cells in two rounds (clock edits, then timing repair on the clock round's extraction): it met port skew, clock slew and setup and left one slew pin, but its held nets kept ordinary wires, which the router does not take as fixed, so the changed nets shorted 441 nets (lvs). The flow's ECO stage is now that two-round script with unchanged nets held as special wiring built from their routed shapes, nets over changed cells released with their guides, and up to four bounded detailed-route attempts (commit a4d87dd). On r23's routing its clock round without the release stayed at 22 to 32 routing markers and was stopped; the stage has not completed on a routed top. On r26 its clock round read +13.1 ps at SS after 27 swaps and 9 clock-leaf buffers, and its first bounded route stopped at 26 markers, after which it released the 8 held nets named in them and routed again (r26 record) |
+| Top clocks | r27: port skew met at every corner; clock slew at TT 60.75 ps against 60 ps on 5 of 9,819 clock pins (u_register_core.cfg_rdata_q[80] the worst); register clock 506.5 / 566.2 / 658.0 ps (min, mean, max) at SS. r26 without the ECO read 92.3 ps on 15 pins and port skew 55.7 ps on 1 register; r23 58.1 ps on 23 registers and 81.1 ps on 35 pins |
+| Top IR | closed: VDD and VSS within the top's 1.8% at sign-off on r26 (VDD 1.27%, VSS 1.17%) and on r27 after the ECO, with the 2.0 um M8 and M9 straps and a second strap of each rail (commit b1b983c); r23 read VDD 2.04% at the descriptor SRAM, r16 2.24% |
+| Top ECO | two rounds, each in a session of its own: the clock round (threshold swaps, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) and the timing round on its extraction (threshold swaps, delayed early port registers, hold repair, last swaps), each routed by a plain detailed route of the whole top from the incremental global route's guides. On r26's routing both rounds routed to 0 violations (r27). Weaknesses: the clock round sizes its new repeaters without their wires (setup read -149.6 ps after its routing, mended by the timing round); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; each round takes as long as a first detailed route. r24 held unchanged nets with ordinary wires, which the router did not see (441 shorts); commit a4d87dd held them as special wiring and stalled at 26 markers on r26 |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
-| Flat and cross-boundary checks | make phys on r23: flat timing reads hold -13.6 ps at FF in every mode on 655 endpoints, nearly all across the slice boundary into u_slice0's writer data registers, which sign-off times through the slice's Liberty view and does not see; setup -33.1 ps at SS in func on 5 endpoints and -1.4 ps in mbist, the worst of them input paths whose budget the flat netlist counts from a later reference register than sign-off does, since its mean clock arrival takes in the slices' registers; at each slice boundary the port registers of both sides lie 60.0 to 94.8 ps from their mean against 55.6 ps, because the slice clock pins arrive 30 to 66 ps late on the extracted design; IR per slice instance, utilization, channels and SLVT share pass |
+| Flat and cross-boundary checks | make phys on r27: flat timing as in Top timing (setup -15.6 ps at SS on 2 host_valid input paths; hold met at SS and FF, where r23 read -13.6 ps on 655 endpoints across the slice boundary); flat timing in shift mode at FF and in mbist, the port-register clocks at the slice boundaries and IR per slice instance had not finished on r27 at this commit, so those figures are r23's (slice boundaries 60.0 to 94.8 ps from their mean against 55.6 ps; IR per instance at most 2.333%) |
 | Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -13.6 ps at FF on paths into the slice's writer data registers (r23), and the slice's Liberty view was found optimistic at hold across its boundary (make handoff-liberty-check) |
 | Slice utilization | 53.0% on the routed slice against the specification's 54%. The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
