@@ -120,7 +120,7 @@ make phys-timing (flat timing of both final netlists, each slice SPEF by instanc
     PASS flat hold func SS: WNS 4.4 ps        PASS flat hold func FF: WNS 1.9 ps
     PASS flat setup func FF: WNS 258.1 ps     PASS flat setup shift SS, PASS flat hold shift SS
 
-The two setup misses are input paths whose budget flat timing counts from a later reference register than sign-off does. Hold across the slice boundary, -13.6 ps on 655 endpoints in r23, is met. make phys-timing had finished func at SS and FF and shift at SS when this record was written; shift at FF, mbist, make phys-floorplan (port-register clocks at the slice boundaries) and make phys-ir (IR per slice instance, maps) had not, and are not recorded for r27.
+The two setup misses are input paths whose budget flat timing counts from a later reference register than sign-off does. Hold across the slice boundary, -13.6 ps on 655 endpoints in r23, is met. make phys-timing then passed shift and mbist at SS and FF as well (setup +5.3 ps at SS in mbist, hold +1.9 ps at FF in both), so it fails only on the two func input paths. make phys-floorplan (port-register clocks at the slice boundaries) and make phys-ir (IR per slice instance, maps) had not, and are not recorded for r27.
 
 Weaknesses found
 ----------------

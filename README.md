@@ -42,7 +42,7 @@ Open items:
 | Top ECO | two rounds, each in a session of its own: the clock round (threshold swaps, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) and the timing round on its extraction (threshold swaps, delayed early port registers, hold repair, last swaps), each routed by a plain detailed route of the whole top from the incremental global route's guides. On r26's routing both rounds routed to 0 violations (r27). Weaknesses: the clock round sizes its new repeaters without their wires (setup read -149.6 ps after its routing, mended by the timing round); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; each round takes as long as a first detailed route. r24 held unchanged nets with ordinary wires, which the router did not see (441 shorts); commit a4d87dd held them as special wiring and stalled at 26 markers on r26 |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
-| Flat and cross-boundary checks | make phys on r27: flat timing as in Top timing (setup -15.6 ps at SS on 2 host_valid input paths; hold met at SS and FF, where r23 read -13.6 ps on 655 endpoints across the slice boundary); flat timing in shift mode at FF and in mbist, the port-register clocks at the slice boundaries and IR per slice instance had not finished on r27 at this commit, so those figures are r23's (slice boundaries 60.0 to 94.8 ps from their mean against 55.6 ps; IR per instance at most 2.333%) |
+| Flat and cross-boundary checks | make phys on r27: flat timing as in Top timing (setup -15.6 ps at SS on 2 host_valid input paths; hold met at SS and FF, where r23 read -13.6 ps on 655 endpoints across the slice boundary); the port-register clocks at the slice boundaries and IR per slice instance had not finished on r27 at this commit, so those figures are r23's (slice boundaries 60.0 to 94.8 ps from their mean against 55.6 ps; IR per instance at most 2.333%) |
 | Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -13.6 ps at FF on paths into the slice's writer data registers (r23), and the slice's Liberty view was found optimistic at hold across its boundary (make handoff-liberty-check) |
 | Slice utilization | 53.0% on the routed slice against the specification's 54%. The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
