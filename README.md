@@ -23,7 +23,7 @@ Figures are from the commit and run that each row names; runs are described in r
 | Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top port skew met at SS, TT and FF at sign-off (r27; 53.1 ps at SS in the ECO's extraction); the top's sdc, constrained and exceptions checks pass at sign-off | r11, r27 |
 | Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
 | Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 46,172 routed with taps | r16, r23 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | top grid after the ECO (r27, sign-off, workload's power): VDD 1.445% at the descriptor SRAM and VSS 1.273% against 1.8% (r26 before the ECO: 1.27% and 1.17%); slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 2.333% (u_slice2 VDD) against 3%, u_slice3 beside the keep-out 1.515% VDD and 1.913% VSS; r23's top grid read 2.04% on VDD and 1.50% on VSS; the per-instance figures are r23's, since make phys-ir has not been run on r26 or r27; estimates, since they rest on the SRAM power estimate | r11, r23, r26 |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | top grid after the ECO (r27, sign-off, workload's power): VDD 1.445% at the descriptor SRAM and VSS 1.273% against 1.8% (r26 before the ECO: 1.27% and 1.17%); slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 1.899% (u_slice2 VDD) against 3%, u_slice3 beside the keep-out 1.219% VDD and 1.638% VSS (r27, make phys-ir; r23 read at most 2.333%); r23's top grid read 2.04% on VDD and 1.50% on VSS; estimates, since they rest on the SRAM power estimate | r11, r26, r27 |
 | Scan and memory BIST in simulation | pass on the final netlists | pass on r27's final top netlist with the final slice: 34 chains (24 of 898 to 901 flops, nine of 1,068 to 1,071, one of 122) and BIST on 18 macros with a planted fault found in each | r27 |
 | No unknown control output after reset | four-state simulation | pass on the RTL, and on r27's final top netlist with the final slice | r27 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
@@ -42,7 +42,7 @@ Open items:
 | Top ECO | two rounds, each in a session of its own: the clock round (threshold swaps, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) and the timing round on its extraction (threshold swaps, delayed early port registers, hold repair, last swaps), each routed by a plain detailed route of the whole top from the incremental global route's guides. On r26's routing both rounds routed to 0 violations (r27). Weaknesses: the clock round sizes its new repeaters without their wires (setup read -149.6 ps after its routing, mended by the timing round); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; each round takes as long as a first detailed route. r24 held unchanged nets with ordinary wires, which the router did not see (441 shorts); commit a4d87dd held them as special wiring and stalled at 26 markers on r26 |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
-| Flat and cross-boundary checks | make phys on r27: flat timing as in Top timing (setup -15.6 ps at SS on 2 host_valid input paths; hold met at SS and FF, where r23 read -13.6 ps on 655 endpoints across the slice boundary); the port-register clocks at the slice boundaries and IR per slice instance had not finished on r27 at this commit, so those figures are r23's (slice boundaries 60.0 to 94.8 ps from their mean against 55.6 ps; IR per instance at most 2.333%) |
+| Flat and cross-boundary checks | make phys on r27: flat timing as in Top timing (setup -15.6 ps at SS on 2 host_valid input paths; hold met at SS and FF, where r23 read -13.6 ps on 655 endpoints across the slice boundary); IR per slice instance passes at 1.25 times peak (at most 1.899%, u_slice2 VDD; maps in runs/img/txs_top_r27_ir_vdd.png and _vss.png, the slice's in txs_slice_r27_ir_*.png); the port-register clocks at the slice boundaries fail at u_slice0, u_slice2 and u_slice3 (within 69.7, 59.7 and 70.8 ps of their mean against 55.6 ps; u_slice1 54.7 ps), because the top registers that face each slice spread over 90 to 115 ps by themselves (r23 read 60.0 to 94.8 ps) |
 | Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -13.6 ps at FF on paths into the slice's writer data registers (r23), and the slice's Liberty view was found optimistic at hold across its boundary (make handoff-liberty-check) |
 | Slice utilization | 53.0% on the routed slice against the specification's 54%. The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
