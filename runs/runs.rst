@@ -286,3 +286,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0
      - 48,488 cells, 96,747 um2 with slices (71.5%); 281 cells added by the ECO; 6 slew pins left on the row crossings
      - r27_top_eco_routed.rst
+   * - r28
+     - top
+     - electrical ECO round on r27's ECO database (two runs, both stopped in detailed routing: DRT-1231, then 165 markers); clock-leaf SLVT swap at the end of the timing round, final stage, sign-off
+     - +5.3 ps at SS
+     - 0
+     - met at SS, TT and FF at sign-off (+2.9 ps at FF)
+     - 0
+     - 0 (the electrical round's stalled route: 165 and 172 markers, not kept)
+     - as r27, one clock buffer to SLVT; clock slew at TT 59.86 ps; 6 slew pins left on the row crossings
+     - r28_top_electrical_round.rst

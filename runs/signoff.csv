@@ -25,7 +25,7 @@ txs_top,exceptions,17
 txs_top,hold_slack_ns,0.002868
 txs_top,max_delays_ns,11.111
 txs_top,period_ns,1.111
-txs_top,power_mw,169.065
+txs_top,power_mw,169.066
 txs_top,setup_slack_ns,0.005263
 txs_top,synth_cells,28510
 txs_top,timed_endpoints,64865

@@ -893,6 +893,36 @@ if {[llength $slew_swaps]} {
   report_corners $reports/${prefix}_timing_swapped.rpt $corners
 }
 
+# clock leaves over the limit
+# Sign-off holds register clock pins to 60 ps of slew at TT. On the last round's extraction, the
+# buffer that drives a register leaf over 57 ps at the worst corner takes its SLVT flavour, which
+# keeps the routing. On r27 one leaf of 11 read-data flops of the register block read 60.75 ps at
+# TT after the timing round; SLVT gave 59.9 ps and a BUFx16f 58.9 ps, so most of it is the wire.
+if {$eco_round eq "timing"} {
+  set leaf_swaps {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 57.0} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    set faster [flavour $master SL]
+    if {$faster eq $master || [[ord::get_db] findMaster $faster] eq "NULL" || [dict exists $leaf_swaps [$inst getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    dict set leaf_swaps [$inst getName] $faster
+    puts [format "eco: clock leaf %s at %.1f ps, its driver %s takes %s" [get_full_name [get_nets -of_objects $pin]] $slew \
+      [$inst getName] $faster]
+  }
+  set file [open $reports/${prefix}_changes.rpt a]
+  puts $file "clock_leaf_drivers_swapped [dict size $leaf_swaps]"
+  close $file
+  if {[dict size $leaf_swaps]} {
+    eco_write_swapped $build/$target.odb $leaf_swaps $build/$target.odb
+  }
+}
+
 # last threshold swaps
 # The timing round's own extraction decides a last set of threshold swaps, setup at SS and hold at
 # FF, each kept only where the other side keeps its margin. They keep the routing, like the slew
