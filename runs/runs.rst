@@ -296,3 +296,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0 (the electrical round's stalled route: 165 and 172 markers, not kept)
      - as r27, one clock buffer to SLVT; clock slew at TT 59.86 ps; 6 slew pins left on the row crossings
      - r28_top_electrical_round.rst
+   * - r29
+     - top
+     - trial outside the flow: incremental detailed route (single-step mode) after eight driver swaps on r28's ECO database
+     - 
+     - 
+     - 
+     - 0
+     - 282 after the incremental step, 0 after two marker steps; 65 minutes at 12 threads
+     - not timed
+     - r29_top_incremental_route_trial.rst
