@@ -3,7 +3,7 @@ Hwange-TXS integration notes
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port. It serves 96 connection streams held in four instances of the slice partition txs_slice, and its top, txs_top, picks one stream or host control flit every six cycles of core_clk and sends a six-beat frame of 256-bit beats to the link layer, 153.6 Gb/s of payload at 900 MHz. The design is given in the Hwange-TXS specification and what is seen at its ports and registers in the Hwange-TXS interface. These notes give what the chip needs to place, clock, power and test it.
 
-The slice passes sign-off on its frozen outline (r11). The top's latest whole sign-off run is r23, which left slack, clocks, electrical and ir open, as listed under Open items. Top figures are those of the latest recorded run that measured them, named beside each, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
+The design is not signed off (see Open items). The slice passes sign-off on its frozen outline (r11, and again on r26's rebuild with 29 checks passed). The top's latest whole sign-off run is r28, on r26's placement and routing taken through the ECO stage (r27). It ends SIGNOFF FAIL with 27 checks passed and electrical open. Its clocks check failed only because a pending row for it was still listed, and it passes all 33 of its items with the row removed (r28). Top figures are those of the latest recorded run that measured them, named beside each, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
 
 Clocks
 ------
@@ -60,6 +60,38 @@ Timing is signed off at SS, and hold also at FF. Sign-off times every mode at al
      - 0 C
      - hold
 
+The top meets setup and hold in func, shift and mbist at all three corners, and its port skew and clock slew are within their limits. The figures of func and mbist are below, and those of shift are under Scan.
+
+.. list-table:: Top timing at sign-off
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+     - Run
+   * - setup at SS
+     - +5.3 ps, into the clock-gate enable of the control queue copy (u_distributor.g_copy[4].u_copy_gate)
+     - no violation
+     - r28
+   * - hold
+     - +4.4 ps at SS, +8.1 ps at TT, +2.9 ps at FF
+     - no violation
+     - r28
+   * - port skew, core_clk
+     - 53.2 ps at SS, 47.6 ps at TT, 47.1 ps at FF, over 871 port registers
+     - 55.55 ps
+     - r28
+   * - port skew, fab_clk
+     - 45.2 ps at SS, 39.2 ps at TT, 34.9 ps at FF, over 119 port registers
+     - 100 ps
+     - r28
+   * - clock slew at TT
+     - 59.86 ps at worst (u_register_core.cfg_rdata_q[80]), none of 9,819 register clock pins over
+     - 60 ps
+     - r28
+
+The worst clock leaf meets its limit because the ECO stage ends by giving the driver of any register clock leaf over 57 ps its SLVT flavour (r28).
+
 .. list-table:: Clock arrival at the registers from the clock pin, min, mean and max (spread)
    :header-rows: 1
 
@@ -74,42 +106,42 @@ Timing is signed off at SS, and hold also at FF. Sign-off times every mode at al
      - 156.8, 173.9, 192.0 ps (35.2 ps)
      - r11
    * - top, its own 9,643 core_clk registers
-     - 504.8, 562.9, 627.0 ps (122.2 ps)
-     - 379.7, 430.3, 484.1 ps (104.5 ps)
-     - 311.8, 357.7, 411.8 ps (100.0 ps)
-     - r23
+     - 506.5, 566.2, 658.0 ps (151.5 ps)
+     - 390.6, 431.7, 510.8 ps (120.2 ps)
+     - 321.1, 358.2, 428.0 ps (106.9 ps)
+     - r28
    * - top, the slices' port registers in place
-     - 552.1 to 671.2 ps (119.1 ps)
+     - means 591.8 to 607.7 ps, each slice's spread 69.5 ps
      - not measured
      - not measured
-     - r23
+     - r27, r28
    * - top, its 127 fab_clk registers
-     - 206.0, 214.6, 229.3 ps (23.3 ps)
-     - 147.4, 154.7, 170.0 ps (22.7 ps)
-     - 114.2, 122.4, 137.6 ps (23.3 ps)
-     - r23
+     - 206.7, 219.5, 264.7 ps (58.0 ps)
+     - 147.7, 158.0, 197.3 ps (49.6 ps)
+     - 115.9, 124.7, 159.7 ps (43.8 ps)
+     - r28
    * - top, its 49 tap_tck registers
-     - 122.2, 124.1, 136.9 ps (14.7 ps)
-     - 91.6, 93.0, 102.7 ps (11.1 ps)
-     - 74.8, 76.0, 84.2 ps (9.4 ps)
-     - r23
+     - 123.7, 125.6, 138.2 ps (14.4 ps)
+     - 92.8, 94.2, 103.8 ps (11.0 ps)
+     - 75.7, 77.0, 85.1 ps (9.3 ps)
+     - r28
 
-The top's own registers are read from r23's sign-off, which gives the same arrivals in every mode, and the slices' port registers in place from the flat timing of r23's database. The slice figures were measured on r11's routed slice with make slice-port-clocks (r18), with no driver on the slice's clock pin. The mean over all 5,407 slice registers is 277.6 ps at SS and 176.1 ps at FF. The top drives each slice's clock pin 268.1 ps ahead of the mean of its own registers, as Clock tree in the Hwange-TXS specification derives.
+The top's own registers are read from r28's sign-off, which gives the same arrivals in every mode. The slices' port registers in place are read by make phys-floorplan on r27's database, and r28 reads the same. The slice figures were measured on r11's routed slice with make slice-port-clocks (r18), with no driver on the slice's clock pin. The mean over all 5,407 slice registers is 277.6 ps at SS and 176.1 ps at FF. The top drives each slice's clock pin 268.1 ps ahead of the mean of its own registers, as Clock tree in the Hwange-TXS specification derives.
 
-core_clk enters at the east end of the south pin row, at x = 480.9 um on M5 (r23), about 2.5 um west of the keep-out, so that the PLL reaches it over a short route. The constraints define it by its period alone, so they assume a 50% duty cycle, and they model neither source latency nor jitter beyond the clock uncertainty. The top's timing therefore expects the following of the PLL:
+core_clk enters at the east end of the south pin row, at x = 480.9 um on M5 (r28), about 2.5 um west of the keep-out, so that the PLL reaches it over a short route. The constraints define it by its period alone, so they assume a 50% duty cycle, and they model neither source latency nor jitter beyond the clock uncertainty. The top's timing therefore expects the following of the PLL:
 
 * It drives the pin at least as strongly as BUFx2_ASAP7_75t_R, which the constraints set on every input.
-* Port budgets are counted from the clock arrival at the top register nearest the mean, 562.9 ps after the pin at SS, 430.3 ps at TT and 357.7 ps at FF (r23). The chip's registers on the host, egress and credit interfaces must therefore be clocked at that arrival.
+* Port budgets are counted from the clock arrival at the top register nearest the mean, 566.2 ps after the pin at SS, 431.7 ps at TT and 358.2 ps at FF (r28). The chip's registers on the host, egress and credit interfaces must therefore be clocked at that arrival.
 * Its period jitter and the chip's skew to those registers fit within the 33 ps of setup and 10 ps of hold uncertainty.
-* Every core_clk register and SRAM samples on the rising edge, so the duty cycle enters only the minimum pulse width, which kept 430.8 ps of slack at SS (r23).
+* Every core_clk register and SRAM samples on the rising edge, so the duty cycle enters only the minimum pulse width, which kept 462.0 ps of slack at SS (r28).
 * In shift the pin takes the tester's 100 MHz clock, and the chip must be able to select it in place of the PLL.
 
-fab_clk must also clock the AHB-Lite master, because the ahb\_ budgets are counted from the fab_clk register nearest the mean, 213.9 ps after the pin at SS, 154.0 ps at TT and 122.9 ps at FF (r23). Its source must meet the first three points above, within fab_clk's own uncertainty.
+fab_clk must also clock the AHB-Lite master, because the ahb\_ budgets are counted from the fab_clk register nearest the mean, 219.7 ps after the pin at SS, 157.1 ps at TT and 124.4 ps at FF (r28). Its source must meet the first three points above, within fab_clk's own uncertainty.
 
-tap_tck enters on the west edge below the control queue. Its 49 registers all belong to the TAP. The latest is the register that drives tap_tdo, which is clocked on the falling edge as IEEE 1149.1 gives, and the other 48 lie within 2.8 ps of each other (r23). The top expects the following of the tap_tck source:
+tap_tck enters on the west edge below the control queue. Its 49 registers all belong to the TAP. The latest is the register that drives tap_tdo, which is clocked on the falling edge as IEEE 1149.1 gives, and the other 48 lie within 3.0 ps of each other at SS (r28). The top expects the following of the tap_tck source:
 
 * A period of 20 ns or longer in every mode, with the 50% duty cycle that the constraints assume. The duty cycle matters here, because tap_tdo is launched on the falling edge, so a short low phase takes time from its output budget.
-* tap_tms and tap_tdi are sampled on the rising edge. The tap\_ budgets of Ports and pins are counted from the TAP register nearest the mean, 123.9 ps after the pin at SS, 93.0 ps at TT and 76.0 ps at FF (r23).
+* tap_tms and tap_tdi are sampled on the rising edge. The tap\_ budgets of Ports and pins are counted from the TAP register nearest the mean, 125.6 ps after the pin at SS, 94.2 ps at TT and 77.0 ps at FF (r28).
 * It drives the pin at least as strongly as BUFx2_ASAP7_75t_R, and its jitter fits within tap_tck's uncertainty.
 * It needs no phase relation to core_clk. MBIST_CTRL reaches core_clk and DONE returns to tap_tck through synchronizers, and every path between the two clocks is bounded by one core_clk period.
 * In shift the TAP is not scanned and is held in reset by tap_trst_n, so tap_tck can stand still.
@@ -206,19 +238,19 @@ scan_en, scan_mode, the three resets, fab_clk and tap_tck are on the west edge, 
 
 The host pins sit together in the middle of the north edge at a 0.48 um pitch on M5, over the ingress skid buffer. On the south edge crd\_, egr\_ and core_clk follow each other from west to east at a 0.48 um pitch on M5 and end about 2.5 um west of the keep-out. On the west edge, on M4, fab_clk, fab_rst_n and the ahb\_ pins lie above the control queue at a 0.96 um pitch, and core_rst_n, the tap\_ and the scan pins below it at 0.576 um. The east edge has no pins, and no pin lies along the keep-out.
 
-The slice's ports are all on core_clk, and each boundary path is one register-to-register cycle with 40% of the period outside the slice (444 ps in func and mbist, 4 ns in shift). The 272 ing\_ pins spread along the slice's north edge, and the other 393 signal pins lie within the west 60 um of its south edge, all on M5. The power pins are on M6. The slice pin order is listed in the generated table Slice pin order, and the slice's port timing is given in Slice partition ports in the Hwange-TXS interface.
+The slice's ports are all on core_clk, and each boundary path is one register-to-register cycle with 40% of the period outside the slice (444 ps in func and mbist, 4 ns in shift). The 272 ing\_ pins spread along the slice's north edge, and the other 393 signal pins lie within the west 60 um of its south edge, all on M5. The power pins are on M6. Hold at FF is +1.4 ps on the slice's mbist_mode input and +2.0 ps inside the slice (r11). The slice pin order is listed in the generated table Slice pin order, and the slice's port timing is given in Slice partition ports in the Hwange-TXS interface.
 
 Floorplan and PLL keep-out
 --------------------------
 
-On the frozen outline (r11, r12) the top is 523.37 by 261.63 um. The four slices, u_slice0 to u_slice3 from west to east, are 111.888 by 195.75 um each and stand in one row at a 121.824 um pitch, 9.936 um apart. The PLL keep-out is 40 by 40 um in the south-east corner, from x = 483.37 to 523.37 um and y = 0 to 40 um, under u_slice3. In the top it is a placement blockage and a routing blockage on M1 to M7, and only M8 and M9 power straps cross it. See Floorplan and Frozen outline in the Hwange-TXS specification.
+On the frozen outline (r11, r12), which r28 keeps, the top is 523.37 by 261.63 um. The four slices, u_slice0 to u_slice3 from west to east, are 111.888 by 195.75 um each and stand in one row at a 121.824 um pitch, 9.936 um apart. The routed slice fills 53.0% of its core against the specification's 54%, within the one point either side that the floorplan check accepts (r11). The PLL keep-out is 40 by 40 um in the south-east corner, from x = 483.37 to 523.37 um and y = 0 to 40 um, under u_slice3. In the top it is a placement blockage and a routing blockage on M1 to M7, and only M8 and M9 power straps cross it. See Floorplan and Frozen outline in the Hwange-TXS specification.
 
 The bump at (511.684, 30.815) um is the one site of the core array whose pad lies over the keep-out. It feeds the PLL. M8 and M9 stay 1 um clear of its pad, which lands on no core shape. Its connection to the PLL belongs to the chip, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad. No other pad touches the keep-out.
 
 Supply
 ------
 
-Core VDD and VSS enter from bumps with 16 um pads on a 50 um grid centred on the die, 11 columns from x = 11.684 um and 5 rows from y = 30.815 um. Counting columns and rows from 0 at the south-west, a site is VDD where its column and row numbers add up to an even number, and VSS otherwise. The PLL takes the VDD site in column 10 of row 0, which leaves the core 27 VDD and 27 VSS bumps (r18). Each core bump must be joined only to the M9 straps of its own rail under its pad. Sign-off places 432 VDD and 316 VSS sources on those straps (r25), generated from the power grid stage's bump table. The 0.5 um straps under a pad carry sources too, and more of them fall under VDD pads than under VSS pads.
+Core VDD and VSS enter from bumps with 16 um pads on a 50 um grid centred on the die, 11 columns from x = 11.684 um and 5 rows from y = 30.815 um. Counting columns and rows from 0 at the south-west, a site is VDD where its column and row numbers add up to an even number, and VSS otherwise. The PLL takes the VDD site in column 10 of row 0, which leaves the core 27 VDD and 27 VSS bumps (r26). Each core bump must be joined only to the M9 straps of its own rail under its pad. Sign-off places 432 VDD and 316 VSS sources on those straps (r28), generated from the power grid stage's bump table. The 0.5 um straps under a pad carry sources too, and more of them fall under VDD pads than under VSS pads.
 
 From the bumps down, the grid is built as follows:
 
@@ -235,17 +267,17 @@ Widths, pitches and via rules are in Power grid in the Hwange-TXS specification.
      - Value
      - Run
    * - power at TT on the peak workload
-     - 34.28 mW a slice, 30.26 mW of it the macros, and 168.5 mW for the top with its slices
-     - r11, r23
+     - 34.28 mW a slice, 30.26 mW of it the macros, and 169.1 mW for the top with its slices
+     - r11, r28
    * - drop inside a slice, against 0.6%
      - VDD 0.181%, VSS 0.187%
      - r11
    * - drop at each slice instance from the bumps, at 1.25 times peak, against 3%
-     - at most 2.333% (u_slice2 VDD), u_slice3 beside the keep-out 1.515% VDD and 1.913% VSS
-     - r23
+     - at most 1.899% (u_slice2 VDD), u_slice3 beside the keep-out 1.219% VDD and 1.638% VSS
+     - r27, r28
    * - drop of the top grid at the workload's power, against 1.8%
-     - VDD 2.04% at the descriptor SRAM, VSS 1.50%
-     - r23
+     - VDD 1.445% at the descriptor SRAM, VSS 1.273%
+     - r28
 
 Scan
 ----
@@ -294,19 +326,19 @@ Scan is full mux-D scan on SDFH flops. Their output inverts, and a chain of odd 
      - top, one chain each
      - core_clk
      - 1,071 each
-     - r18
+     - r26
    * - 32
      - top
      - core_clk
      - 1,068
-     - r18
+     - r26
    * - 33
      - top
      - fab_clk
      - 122
-     - r18
+     - r26
 
-The lengths are those of the placement reports, r11's for the slice (5,403 flops) and r18's for the top (9,636 core_clk and 122 fab_clk flops), on which r23 is built. The chains are stitched at placement, so the release run's reports replace them.
+The lengths are those of the placement reports, r11's for the slice (5,403 flops) and r26's for the top (9,636 core_clk and 122 fab_clk flops), on which r27 and r28 are built. The chains are stitched at placement, so the release run's reports replace them.
 
 .. list-table:: Test setup in shift
    :header-rows: 1
@@ -330,9 +362,9 @@ The lengths are those of the placement reports, r11's for the slice (5,403 flops
    * - functional inputs
      - constant (0, and ahb_hready 1, in the scan simulation)
 
-core_clk and fab_clk are timed as asynchronous clocks in shift as well, and no chain crosses between them. The scan simulation drives both from one 100 MHz clock, changes scan_in and samples scan_out on the falling edge. The slice's own shift constraints set scan_mode and scan_en to 1 and core_clk to 10 ns as well. scan_mode also forces MBIST_CTRL.MODE to 0. The longest chain holds 1,071 flops and loads in 10.71 us at 100 MHz (r18).
+core_clk and fab_clk are timed as asynchronous clocks in shift as well, and no chain crosses between them. The scan simulation drives both from one 100 MHz clock, changes scan_in and samples scan_out on the falling edge. The slice's own shift constraints set scan_mode and scan_en to 1 and core_clk to 10 ns as well. scan_mode also forces MBIST_CTRL.MODE to 0. The longest chain holds 1,071 flops and loads in 10.71 us at 100 MHz (r26).
 
-In shift, r23's sign-off reads +5,668.2 ps of setup at SS, and hold at FF misses by the same 8.9 ps at the control queue SRAM's write data as in func (see Open items). The slice has +5,361 ps of setup at SS and +3.6 ps of hold at FF in shift (r11). Capture (scan_mode 1 with scan_en 0) is not one of the signed-off modes, and its timing is not covered by sign-off. Scan shift passes in simulation through all 34 chains on r23's final top netlist with the final slice, each chain's length matching its placement report.
+In shift, r28's sign-off reads +5,662.4 ps of setup at SS (at tap_tdo) and +2.9 ps of hold at FF, the same hold as in func. The slice has +5,361 ps of setup at SS and +3.6 ps of hold at FF in shift (r11). Capture (scan_mode 1 with scan_en 0) is not one of the signed-off modes, and its timing is not covered by sign-off. Scan shift passes in simulation through all 34 chains on r28's final top netlist with the final slice.
 
 Memory BIST
 -----------
@@ -368,7 +400,7 @@ FAIL bit 4s+b is payload bank b of u_slice s, bit 16 the descriptor memory and b
 
 A fall of MODE, by the TAP or by tap_trst_n, aborts a running test. The descriptor memory contents and the link credits are lost. Software must write the descriptors and stream registers again, and the link partner must send its initial credits again. The sequence is given in full in Memory BIST and TAP in the Hwange-TXS interface.
 
-The controller makes one memory operation a cycle and ten a word for each background. A 256-word payload SRAM takes 2 x 10 x 256 = 5,120 core_clk cycles, the descriptor memory 2,560 and the control queue 1,280. START reaches the controllers through its two-stage synchronizer, the sequencer's register and the slice's register, and DONE returns through the slice's and the sequencer's registers. DONE therefore rises in core_clk about 5,127 cycles after the Update-DR of START, 5.70 us at 900 MHz, and reaches MBIST_STATUS two to three tap_tck cycles later, 60 ns at most at 50 MHz. The interface bounds the test at 12,000 cycles. The simulation on the netlists read DONE 6,115 core_clk cycles after START, a figure that includes its TAP polling (r13, and the same on r23's netlists), and the test passes on r23's final top netlist with the final slice, with a planted fault found on each macro's own FAIL bit.
+The controller makes one memory operation a cycle and ten a word for each background. A 256-word payload SRAM takes 2 x 10 x 256 = 5,120 core_clk cycles, the descriptor memory 2,560 and the control queue 1,280. START reaches the controllers through its two-stage synchronizer, the sequencer's register and the slice's register, and DONE returns through the slice's and the sequencer's registers. DONE therefore rises in core_clk about 5,127 cycles after the Update-DR of START, 5.70 us at 900 MHz, and reaches MBIST_STATUS two to three tap_tck cycles later, 60 ns at most at 50 MHz. The interface bounds the test at 12,000 cycles. The simulation on the netlists read DONE 6,115 core_clk cycles after START, a figure that includes its TAP polling (r13, and the same on r23's netlists). The test passes on r28's final top netlist with the final slice, with a planted fault found in each macro.
 
 SRAM models
 -----------
@@ -436,7 +468,7 @@ make handoff builds the views of both levels from their final databases into bui
      - all
      - func, shift, mbist
 
-The slice's views come from r11's final database, and the top's from the release run. The timing models are written from the extracted final database with ideal input drive and carry no power. The three SPEF files of a level hold the same extraction, because the kit has one set of extraction rules. The SRAMs are empty cells in the GDS (see SRAM models). The IR maps at 1.25 times peak power go with the views, and r23's top map on VDD is runs/img/txs_top_ir_vdd.png.
+The slice's views come from r26's final database, which repeats r11, and the top's from r28's, until the release run replaces them. The timing models are written from the extracted final database with ideal input drive and carry no power. The three SPEF files of a level hold the same extraction, because the kit has one set of extraction rules. The SRAMs are empty cells in the GDS (see SRAM models). The IR maps at 1.25 times peak power go with the views. r27's maps of the top are runs/img/txs_top_r27_ir_vdd.png and txs_top_r27_ir_vss.png, and r28 reads the same drops.
 
 Open items
 ----------
@@ -447,45 +479,15 @@ Open items
    * - Item
      - Figures
      - Run
-   * - top sign-off
-     - SIGNOFF OPEN, 25 checks passed, slack, clocks, electrical and ir open
-     - r23
-   * - top setup at SS
-     - -1.4 ps on 2 endpoints from u_reset_control.func_live_q, whose north loads cross the slice row. Flat timing reads -33.1 ps on 5 endpoints in func.
-     - r23
-   * - top hold
-     - -8.9 ps at FF on 5 endpoints (-16.1 ps in all), the worst at the control queue SRAM's write data. Flat timing reads -13.6 ps at FF on 655 endpoints, nearly all across the slice boundary into u_slice0's writer data registers.
-     - r23
-   * - top slew
-     - 25 pins over 320 ps at SS, worst 401.4 ps
-     - r23
-   * - top clocks
-     - port skew 58.1 ps at SS against 55.55 ps on 23 of 871 port registers, clock slew at TT 81.1 ps against 60 ps on 35 of 9,819 clock pins
-     - r23
+   * - sign-off
+     - No make signoff has been run in one piece from a clean checkout, so the design is not signed off. Each of the ECO stage's two rounds runs a detailed route of the whole top (75 and 60 minutes at 12 threads), and a clean run of both levels takes longer than one working session. The top's latest whole sign-off run ends SIGNOFF FAIL with electrical open (see the slice-row crossings below).
+     - r27, r28
+   * - flat timing
+     - Flat timing of both final netlists (make phys-timing) misses setup by 16.6 ps at SS in func on 2 endpoints (TNS -30.5 ps), host_valid into u_distributor.count_q[0] and room_q. It counts these input budgets from u_payload_chain.stage_q[297] at 644.1 ps, the register nearest the mean of all registers with the slices' own, while sign-off counts them from the top's own mean of 566.2 ps and meets setup. Each path also carries two hold cells (248 ps) that hold repair put there for the input's zero minimum delay. Flat hold is met in func at SS (+4.4 ps) and FF (+1.9 ps), and shift and mbist pass at SS and FF.
+     - r28, r27 for shift and mbist
    * - clock window at the slice boundaries
-     - the registers on both sides of each boundary lie 60.0 to 94.8 ps from their mean against 55.6 ps, the slice clock pins arriving 30 to 66 ps late
-     - r23
-   * - top IR (estimate)
-     - VDD 2.04% and VSS 1.50% against 1.8%, the VDD worst at the descriptor SRAM, which stands under a VSS bump. Every slice instance passes at 1.25 times peak, worst 2.333% (u_slice2 VDD).
-     - r23
-   * - top ECO
-     - threshold swaps only. An ECO with new cells costs about one full detailed route of the top.
-     - r23
-   * - slice-row crossings
-     - 27 nets in 11 classes, all on M7. The distributor's control-queue counters and the north loads of func_live_q still cross.
-     - r18, r23
-   * - slice hold margin
-     - +1.4 ps at FF on the mbist_mode input, +2.0 ps inside the slice
-     - r11
-   * - slice utilization
-     - 53.0% against 54%, inside the floorplan check's one point
-     - r11
-   * - simulation on the final netlists
-     - scan through all 34 chains, BIST on the 18 macros with a planted fault found in each, and the four-state check pass
-     - r23
-   * - sizes
-     - slice 36,961 cells after synthesis against 25,000 planned, top 28,510 after synthesis and 46,172 routed against 12,000, about 185,000 placed instances against 112,000
-     - r01, r11, r23
-   * - bench mutants
-     - slice 29 of 30 killed (19 of 20 in control logic), top 29 of 30 (18 of 20). Each survivor is out of reach from the ports or moves only a cycle that the Hwange-TXS interface leaves free.
-     - CI
+     - The registers on both sides of the u_slice0, u_slice2 and u_slice3 boundaries lie within 69.7, 59.7 and 70.8 ps of their mean against 55.6 ps, and u_slice1's within 54.7 ps. The top registers that face each slice spread over 89.8 to 115.1 ps at SS by themselves, more than the 111 ps window, and the slices' port registers lie 18 to 48 ps after the facing registers' means. The top's clock tree must balance the facing registers of each slice on branches of their own.
+     - r27, r28
+   * - slew on the slice-row crossings
+     - 6 pins over the 320 ps slew limit at SS, TT and FF in every mode, worst wire18214/A 490.7 ps at SS. They are the far ends of single-load wires that cross the slice row in one 200 um span of M7, to which the router's guides added 60 to 106 um of M2 to M6 near the ends. A BUFx16f driver alone leaves three over (423, 347 and 376 ps). An ECO round with BUFx16f drivers and guides along each crossing's own column stopped twice in detailed routing, so the fix moves before routing.
+     - r27, r28
