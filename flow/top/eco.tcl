@@ -46,7 +46,7 @@ set slices [lsort -integer -index 0 [lmap inst [$block getInsts] {
   set box [$inst getBBox]
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }]]
-set edge [ord::microns_to_dbu 1.08]
+set edge [ord::microns_to_dbu 2.0]
 foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
   set region [lmap value [list [expr {[lindex $left 2] - $edge}] [lindex $left 1] [expr {[lindex $right 0] + $edge}] [lindex $left 3]] {
     ord::dbu_to_microns $value
@@ -297,8 +297,9 @@ proc pin_distance {first second} {
 }
 
 set file [open $::env(SLICE_VIEWS)/txs_slice_port_clocks_SS.txt]
-regexp {port_registers \d+ min_ps \S+ mean_ps (\S+)} [read $file] -> slice_port_latency
+regexp {port_registers (\d+) min_ps \S+ mean_ps (\S+)} [read $file] -> slice_port_count slice_port_latency
 close $file
+set boundaries {}
 set slice_penalty 10.0
 hold_scan_controls
 lassign [::clock_arrival::measure core_clk] name register_times means
@@ -328,6 +329,7 @@ foreach slice [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]] {
   set excess [expr {$estimate - $facing_mean}]
   puts [format "eco: %s clock pin %.1f ps, port registers %.1f ps estimated, %d facing registers %.1f ps, %.1f ps late" \
     $slice $pin_time $estimate [dict size $facing] $facing_mean $excess]
+  dict set boundaries $slice [list $facing $estimate]
 
   # buffers from the slice pin back towards the root, each with the input pin that it drives
   set chain {}
@@ -374,6 +376,38 @@ foreach slice [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
   }
+}
+
+# slice boundary windows
+# The registers on both sides of each slice boundary must lie within 5% of the period of their
+# mean (the port-register clock check of make phys-floorplan). After routing, the top registers
+# that face a slice spread over 90 to 115 ps at SS, and the earliest of them, the distributor's
+# copy registers and the payload chain's first stage, lay up to 71 ps before the boundary's mean
+# (r27), which the slice's 2,502 port registers set. A facing register more than the limit less
+# 8 ps before that mean gets a clock buffer in front of it, one for each leaf net, which delays
+# it by about 15 ps. The mean takes the slice's port registers at the estimate above.
+set limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock core_clk] period]]}]
+set window_groups {}
+dict for {slice entry} $boundaries {
+  lassign $entry facing estimate
+  set mean [expr {([tcl::mathop::+ {*}[dict values $facing]] + $slice_port_count * $estimate) / \
+    ([dict size $facing] + $slice_port_count)}]
+  set early 0
+  dict for {name time} $facing {
+    if {$time >= $mean - $limit + 8.0} continue
+    set pin [get_pins $name]
+    dict set window_groups [get_full_name [get_nets -of_objects $pin]] $name $pin
+    incr early
+  }
+  puts [format "eco: %s boundary mean %.1f ps, %d facing registers before %.1f ps" $slice $mean $early \
+    [expr {$mean - $limit + 8.0}]]
+}
+set window_buffers 0
+dict for {name group} $window_groups {
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [dict values $group] -buffer_name eco_windowclk \
+    -net_name eco_windowclk
+  incr window_buffers
+  puts "eco: [dict size $group] facing registers on $name delayed"
 }
 free_scan_controls
 
@@ -819,6 +853,7 @@ utl::teeFileBegin $reports/${prefix}_changes.rpt
 puts "round $eco_round"
 puts "threshold_swaps $swaps"
 puts "clock_stages_skipped $skipped_stages"
+puts "boundary_window_buffers $window_buffers"
 puts "clock_leaf_buffers $clock_buffers"
 puts "port_registers_delayed $delayed"
 puts "cells_added $added"

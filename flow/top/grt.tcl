@@ -24,14 +24,16 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # repeater (up to 640 ps of slew at SS on r14, extracted). Global routing is kept off their vertical
 # layers below M7, so crossings run on M7. Obstructions did the same at global route, but detailed
 # routing then kept 35 shorts on M3 and M5 for fourteen iterations (r18), so the channels are closed
-# to the global router alone and the detailed router follows its guides.
+# to the global router alone and the detailed router follows its guides. The regions reach 2 um
+# into each slice, because a global routing cell that straddles the slice's free 1.08 um edge kept
+# M3 open, and three crossings took 200 um of M3 there (r30 trial, 320 to 341 ps estimated).
 set block [ord::get_db_block]
 set slices [lsort -integer -index 0 [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "txs_slice"} continue
   set box [$inst getBBox]
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }]]
-set edge [ord::microns_to_dbu 1.08]
+set edge [ord::microns_to_dbu 2.0]
 foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
   set region [lmap value [list [expr {[lindex $left 2] - $edge}] [lindex $left 1] [expr {[lindex $right 0] + $edge}] [lindex $left 3]] {
     ord::dbu_to_microns $value
@@ -79,6 +81,148 @@ foreach net [$block getNets] {
 puts "clock roots of 32 loads or more: $strong_roots sized up"
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# slice-row crossings
+# The global router lays no M7 over a slice's obstructed interior, and with M7 closed in the
+# channels as well it led the crossings up the slices' free edges instead. Every net that crosses
+# the row therefore takes M7 in a channel, and in r26 the router reached the channel from pins up
+# to 42 um away over M2 to M6 at both ends, which left 6 of them over the slew limit. Each
+# crossing now has its two ends in the band rows at the mouths of the nearest channel, a BUFx16f
+# on the driver's side and a BUFx6f on the far side, so that the span is one straight M7 wire and
+# the wires in the bands are ordinary repairable nets. A lone repeater pair is moved there rather
+# than doubled. The span and its two cells are kept from repair, since its estimate cannot show
+# the channel that the route will take. Repair places its repeaters over the slices, so the
+# crossings are found once they are legal.
+set row_bottom [lindex $slices 0 1]
+set row_top [lindex $slices 0 3]
+set row_margin [ord::microns_to_dbu 1.0]
+set columns {}
+foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
+  lappend columns [expr {([lindex $left 2] + [lindex $right 0]) / 2}]
+}
+set west_edge [lindex $slices 0 0]
+set mouth [dict create south [expr {$row_bottom - [ord::microns_to_dbu 1.5]}] north [expr {$row_top + [ord::microns_to_dbu 1.5]}]]
+
+proc band_of {y} {
+  if {$y <= $::row_bottom + $::row_margin} {
+    return south
+  } elseif {$y >= $::row_top - $::row_margin} {
+    return north
+  }
+  return ""
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  }
+  list $x $y
+}
+
+proc place_centred {inst x y} {
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+}
+
+proc sized {inst size} {
+  set master [[$inst getMaster] getName]
+  regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt
+  $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+}
+
+set crossings {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL RESET SCAN} || [$net isSpecial]} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_point $iterm] x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $iterm $x $y [band_of $y]]
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm $x $y [band_of $y]]
+    }
+  }
+  if {$driver eq "" || [lindex $driver 3] eq "" || [llength [$net getBTerms]]} continue
+  set side [lindex $driver 3]
+  set far [lmap sink $sinks {expr {[lindex $sink 3] ni [list "" $side] ? $sink : [continue]}}]
+  if {[llength $far]} {
+    lappend crossings [list $net $driver $sinks $far]
+  }
+}
+
+set column_uses {}
+set crossing_report {}
+foreach crossing $crossings {
+  lassign $crossing net driver sinks far
+  lassign $driver driver_iterm driver_x driver_y side
+  set far_x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
+  if {max($driver_x, $far_x) < $west_edge} continue
+
+  # the channel that adds least wire in the bands, then the one nearest the midpoint
+  set best ""
+  foreach column $columns {
+    set cost [list [expr {abs($driver_x - $column) + abs($far_x - $column)}] [expr {abs(($driver_x + $far_x) / 2 - $column)}]]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best 1 0] || ([lindex $cost 0] == [lindex $best 1 0] && [lindex $cost 1] < [lindex $best 1 1])} {
+      set best [list $column $cost]
+    }
+  }
+  set column [lindex $best 0]
+  dict incr column_uses $column
+  set use [dict get $column_uses $column]
+  set x [expr {$column + (($use - 1) % 5 - 2) * [ord::microns_to_dbu 1.5]}]
+  set far_side [lindex $far 0 3]
+
+  set driver_inst [$driver_iterm getInst]
+  set far_inst [[lindex $far 0 0] getInst]
+  set lone_pair [expr {[llength $sinks] == 1 && [string match BUF* [[$driver_inst getMaster] getName]] &&
+    [string match BUF* [[$far_inst getMaster] getName]] && ![$driver_inst isFixed] && ![$far_inst isFixed]}]
+  if {$lone_pair} {
+    place_centred $driver_inst $x [dict get $mouth $side]
+    place_centred $far_inst $x [dict get $mouth $far_side]
+    sized $driver_inst BUFx16f
+    set span $net
+    set ends [list $driver_inst $far_inst]
+    set how moved
+  } else {
+    set far_pins [lmap sink $far {get_pins [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $far_pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [dict get $mouth $far_side]]] \
+      -buffer_name crossing_far -net_name crossing_far
+    foreach iterm [[[lindex $far 0 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set far_buffer [$iterm getInst]
+      }
+    }
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins [$far_buffer getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [dict get $mouth $side]]] \
+      -buffer_name crossing_near -net_name crossing_span
+    set span [[$far_buffer findITerm A] getNet]
+    set ends [list $far_buffer]
+    foreach iterm [$span getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ends [$iterm getInst]
+      }
+    }
+    set how inserted
+  }
+  set_dont_touch [get_nets [$span getName]]
+  foreach inst $ends {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  lappend crossing_report [format "%s %s driver %s %.1f %s, %d far sinks at %.1f, channel %.1f, span %s" [$net getName] $how \
+    [[$driver_iterm getInst] getName] [ord::dbu_to_microns $driver_x] $side [llength $far] [ord::dbu_to_microns $far_x] \
+    [ord::dbu_to_microns $x] [$span getName]]
+}
+set file [open $reports/grt_crossings.rpt w]
+puts $file [join $crossing_report \n]
+close $file
+puts "slice-row crossings: [llength $crossing_report] laid through the channels"
+detailed_placement
+global_connect
 
 # global route
 pin_access
