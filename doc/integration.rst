@@ -254,7 +254,7 @@ Core VDD and VSS enter from bumps with 16 um pads on a 50 um grid centred on the
 
 From the bumps down, the grid is built as follows:
 
-* M9 (vertical) and M8 (horizontal) carry power only, in 2.0 um straps that alternate VDD and VSS every 5 um, 2.5 um either side of each bump column and row, with a 0.5 um strap of each rail midway between them. Every pad covers two 2.0 um straps of each rail.
+* M9 (vertical) and M8 (horizontal) carry power only, in 2.0 um straps that alternate VDD and VSS every 5 um, VDD 2.5 um west of each bump column and south of each bump row and VSS 2.5 um east and north of it, with a 0.5 um strap of each rail midway between them. Every pad covers one 2.0 um strap of each rail in full and 1.5 um of a second, except in the west column, whose pads cover only one 2.0 um VSS strap, because the first VSS strap lies at x = 14.184 um.
 * M7 pairs every 10.8 um join M8 to the slices' M6 power pins, to the top's own M6 straps and to the denser grids over the two top SRAMs.
 * Each slice's power pins are its M6 straps, which feed its M5 straps and M1 and M2 rails.
 

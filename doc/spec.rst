@@ -650,45 +650,346 @@ The four payload SRAMs stand along the north edge of the slice as two pairs. In 
 Power grid
 ----------
 
-.. list-table::
+Core VDD and VSS enter from bumps over the whole top and come down through M9 and M8, which carry power only, to M7 straps that cross the whole core. The M7 straps land on the slices' M6 power pins, on the top's own M6 straps and on the grids over the two top SRAMs. Inside each level the M6 straps feed M5 straps, and the M5 straps feed the M1 and M2 rails of the standard-cell rows. Each level's power grid stage builds the grid given below.
+
+In the tables an offset is measured from the core edge, which lies 1.08 um inside the die on both levels, to the centre line of the first strap, whose rail the table gives. The other rail of the pair follows at the width plus the spacing, and the pair repeats at the pitch. The grids over the two top SRAMs are measured from the SRAM's lower-left corner instead.
+
+Slice grid
+~~~~~~~~~~
+
+.. list-table:: Slice grid
    :header-rows: 1
 
    * - Layer
      - Direction
-     - Slice
-     - Top
+     - Rail at the offset
+     - Width
+     - Spacing
+     - Pitch
+     - Offset
+     - Region
    * - M1, M2
-     - along the rows
-     - rails on every row, 0.018 um wide
-     - rails on every row of its own logic, 0.018 um wide
+     - horizontal
+     - VDD and VSS by row
+     - 0.018 um
+     -
+     - 0.54 um
+     - 0, on the row edges
+     - every standard-cell row, so none over the payload SRAMs
    * - M5
      - vertical
-     - a VDD and VSS pair every 5.4 um, 0.12 um wide, 0.192 um apart, the first at 3.36 um, joined to the macros' M4 supply pins
-     - a pair every 5.4 um, 0.12 um wide, over its own logic; over each SRAM a pair every 2.16 um, 0.216 um wide, joined to its M4 supply pins
+     - VSS
+     - 0.12 um
+     - 0.072 um
+     - 5.4 um
+     - 3.36 um
+     - the whole core, over the payload SRAMs too
    * - M6
      - horizontal
-     - a pair every 5.4 um, 0.288 um wide, 0.384 um apart, the first at 0.513 um; these are the slice's power pins
-     - a pair every 5.4 um, 0.288 um wide, over its own logic; over each SRAM a pair every 2.16 um, 0.288 um wide
+     - VSS
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+     - 0.513 um
+     - the whole core, over the payload SRAMs too. These straps are the slice's power pins, 36 of each rail.
+
+The slice's pairs start with VSS, the grid generator's default, so the first VDD strap lies 4.632 um from the die edge on M5 and 1.977 um on M6 (r26). The M5 offset of 3.36 um keeps every pair at least 1.7 um clear of the payload SRAM edges, where an offset of 1.2 um would have put a pair across the east edge of bank 2 (r11).
+
+.. list-table:: Slice via rules
+   :header-rows: 1
+
+   * - Layers
+     - Where
+     - Cut pitch
+   * - M1 to M2
+     - along every rail
+     - rule default
+   * - M2 to M5, stacked through M3 and M4
+     - where a rail crosses an M5 strap of its own net
+     - rule default
+   * - M5 to M6
+     - where M5 and M6 straps of one net cross
+     - rule default
+   * - M4 to M5
+     - where an M5 strap crosses a payload SRAM's M4 supply bar of its own net
+     - rule default
+
+The payload SRAMs carry their VDD and VSS pins as horizontal M4 bars across the whole macro. Their grid, with a 1.5 um halo, adds no straps, only the vias from every M5 strap that crosses a bar.
+
+Top grid
+~~~~~~~~
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Rail at the offset
+     - Width
+     - Spacing
+     - Pitch
+     - Offset
+     - Region
+   * - M1, M2
+     - horizontal
+     - VDD and VSS by row
+     - 0.018 um
+     -
+     - 0.54 um
+     - 0, on the row edges
+     - every row of the top's own logic in the north strip, the west column and the south band. The channels, the slices, the SRAMs and the keep-out hold no rows.
+   * - M5
+     - vertical
+     - VDD
+     - 0.12 um
+     - 0.072 um
+     - 5.4 um
+     - 0.3 um
+     - the core outside the slices, the two SRAMs with a 2 um halo and the keep-out, the channels included
+   * - M5, SRAM grid
+     - vertical
+     - VSS
+     - 0.216 um
+     - 0.864 um
+     - 2.16 um
+     - 0.54 um from the SRAM corner
+     - over each of the two top SRAMs
+   * - M6
+     - horizontal
+     - VDD
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+     - 0.513 um
+     - as M5
+   * - M6, SRAM grid
+     - horizontal
+     - VSS
+     - 0.288 um
+     - 0.792 um
+     - 2.16 um
+     - 0.54 um from the SRAM corner
+     - over each of the two top SRAMs
    * - M7
      - vertical
-     - none
-     - a pair every 10.8 um, 0.544 um wide, 5.4 um apart, over the whole top, joining M8 to the slices' M6 pins, the top's M6 and the SRAM grids
+     - VDD
+     - 0.544 um
+     - 4.856 um
+     - 10.8 um
+     - 2.4 um
+     - the whole core, over the slices and the SRAMs, but not over the keep-out
    * - M8
      - horizontal
-     - none
-     - power only, VDD and VSS alternating every 5 um, 2.0 um wide, 2.5 um either side of each bump row, and a 0.5 um strap of each rail midway between them
+     - VDD
+     - 2.0 um
+     - 3.0 um
+     - 10.0 um
+     - 7.235 um, 2.5 um south of the first bump row, modulo 10 um
+     - the whole core, over the keep-out too, except 1 um around the PLL bump's pad
+   * - M8
+     - horizontal
+     - VDD
+     - 0.5 um
+     - 4.5 um
+     - 10.0 um
+     - 4.735 um, the 2.0 um offset plus 7.5 um, modulo 10 um
+     - as the 2.0 um M8 straps
    * - M9
      - vertical
-     - none
-     - power only, VDD and VSS alternating every 5 um, 2.0 um wide, 2.5 um either side of each bump column, so every pad covers two straps of each rail, and a 0.5 um strap of each rail midway between them
+     - VDD
+     - 2.0 um
+     - 3.0 um
+     - 10.0 um
+     - 8.104 um, 2.5 um west of the first bump column, modulo 10 um
+     - the whole core, over the keep-out too, except 1 um around the PLL bump's pad
+   * - M9
+     - vertical
+     - VDD
+     - 0.5 um
+     - 4.5 um
+     - 10.0 um
+     - 5.604 um, the 2.0 um offset plus 7.5 um, modulo 10 um
+     - as the 2.0 um M9 straps
 
-Vias join every pair of adjacent grid layers where their straps of one rail cross, and the M2 rails join M5 directly. The V6 arrays are set to a 0.078 um cut pitch and the V8 arrays to 0.114 um, wider than the LEF spacing, because the DRC deck wants it. Nothing of the grid below M8 lies over the PLL keep-out, whose routing obstructions cover M1 to M7.
+The stage computes the M8 and M9 offsets from the bump array, so on every outline the 2.0 um VDD strap lies 2.5 um south (M8) or west (M9) of each bump centre and the 2.0 um VSS strap 2.5 um north or east of it. The 0.5 um straps lie midway in the 3.0 um gaps, VSS under each bump centre and VDD 5 um either side of it. The offsets above are those of the frozen outline, with the bump array from x = 11.684 um and y = 30.815 um. The top's core grid starts each pair with VDD, and the SRAM grids start with VSS, the grid generator's default.
 
-The M8 and M9 straps are 2.0 um wide, the most that the DRC deck allows on those layers. With 1.6 um straps the top's VDD drop was 2.04% at the descriptor SRAM against its 1.8% share (r23). The 0.5 um straps in the gaps keep the 1.0 um spacing that wide M8 and M9 wires need, and on copies of r23's database the two changes together read 1.47% for VDD and 1.31% for VSS (r24 record). A second strap 0.55 um or wider in the same gap cannot be drawn by the grid generator.
+.. list-table:: Top via rules
+   :header-rows: 1
 
-Core VDD and VSS come from bumps on a 50 um grid over the whole top, with VDD and VSS alternating in a checkerboard. The array is centred on the die, so on the frozen outline (523.37 x 261.63 um) it has 11 columns from x = 11.684 um and 5 rows from y = 30.815 um, and every 16 um pad lies inside the die. Each core bump feeds the M9 straps of its rail under its pad. The M8 and M9 straps are laid from the same origin, 2.5 um either side of each bump centre, so each pad covers two straps of each rail. A bump whose pad touches the PLL keep-out feeds the PLL and is not a core source. The pad of the bump at (511.684, 30.815) um lies wholly over the keep-out (x 483.37 to 523.37 um, y 0 to 40 um), so that bump feeds the PLL, and no other pad touches the keep-out. M8 and M9 stay 1 um clear of that pad, and the M8 straps that it cuts stop there, so the pad lands on no core shape. Its connection down to the PLL belongs to the chip's PLL hookup, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad. The core therefore has 54 bumps, 27 VDD and 27 VSS, and loses the VDD bump of the south-east corner, beside the end of the egress chain. The bump table is written by the power grid stage (bumps.txt among the top's reports), and the sign-off bump sources are generated from it (signoff/txs_top.bumps.toml). The floorplan check fails when no pad lies over the keep-out or when a core bump touches it.
+   * - Layers
+     - Where
+     - Cut pitch
+   * - M1 to M2
+     - along every rail
+     - rule default
+   * - M2 to M5, stacked through M3 and M4
+     - where a rail crosses an M5 strap of its own net
+     - rule default
+   * - M5 to M6
+     - where M5 and M6 straps of one net cross, in the core grid and in each SRAM grid
+     - rule default
+   * - M6 to M7
+     - where M6 and M7 straps of one net cross: the top's own M6, the slices' M6 power pins and each SRAM grid's M6
+     - 0.078 um
+   * - M7 to M8
+     - where M7 and M8 straps of one net cross
+     - rule default
+   * - M8 to M9
+     - where M8 and M9 straps of one net cross
+     - 0.114 um
+   * - M4 to M5
+     - where an SRAM grid's M5 strap crosses a top SRAM's M4 supply pin of its own net
+     - rule default
 
-The two top SRAMs draw 4 mW each through M4 supply pins. Over each of them the grid has M5 and M6 straps of its own, 0.216 um wide on M5 and 0.288 um on M6, at a 2.16 um pitch for each rail, joined to the M4 pins, to each other and to the core's M7 straps. The core's M5 straps, 0.12 um wide, take one V5 cut at each crossing, and at the descriptor SRAM those single cuts alone took about 10 mV of drop (r16). The grid is checked against the IR budgets above, and the IR maps at 1.25 times peak power are part of the hand-off.
+The V6 and V8 arrays are spread to 0.078 and 0.114 um, wider than the LEF's cut spacing, because the DRC deck wants it. The slices block M1 to M6, so the top's M1 to M6 stop at them and M7 lands directly on their M6 pins. The PLL keep-out is a routing blockage on M1 to M7, so nothing of the grid below M8 lies over it. M8 and M9 stay 1 um clear of the PLL bump's pad, so the pad lands on no core shape. The M8 straps that the pad cuts stop west of it, because east of the pad they would join nothing.
+
+The M8 and M9 straps are 2.0 um wide, the most that the DRC deck allows on those layers. With 1.6 um straps the top's VDD drop was 2.04% at the descriptor SRAM against its 1.8% share (r23). The 0.5 um straps keep the 1.0 um spacing that wide M8 and M9 wires need, and on copies of r23's database the two changes together read 1.47% for VDD and 1.31% for VSS (r24). The grid generator drops a second strap of 0.55 um or wider in the same gap without a message.
+
+The two top SRAMs draw their power through M4 supply pins. On r16 the V5 crossings of the core's 0.12 um M5 straps beside the descriptor SRAM carried up to 0.85 mA each, about 10 mV of drop (r18), so each top SRAM has the M5 and M6 straps of its own given above, joined to its M4 pins, to each other and to the core's M7.
+
+Bumps
+~~~~~
+
+Core VDD and VSS come from bumps with 16 um pads on a 50 um grid over the whole top, alternating VDD and VSS in a checkerboard. The array is centred on the die, so on the frozen outline (523.37 x 261.63 um) it has 11 columns from x = 11.684 um and 5 rows from y = 30.815 um, and every pad lies inside the die. A bump whose pad touches the PLL keep-out feeds the PLL and is not a core source. The pad of the bump at (511.684, 30.815) um lies wholly over the keep-out (x 483.37 to 523.37 um, y 0 to 40 um), so that bump feeds the PLL, and no other pad touches the keep-out. Its connection down to the PLL belongs to the chip's PLL hookup, which can take the PLL's ground from the core VSS straps that cross the keep-out outside the pad. The core therefore has 27 VDD and 27 VSS bumps and loses the VDD bump of the south-east corner, beside the end of the egress chain. In the table below PLL marks the bump that feeds the PLL, and every VDD or VSS bump feeds the core.
+
+.. list-table:: Bump array, x of each column and y of each row of pad centres in um
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y
+     - 11.684
+     - 61.684
+     - 111.684
+     - 161.684
+     - 211.684
+     - 261.684
+     - 311.684
+     - 361.684
+     - 411.684
+     - 461.684
+     - 511.684
+   * - 230.815
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 180.815
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 130.815
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 80.815
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 30.815
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - PLL
+
+The power grid stage writes this table from the built grid with flow/top/bumps.py (bumps.txt among the top's reports, r26), together with the sign-off bump sources (signoff/txs_top.bumps.toml). Each core bump feeds only the M9 straps of its own rail under its pad, with a source every 4 um along each of them, four a strap. A VDD pad covers four VDD straps: the 2.0 um strap 2.5 um west of its centre, the 2.0 um strap 7.5 um east, of which 1.5 um lies under the pad, and the 0.5 um straps 5 um either side. A VSS pad covers three VSS straps: the 2.0 um strap 2.5 um east of its centre, the 2.0 um strap 7.5 um west, of which 1.5 um lies under the pad, and the 0.5 um strap under its centre. The two VSS pads of the west column cover only two, because the first VSS strap lies at x = 14.184 um. This gives 432 VDD and 316 VSS sources, which sign-off places on the M9 straps (r26, r28). The script stops when a core pad has no strap of its rail, and the grid stage stops when no pad lies over the keep-out. The floorplan check also fails when no pad lies over the keep-out or when a core bump touches it.
+
+IR maps
+~~~~~~~
+
+The grid is checked against the IR budgets in IR drop. Sign-off measures the drop of each level at the peak workload's power, and make phys-ir scales it to 1.25 times peak power, draws the maps and checks every slice instance through the top grid. For each instance and rail it adds the worst drop of the top grid at the instance's M6 pins and the worst drop inside the slice, the latter scaled to the power that the top run charges to the instance. The two need not lie at one place, so the sum is an upper bound. The top map draws each slice cell at its own drop plus the worst drop at its instance's pins. Every figure below rests on the estimated SRAM power and is an estimate. The maps go with the hand-off views.
+
+.. list-table:: IR maps at 1.25 times peak power
+   :header-rows: 1
+
+   * - Map
+     - Rail
+     - Worst drop
+     - Place
+     - Run
+   * - slice alone, runs/img/txs_slice_r27_ir_vdd.png
+     - VDD
+     - 0.227% (1.6 mV), estimate
+     - u_memory.g_bank[0].u_sram.u_macro, at (9.44, 152.544) um
+     - drop at sign-off r11 and r26, map r27
+   * - slice alone, runs/img/txs_slice_r27_ir_vss.png
+     - VSS
+     - 0.234% (1.6 mV), estimate
+     - u_memory.g_bank[3].u_sram.u_macro, at (102.4, 152.544) um
+     - drop at sign-off r11 and r26, map r27
+   * - top with its slices, runs/img/txs_top_r27_ir_vdd.png
+     - VDD
+     - 1.899% (13.3 mV), estimate
+     - u_slice2
+     - r27, and r28 reads the same
+   * - top with its slices, runs/img/txs_top_r27_ir_vss.png
+     - VSS
+     - 1.704% (11.9 mV), estimate
+     - u_slice0
+     - r27, and r28 reads the same
+
+.. list-table:: Each slice instance through the top grid at 1.25 times peak power, against 3%
+   :header-rows: 1
+
+   * - Instance
+     - VDD
+     - VSS
+     - Run
+   * - u_slice0
+     - 1.073%, estimate
+     - 1.704%, estimate
+     - r27, r28
+   * - u_slice1
+     - 1.583%, estimate
+     - 1.559%, estimate
+     - r27, r28
+   * - u_slice2
+     - 1.899%, estimate
+     - 1.345%, estimate
+     - r27, r28
+   * - u_slice3, beside the keep-out
+     - 1.219%, estimate
+     - 1.638%, estimate
+     - r27, r28
+
+In every instance the slice's own share is 1.27 mV on VDD and 1.31 mV on VSS at the workload's power, and the rest is the top grid from the bumps to the instance's pins, 4.74 to 9.37 mV on VDD and 6.22 to 8.23 mV on VSS (r28). At sign-off, at the workload's power, the top's own cells read VDD 1.445% (10.1 mV) at u_descriptor_memory.u_sram.u_macro, at (361.736, 36.72) um, and VSS 1.273% (8.91 mV) at clkbranch1_clkbuf_6_26__f_core_clk_regs_A_1, at (285.174, 46.98) um, against the top's 1.8% (r27, r28). At 1.25 times peak these are 1.806% and 1.591% (r28). The slice alone reads VDD 0.181% and VSS 0.187% at the workload's power against its 0.6% (r11, r26). All of these figures are estimates.
 
 Test
 ----
