@@ -90,8 +90,8 @@ detailed_placement
 # crossing now has its two ends in the band rows at the mouths of the nearest channel, a BUFx16f
 # on the driver's side and a BUFx6f on the far side, so that the span is one straight M7 wire and
 # the wires in the bands are ordinary repairable nets. A lone repeater pair is moved there rather
-# than doubled. The span and its two cells are kept from repair, since its estimate cannot show
-# the channel that the route will take. Repair places its repeaters over the slices, so the
+# than doubled. The span net is kept from repair, since its estimate cannot show the channel that
+# the route will take. Its cells stay free, because global_connect skips a cell kept from repair. Repair places its repeaters over the slices, so the
 # crossings are found once they are legal.
 set row_bottom [lindex $slices 0 1]
 set row_top [lindex $slices 0 3]
@@ -185,7 +185,6 @@ foreach crossing $crossings {
     place_centred $far_inst $x [dict get $mouth $far_side]
     sized $driver_inst BUFx16f
     set span $net
-    set ends [list $driver_inst $far_inst]
     set how moved
   } else {
     set far_pins [lmap sink $far {get_pins [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]}]
@@ -201,18 +200,9 @@ foreach crossing $crossings {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [dict get $mouth $side]]] \
       -buffer_name crossing_near -net_name crossing_span
     set span [[$far_buffer findITerm A] getNet]
-    set ends [list $far_buffer]
-    foreach iterm [$span getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend ends [$iterm getInst]
-      }
-    }
     set how inserted
   }
   set_dont_touch [get_nets [$span getName]]
-  foreach inst $ends {
-    set_dont_touch [get_cells [$inst getName]]
-  }
   lappend crossing_report [format "%s %s driver %s %.1f %s, %d far sinks at %.1f, channel %.1f, span %s" [$net getName] $how \
     [[$driver_iterm getInst] getName] [ord::dbu_to_microns $driver_x] $side [llength $far] [ord::dbu_to_microns $far_x] \
     [ord::dbu_to_microns $x] [$span getName]]
