@@ -306,3 +306,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 282 after the incremental step, 0 after two marker steps; 65 minutes at 12 threads
      - not timed
      - r29_top_incremental_route_trial.rst
+   * - r30
+     - top
+     - global and detailed routing from r26's tree with each slice-row crossing placed at its nearest channel's mouths (two earlier global routing runs stopped at the supply check); ECO stage started, not finished
+     - -47.0 ps at SS, routed (global route -4.2 ps)
+     - -591.9 ps
+     - -4.7 ps at SS, +2.5 ps at FF, routed
+     - 0
+     - 0
+     - 44,228 top cells without taps, 9,010 um2 (r26 44,054, 8,990 um2); crossings at most 250.3 ps of slew routed (r26 472.0 ps); 73 slew pins in the bands
+     - r30_top_crossings_channel_mouths.rst

@@ -4,7 +4,7 @@ Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster i
 
 ![txs_top routed after its ECO stage (r27): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r27_routed.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r26's rebuild, which repeats r11). The top's latest whole sign-off run is r28's, on r26's routing taken through the ECO stage, whose timing round now ends with an SLVT swap of clock-leaf drivers: SIGNOFF FAIL with electrical open, where clocks failed only because its pending row was still listed (since removed; its items all pass, 59.86 ps of clock slew at TT against 60 ps). It meets setup and hold at SS, TT and FF in every mode, port skew at every corner and the top's IR share (VDD and VSS under 1.8%), passes drc, lvs and routing, and leaves one class open on the pending list: 6 pins over the 320 ps slew limit at the far ends of single-load wires that cross the slice row on M7, where the router's guides added 60 to 106 um of lower-layer wire near the ends. An ECO round that gave those crossings larger drivers and guides of their own stopped twice in detailed routing (r28) and is not in the flow. The ECO stage runs two rounds (clock edits, then timing repair on the clock round's extraction), each with a plain detailed route of the whole top, 75 and 60 minutes at 12 threads, so a clean `make signoff` of both levels takes longer than one working session and has not yet been run in one piece. Earlier states: r23 was the best routed top before (setup -1.4 ps, hold -8.9 ps at FF, IR VDD 2.04%); r24's ECO routed its changed nets through held wires that the router did not see (441 shorts); r26 without the ECO missed setup by 64.0 ps and the slew limit on 111 pins. Since r16 the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, the M8 and M9 straps are 2.0 um wide with a second strap of each rail, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, the clock tree stage has been reworked, and the channels between slices are closed to the global router rather than obstructed. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
+The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r26's rebuild, which repeats r11). The top's latest whole sign-off run is r28's, on r26's routing taken through the ECO stage, whose timing round now ends with an SLVT swap of clock-leaf drivers: SIGNOFF FAIL with electrical open, where clocks failed only because its pending row was still listed (since removed; its items all pass, 59.86 ps of clock slew at TT against 60 ps). It meets setup and hold at SS, TT and FF in every mode, port skew at every corner and the top's IR share (VDD and VSS under 1.8%), passes drc, lvs and routing, and leaves one class open on the pending list: 6 pins over the 320 ps slew limit at the far ends of single-load wires that cross the slice row on M7, where the router's guides added 60 to 106 um of lower-layer wire near the ends. An ECO round that gave those crossings larger drivers and guides of their own stopped twice in detailed routing (r28) and is not in the flow. Since r30 the global routing stage places the two ends of each crossing at the mouths of its nearest channel, because the global router lays no M7 over a slice's interior, and r30's routing keeps every crossing under 251 ps of slew at SS before the ECO; its ECO stage, final stage and sign-off are still to run. The ECO stage runs two rounds (clock edits, then timing repair on the clock round's extraction), each with a plain detailed route of the whole top, 75 and 60 minutes at 12 threads, so a clean `make signoff` of both levels takes longer than one working session and has not yet been run in one piece. Earlier states: r23 was the best routed top before (setup -1.4 ps, hold -8.9 ps at FF, IR VDD 2.04%); r24's ECO routed its changed nets through held wires that the router did not see (441 shorts); r26 without the ECO missed setup by 64.0 ps and the slew limit on 111 pins. Since r16 the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, the M8 and M9 straps are 2.0 um wide with a second strap of each rail, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, the clock tree stage has been reworked, and the channels between slices are closed to the global router rather than obstructed. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
 
 ## Targets
 
@@ -36,7 +36,7 @@ Open items:
 | --- | --- |
 | Top sign-off | r28's whole run after the ECO stage: 27 checks passed; electrical (6 slew pins on the slice-row crossings) is on the pending list; clocks failed only because its pending row had not yet been removed, and every one of its items passed |
 | Top timing | met at sign-off in every mode and corner on r28, as on r27. Flat timing of both final netlists (make phys-timing) reads setup -16.6 ps at SS in func on 2 endpoints on r28 (r27 -15.6 ps), host_valid into u_distributor.count_q[0] and room_q, input paths whose budget the flat netlist counts from a later reference register than sign-off does, since its mean clock arrival takes in the slices' registers; flat hold is met at SS and FF, and shift and mbist (r27) pass |
-| Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss. r28 found 24 nets with pins in both bands; six break the slew limit at their far ends (open, see the pending list), because the router's guides add 60 to 106 um of M2 to M6 to their 200 um of M7 |
+| Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss. r28 found 24 nets with pins in both bands; six break the slew limit at their far ends (open, see the pending list), because the router's guides add 60 to 106 um of M2 to M6 to their 200 um of M7; r30 found that the global router lays no M7 over a slice's interior, so every crossing reaches a channel, and r26's routing did so over up to 99 um of M2 to M6. The global routing stage now places each crossing's ends at the mouths of its nearest channel (22 repeater pairs moved, 2 pairs inserted, span nets kept from repair): r30's routing reads at most 250.3 ps on the crossings at SS before the ECO (r26 472.0 ps), and its ECO and sign-off have not yet been run |
 | Top clocks | r28: port skew met at every corner (53.1 ps at SS); clock slew at TT within 60 ps on every register clock pin, 59.86 ps at worst on the register block's read-data leaf after its driver took SLVT (r27 read 60.75 ps on 5 pins there); register clock 506.5 / 566.2 / 658.0 ps (min, mean, max) at SS. r26 without the ECO read 92.3 ps on 15 pins and port skew 55.7 ps on 1 register; r23 58.1 ps on 23 registers and 81.1 ps on 35 pins. Two clock-gate clock pins fed across the slice row read 87.4 and 117.7 ps at TT on r27's database (u_distributor.g_copy[4] and u_payload_chain.g_stage[0]); sign-off's clock slew check counts the 9,819 register clock pins and not these |
 | Top IR | closed: VDD and VSS within the top's 1.8% at sign-off on r26 (VDD 1.27%, VSS 1.17%) and on r27 after the ECO, with the 2.0 um M8 and M9 straps and a second strap of each rail (commit b1b983c); r23 read VDD 2.04% at the descriptor SRAM, r16 2.24% |
 | Top ECO | two rounds, each in a session of its own: the clock round (threshold swaps, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) and the timing round on its extraction (threshold swaps, delayed early port registers, hold repair, last swaps), each routed by a plain detailed route of the whole top from the incremental global route's guides. On r26's routing both rounds routed to 0 violations (r27). Weaknesses: the clock round sizes its new repeaters without their wires (setup read -149.6 ps after its routing, mended by the timing round); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; each round takes as long as a first detailed route. r24 held unchanged nets with ordinary wires, which the router did not see (441 shorts); commit a4d87dd held them as special wiring and stalled at 26 markers on r26. Since r28 the timing round's last extraction gives the driver of any register clock leaf over 57 ps its SLVT flavour. A third round for the slice-row crossings (BUFx16f drivers, guides along each crossing's column, a copy of a slow leaf's buffer) stopped twice on DRT-1231 in its detailed route, and the route that the stage then starts again in the same session stalled at 165 markers (r28); it is not in the flow |
