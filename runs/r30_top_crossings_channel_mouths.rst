@@ -81,4 +81,6 @@ Detailed routing ended with 0 violations in 78.6 minutes (r26: 81). With route.s
      - 501.8 / 563.0 / 655.1 ps
      - 514.5 / 568.0 / 646.6 ps
 
-The routed setup misses and the 73 slew pins are in the bands, the kind that r27's ECO closed on r26 (111 slew pins to the 6 crossings). The ECO stage was started on this routing and had not finished when this record was written, so nothing of r30 has been through the final stage or sign-off. The ECO stage takes two whole detailed routes (r27: the clock round alone ran for about 3.5 hours), so the ECO, final stage and sign-off of this routing follow in a later run. The run's slew figures were read in a session of their own with sign-off's constraints and the stage's route.spef at SS, outside the flow.
+The routed setup misses and the 73 slew pins are in the bands, the kind that r27's ECO closed on r26 (111 slew pins to the 6 crossings). As far as it had run when this record was written, the ECO's clock round made 64 threshold swaps, left every slice branch unchanged, and its new window step found 235, 2, 102 and 222 facing registers before their window at u_slice0 to u_slice3 (boundary means 597.2, 588.3, 588.8 and 596.5 ps at SS) and delayed 561 of them on 79 leaf nets. With the clock-leaf buffers and the slew repair, it added 204 cells and routed 397 changed nets and 3,532 nets over changed cells again. Its detailed route stopped 19 minutes in on DRT-1231 at u_egress_buffer.g_entry[0].value_q[134]_reg/SE, a pin that the round did not change, and the stage started the route again with the wires of the 5 nets on that register taken off, which is the case that stalled in r28.
+
+The ECO stage had not finished when this record was written, so nothing of r30 has been through the final stage or sign-off. The ECO stage takes two whole detailed routes (r27: the clock round alone ran for about 3.5 hours), so the ECO, final stage and sign-off of this routing follow in a later run. The run's slew figures were read in a session of their own with sign-off's constraints and the stage's route.spef at SS, outside the flow.
