@@ -13,6 +13,10 @@ module txs_jtag_driver (
     tdi = 0;
   end
 
+  // falling edge in Update-IR and Update-DR, at which the TAP updates its parallel outputs
+  event update_ir;
+  event update_dr;
+
   task automatic step(input bit mode, input bit data, output bit out);
     @(negedge tck);
     tms <= mode;
@@ -24,6 +28,16 @@ module txs_jtag_driver (
   task automatic move(input bit mode);
     bit unused;
     step(mode, 0, unused);
+  endtask
+
+  // from Update-xR to Run-Test/Idle
+  task automatic leave_update(input bit instruction);
+    @(negedge tck);
+    if (instruction) -> update_ir;
+    else -> update_dr;
+    tms <= 0;
+    tdi <= 0;
+    @(posedge tck);
   endtask
 
   // to Run-Test/Idle through Test-Logic-Reset
@@ -50,7 +64,7 @@ module txs_jtag_driver (
       data_out[i] = out;
     end
     move(1);
-    move(0);
+    leave_update(instruction);
   endtask
 
   // the same scan with a stop in Pause-xR after pause_after bits
@@ -73,7 +87,7 @@ module txs_jtag_driver (
       end
     end
     move(1);
-    move(0);
+    leave_update(instruction);
   endtask
 
   task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured);

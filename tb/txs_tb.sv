@@ -13,6 +13,7 @@ module txs_tb;
 
   // clocks and resets
   real core_period;
+  real tck_period;
   logic core_clk;
   logic fab_clk;
   logic tap_tck;
@@ -133,9 +134,10 @@ module txs_tb;
   end
 
   initial begin
+    tck_period = 20.0;
     tap_tck = 0;
     #3.3;
-    forever #10.0 tap_tck = ~tap_tck;
+    forever #(tck_period / 2.0) tap_tck = ~tap_tck;
   end
 
   initial begin
@@ -942,27 +944,55 @@ module txs_tb;
     u_jtag.shift_dr(length, data_in, data_out);
   endtask
 
-  task automatic bist_enter();
-    logic [63:0] unused;
-    tap_dr(IR_MBIST_CTRL, 2, 64'b01, unused);
-    bist_active = 1;
-    cut_allowed = 1;
-    crd_run = 0;
-    wait_cycles(10);
-    stop_feeding();
-    host_run = 0;
-    core_down();
-    model.forget_descriptors();
-    bist_quiet = 1;
+  // Call at a falling edge of tap_tck in Update-DR. A core_clk edge at that same instant samples
+  // MBIST_CTRL before it changes, so only later edges are counted.
+  task automatic wait_update_edges(int count);
+    realtime update = $realtime;
+    while (count > 0) begin
+      @(posedge core_clk);
+      if ($realtime > update) count--;
+    end
   endtask
 
+  // MODE passes a two-stage synchronizer, so the port is closed from the third core_clk edge after
+  // the falling edge of tap_tck in Update-DR
+  task automatic bist_enter();
+    logic [63:0] unused;
+    fork
+      tap_dr(IR_MBIST_CTRL, 2, 64'b01, unused);
+      begin
+        @(u_jtag.update_dr);
+        bist_active = 1;
+        cut_allowed = 1;
+        crd_run = 0;
+        wait_update_edges(2);
+        @(negedge core_clk);
+        bist_quiet = 1;
+        wait_cycles(8);
+        stop_feeding();
+        host_run = 0;
+        core_down();
+        model.forget_descriptors();
+      end
+    join
+  endtask
+
+  // E1 is the first core_clk edge after the falling edge of tap_tck in Update-DR, and the port
+  // stays closed through E5
   task automatic bist_leave();
     logic [63:0] unused;
     stop_feeding();
     host_run = 0;
-    tap_dr(IR_MBIST_CTRL, 2, 64'b00, unused);
-    bist_quiet = 0;
-    bist_active = 0;
+    fork
+      tap_dr(IR_MBIST_CTRL, 2, 64'b00, unused);
+      begin
+        @(u_jtag.update_dr);
+        wait_update_edges(5);
+        @(negedge core_clk);
+        bist_quiet = 0;
+        bist_active = 0;
+      end
+    join
     wait_live();
     host_run = 1;
     crd_run = 1;
@@ -1981,6 +2011,48 @@ module txs_tb;
     check_counters("fab reset");
   endtask
 
+  // hold entry and exit at two tap_tck periods, on an idle port
+  task automatic bist_hold_timing();
+    real periods[2] = '{20.0, 100.0};
+    int live;
+
+    foreach (periods[i]) begin
+      tck_period = periods[i];
+
+      // entry
+      fork
+        bist_enter();
+        begin
+          @(u_jtag.update_dr);
+          if (!host_ready) fail($sformatf("host_ready low before MODE was set at tap_tck period %0.0f ns", periods[i]));
+          wait_update_edges(3);
+          if (host_ready)
+            fail($sformatf("host_ready still high at the third core_clk edge after MODE was set at tap_tck period %0.0f ns",
+                           periods[i]));
+        end
+      join
+
+      // exit
+      fork
+        bist_leave();
+        begin
+          @(u_jtag.update_dr);
+          live = 0;
+          do begin
+            wait_update_edges(1);
+            live++;
+          end while (!host_ready && live < 100);
+          if (live != 6)
+            fail($sformatf("host_ready first high at E%0d after MODE was cleared at tap_tck period %0.0f ns, expected E6",
+                           live, periods[i]));
+        end
+      join
+    end
+
+    tck_period = 20.0;
+    wait_core_registers();
+  endtask
+
   task automatic run_bist_tap();
     logic [63:0] data;
     logic [18:0] status;
@@ -2006,6 +2078,7 @@ module txs_tb;
     if (data[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE %h after Test-Logic-Reset by tap_tms", data[31:0]));
     bist_status(status);
     if (status != 0) fail($sformatf("MBIST_STATUS %h before any test", status));
+    bist_hold_timing();
 
     // peak workload
     for (int s = 0; s < STREAMS; s++) begin

@@ -134,16 +134,21 @@ module txs_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift_q <= IR_IDCODE;
+    end else if (state_q == CAPTURE_IR) begin
+      ir_shift_q <= 4'b0001;
+    end else if (state_q == SHIFT_IR) begin
+      ir_shift_q <= {tdi, ir_shift_q[3:1]};
+    end
+  end
+
+  // parallel outputs change on the falling edge in their state
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       ir_q <= IR_IDCODE;
-    end else begin
-      case (state_q)
-        TEST_LOGIC_RESET: ir_q <= IR_IDCODE;
-        CAPTURE_IR: ir_shift_q <= 4'b0001;
-        SHIFT_IR: ir_shift_q <= {tdi, ir_shift_q[3:1]};
-        UPDATE_IR: ir_q <= ir_shift_q;
-        default: begin
-        end
-      endcase
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      ir_q <= ir_shift_q;
     end
   end
 
@@ -177,7 +182,7 @@ module txs_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_ctrl_q <= '0;
     end else if (state_q == TEST_LOGIC_RESET) begin
