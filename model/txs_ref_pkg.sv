@@ -23,6 +23,9 @@ package txs_ref_pkg;
   localparam longint INGRESS_LATENCY = 24;
   localparam int DISABLE_LINGER = 3;
 
+  // A slice visits each of its streams once in 64 cycles and drops at most one held flit a visit.
+  localparam longint DROP_TURN = 64;
+
   localparam logic [31:0] ID_VALUE = 32'h7A51_0001;
   localparam logic [31:0] IDCODE_VALUE = 32'h1A51_C001;
 
@@ -97,8 +100,15 @@ package txs_ref_pkg;
     // flits stored in the block, oldest first, with the cycle at which each was taken
     flit_t flits[$];
     longint taken[$];
+
+    // The oldest held flits were stored when the stream was last disabled. They are dropped by
+    // drop_deadline, even if the stream is enabled again first, and the dropped ones are kept to
+    // recognise them should they leave.
+    int held;
     longint disable_cycle;
+    longint drop_deadline;
     int linger;
+    flit_t dropped[$];
 
     // link credits: returns taken minus frames sent, never below the block's own count
     longint credits;
@@ -130,13 +140,31 @@ package txs_ref_pkg;
       resv_value.push_back(0);
       flits.delete();
       taken.delete();
+      held = 0;
       disable_cycle = -1;
+      drop_deadline = -1;
       linger = 0;
+      dropped.delete();
       credits = 0;
       frames = 0;
       last_header = -1;
       round = -1;
       round_frames = 0;
+    endfunction
+
+    function void drop_held();
+      repeat (held) begin
+        dropped.push_back(flits.pop_front());
+        void'(taken.pop_front());
+      end
+      while (dropped.size() > 4 * SLOTS) void'(dropped.pop_front());
+      held = 0;
+      linger = 0;
+    endfunction
+
+    function bit was_dropped(flit_t payload);
+      foreach (dropped[i]) if (dropped[i] == payload) return 1;
+      return 0;
     endfunction
 
     // RESV that the round starting at start loaded, or -1 when a write lies too close to call
@@ -221,16 +249,12 @@ package txs_ref_pkg;
       st.weight = int'(value[15:8]);
       st.pace = int'(value[23:16]);
       st.ctrl_cycle = cycle;
-      if (st.enabled && st.disable_cycle >= 0) begin
-        st.flits.delete();
-        st.taken.delete();
-        st.disable_cycle = -1;
-        lingering--;
-      end
       // A flit taken shortly before the write ended may reach the slice after the disable, and
       // is then discarded and counted as one that arrived for a disabled stream.
       if (was_enabled && !st.enabled) begin
+        st.held = st.flits.size();
         st.disable_cycle = cycle;
+        st.drop_deadline = cycle + PICK_LATENCY + DROP_TURN * st.held;
         st.linger = DISABLE_LINGER;
         lingering++;
         foreach (st.taken[i]) if (st.taken[i] > cycle - APPLY_LATENCY - INGRESS_LATENCY) discard_slack++;
@@ -258,16 +282,19 @@ package txs_ref_pkg;
       return ctrl_word(st.enabled, st.qos, st.weight, st.pace);
     endfunction
 
-    // a disabled stream's stored flits are dropped once its pick in flight has had time to leave
+    // picks in flight at a disable leave within PICK_LATENCY, and held flits are gone by the deadline
     function void tick(longint cycle);
       if (lingering == 0) return;
+      lingering = 0;
       foreach (streams[s]) begin
         txs_stream st = streams[s];
-        if (st.disable_cycle >= 0 && cycle > st.disable_cycle + PICK_LATENCY) begin
-          st.flits.delete();
-          st.taken.delete();
+        if (st.disable_cycle < 0) continue;
+        if (cycle > st.disable_cycle + PICK_LATENCY) st.linger = 0;
+        if (cycle > st.drop_deadline) begin
+          st.drop_held();
           st.disable_cycle = -1;
-          lingering--;
+        end else begin
+          lingering++;
         end
       end
     endfunction
@@ -280,7 +307,7 @@ package txs_ref_pkg;
         return;
       end
       st = streams[s];
-      if (overfill || !valid_stream(s) || !st.enabled || st.disable_cycle >= 0) begin
+      if (overfill || !valid_stream(s) || !st.enabled) begin
         if (discards < DISCARD_MAX) discards++;
         err[ERR_DISCARD] = 1;
         return;
@@ -315,6 +342,7 @@ package txs_ref_pkg;
       flit_t payload = {beats[4], beats[3], beats[2], beats[1]};
       int s;
       txs_stream st;
+      bit in_flight;
 
       if (head[23:8] != 16'(frames))
         fail(header, $sformatf("frame sequence %0d, expected %0d", head[23:8], frames[15:0]));
@@ -350,6 +378,26 @@ package txs_ref_pkg;
         fail(header, $sformatf("frame for invalid stream %0d", s));
         return;
       end
+
+      // After a disable only the picks already in flight may serve held flits. The stream is
+      // offered again only after its last drop, so any other frame finds every held flit dropped.
+      in_flight = st.linger > 0 && st.held > 0 && payload == st.flits[0];
+      if (in_flight) begin
+        st.linger--;
+        st.held--;
+      end else begin
+        if (!st.enabled && st.disable_cycle < 0)
+          fail(header, $sformatf("frame for disabled stream %0d", s));
+        else if (!st.enabled)
+          fail(header, $sformatf("stream %0d sent more frames after its disable than picks in flight", s));
+        if (st.held > 0) st.drop_held();
+      end
+
+      if ((st.flits.size() == 0 || payload != st.flits[0]) && st.was_dropped(payload)) begin
+        fail(header, $sformatf("stream %0d sent a flit that it held at its disable, which must be dropped", s));
+        st.credits--;
+        return;
+      end
       if (st.flits.size() == 0) begin
         fail(header, $sformatf("frame for stream %0d, which holds no flit", s));
         return;
@@ -362,16 +410,6 @@ package txs_ref_pkg;
       end
       void'(st.flits.pop_front());
       void'(st.taken.pop_front());
-
-      // disabled stream: only the picks already in flight may still leave
-      if (!st.enabled) begin
-        if (st.disable_cycle < 0)
-          fail(header, $sformatf("frame for disabled stream %0d", s));
-        else if (st.linger == 0)
-          fail(header, $sformatf("stream %0d sent more frames after its disable than picks in flight", s));
-        else
-          st.linger--;
-      end
 
       // link credit
       if (st.credits < 1)

@@ -527,6 +527,7 @@ module txs_tb;
     foreach (watch_log_cycle[i])
       if (watch_log_stream[i] == s && watch_log_cycle[i] <= t - credit_delay) credits += watch_log_count[i];
     if (credits < 1) return 0;
+    if (st.held > 0) return st.linger == 0 && st.taken.size() == st.held ? 0 : -1;
     if (st.taken.size() == 0) return 0;
     if (st.taken[0] > t - INGRESS_LATENCY - PICK_LATENCY) return -1;
     return 1;
@@ -849,10 +850,10 @@ module txs_tb;
     if (timeout <= 0) fail("traffic did not drain");
     wait_cycles(60);
 
-    // a stream left with flits and link credits must have been eligible
+    // a stream left with flits and link credits must have been eligible, unless its flits are held
     foreach (model.streams[s]) begin
       txs_stream st = model.streams[s];
-      if (st.enabled && !st.qos && st.flits.size() > 0 && st.credits > 0)
+      if (st.enabled && !st.qos && st.flits.size() > st.held && st.credits > 0)
         fail($sformatf("stream %0d holds %0d flits and %0d link credits but is not served", s, st.flits.size(), st.credits));
     end
   endtask
@@ -1632,9 +1633,85 @@ module txs_tb;
     foreach (held[i]) stat_expect(held[i], 0, 2, -1, "credits kept across a disable");
     reg_write(stream_ctrl_addr(dropped), ctrl_word(1, 0, 3, 0));
     stat_expect(dropped, int'(model.streams[dropped].credits), 0, -1, "credits of a stream disabled in a pick");
+    enable_during_drops();
     drain(3000);
     check_slots("disable and overfill");
     check_counters("disable and overfill");
+  endtask
+
+  // Streams without link credits are disabled while they hold four flits and enabled again before
+  // their drops can have ended. Every held flit must still be dropped with its slot credit, and
+  // only flits written after the enable may leave. The last stream is refilled and given link
+  // credits as soon as it is enabled, so it would be served during its drops if it were eligible.
+  task automatic enable_during_drops();
+    int streams[$] = '{9, 42, 67, 116};
+    int gaps[4] = '{0, 30, 60, 15};
+    bit early[4] = '{0, 0, 0, 1};
+    int late[$];
+    int reports[4];
+    longint disabled[4];
+    longint returned;
+    int errors = model.errors;
+
+    foreach (streams[i]) begin
+      setup_stream(streams[i], 0, 9, 0, 0, 0);
+      feed[streams[i]] = SLOTS;
+      if (!early[i]) late.push_back(streams[i]);
+    end
+    wait_filled(streams, 400);
+    wait_cycles(300);
+    foreach (streams[i]) begin
+      stat_expect(streams[i], 0, SLOTS, -1, "case enable_during_drops: before the disable");
+      reports[i] = free_reports[streams[i]];
+    end
+
+    // disable, and enable again after the gap
+    foreach (streams[i]) begin
+      reg_write(stream_ctrl_addr(streams[i]), ctrl_word(0, 0, 9, 0));
+      disabled[i] = cycle;
+      wait_cycles(gaps[i]);
+      reg_write(stream_ctrl_addr(streams[i]), ctrl_word(1, 0, 9, 0));
+      if (early[i]) begin
+        feed[streams[i]] = SLOTS;
+        give_credits(streams[i], 10);
+      end
+    end
+
+    // four drops with their slot credits, and nothing sent but the early refill
+    wait_cycles(600);
+    foreach (streams[i]) begin
+      int s = streams[i];
+      int sent = count_frames(s, disabled[i], cycle);
+      if (sent != (early[i] ? SLOTS : 0))
+        fail($sformatf("case enable_during_drops: stream %0d sent %0d flits after its disable, expected %0d",
+                       s, sent, early[i] ? SLOTS : 0));
+      if (free_reports[s] - reports[i] != SLOTS + sent)
+        fail($sformatf("case enable_during_drops: stream %0d, enabled %0d cycles after its disable, returned %0d slot credits for four held flits and %0d sent",
+                       s, gaps[i], free_reports[s] - reports[i] - sent, sent));
+      stat_expect(s, early[i] ? 6 : 0, 0, -1, "case enable_during_drops: after the drops");
+    end
+
+    // refill against the returned slot credits, then the link credits
+    foreach (late[i]) feed[late[i]] = SLOTS;
+    wait_filled(late, 400);
+    wait_cycles(60);
+    foreach (late[i]) stat_expect(late[i], 0, SLOTS, -1, "case enable_during_drops: refilled");
+    returned = cycle;
+    foreach (late[i]) give_credits(late[i], 10);
+    wait_cycles(400);
+    foreach (streams[i]) begin
+      int s = streams[i];
+      if (!early[i] && count_frames(s, disabled[i], returned) != 0)
+        fail($sformatf("case enable_during_drops: stream %0d sent a frame before its credit return", s));
+      if (count_frames(s, disabled[i], cycle) != SLOTS)
+        fail($sformatf("case enable_during_drops: stream %0d sent %0d flits, expected the four written after its enable",
+                       s, count_frames(s, disabled[i], cycle)));
+      if (host_credit[s] != SLOTS)
+        fail($sformatf("case enable_during_drops: stream %0d ends with %0d slot credits at the host", s, host_credit[s]));
+      stat_expect(s, 6, 0, -1, "case enable_during_drops: at the end");
+    end
+    check_discards("case enable_during_drops");
+    if (model.errors == errors) $display("case enable_during_drops: pass");
   endtask
 
   // The host sends flits to the disabled streams of one slice at a time. They arrive one every four

@@ -69,6 +69,7 @@ module txs_engine
   logic [2:0]                 flits_q;
   logic [2:0]                 occupied_q;
   logic [2:0]                 owed_q;
+  logic [2:0]                 drop_q;
   logic [1:0]                 head_q;
   logic [1:0]                 tail_q;
   logic                       eligible_q;
@@ -103,10 +104,12 @@ module txs_engine
   logic [2:0]                 flits_next;
   logic [2:0]                 occupied_next;
   logic [2:0]                 owed_next;
+  logic [2:0]                 drop_next;
   logic                       credit_left;
   logic                       remainder_left;
   logic                       pace_clear;
   logic                       flits_left;
+  logic                       drop_clear;
   logic                       eligible_next;
 
   // events for this stream
@@ -118,9 +121,10 @@ module txs_engine
   assign read_done = read_done_valid && (read_done_stream == STREAM);
   assign report_taken = report_taken_valid && (report_taken_stream == STREAM);
 
-  // A disabled stream gives up one stored flit per turn. It waits while a
-  // pick holds it, because that pick may still serve the head flit.
-  assign discard = !en_q && (flits_q != 3'd0) && !pending && !in_tree_q && discard_turn;
+  // Every flit held while the stream is disabled is dropped, one per turn,
+  // even after EN is set again. A drop waits while a pick holds the stream,
+  // because that pick may still serve the head flit.
+  assign discard = (drop_q != 3'd0) && !pending && !in_tree_q && discard_turn;
 
   // configuration
   assign en_next = write_ctrl ? cfg_wdata[0] : en_q;
@@ -177,6 +181,17 @@ module txs_engine
   assign occupied_next = occupied_q + 3'(stored) - 3'(read_done) - 3'(discard);
   assign owed_next = owed_q + 3'(refused) + 3'(served) + 3'(discard) - 3'(report_taken);
 
+  // held flits still to drop, which keep the stream out of the picks
+  always_comb begin
+    if (!en_next) begin
+      drop_next = flits_next;
+    end else if (drop_q != 3'd0) begin
+      drop_next = drop_q - 3'(served || discard);
+    end else begin
+      drop_next = 3'd0;
+    end
+  end
+
   // The key register holds the state after this edge. A capture at this
   // edge, or a merge one cycle later, therefore sees every update. Each
   // term is taken from the registers directly rather than from the sums
@@ -184,6 +199,7 @@ module txs_engine
   assign credit_left = (credit_q > CREDIT_WIDTH'(served)) || (credit_hit && (credit_count != '0));
   assign remainder_left = tick_round ? (resv_q > REMAINDER_WIDTH'(served)) : (remainder_q > REMAINDER_WIDTH'(served));
   assign flits_left = (flits_q > 3'(served || discard)) || stored;
+  assign drop_clear = drop_q <= 3'(served || discard);
 
   always_comb begin
     if (served) begin
@@ -195,7 +211,7 @@ module txs_engine
     end
   end
 
-  assign eligible_next = en_next && flits_left && credit_left && (!qos_next || (remainder_left && pace_clear));
+  assign eligible_next = en_next && drop_clear && flits_left && credit_left && (!qos_next || (remainder_left && pace_clear));
 
   // clock gate
   assign activity = reset || tick_frame || (tree_strobe && offered_q) || (merge_strobe && in_tree_q) ||
@@ -223,6 +239,7 @@ module txs_engine
       flits_q <= 3'd0;
       occupied_q <= 3'd0;
       owed_q <= 3'd0;
+      drop_q <= 3'd0;
       head_q <= 2'd0;
       tail_q <= 2'd0;
       eligible_q <= 1'b0;
@@ -240,6 +257,7 @@ module txs_engine
       flits_q <= flits_next;
       occupied_q <= occupied_next;
       owed_q <= owed_next;
+      drop_q <= drop_next;
       head_q <= head_q + 2'(served || discard);
       tail_q <= tail_q + 2'(stored);
       eligible_q <= eligible_next;
