@@ -59,7 +59,7 @@ floorplan-check-bumps:
 # continuous integration
 # Each step runs in a make call and log of its own and leaves a result file, so a failed step stops
 # nothing else. Steps wait for the steps whose output they read, and the rest run side by side.
-CI_STEPS = bench-slice bench-top slice-place early-slice slice-views top-synth top-pdn early-top floorplan-check floorplan-check-bumps
+CI_STEPS = unit bench-slice bench-top slice-place early-slice slice-views top-synth top-pdn early-top floorplan-check floorplan-check-bumps
 CI_JOBS ?= 4
 
 # mutants run at every landing since the bench first passed

@@ -102,16 +102,16 @@ from = ["tap_trst_n"]
 reason = "the TAP reset clears the TAP asynchronously, as IEEE 1149.1 defines, and its release is harmless because the controller stays in Test-Logic-Reset while tap_tms is high"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_reset_control.func_live_q*", "u_reset_control.u_fab_reset_sync.sync_q*"]
 modes = ["func", "mbist"]
-reason = "each side of the register crossing is reset from the other side's reset through a reset synchronizer of its own domain"
+reason = "the core side's live flag into fab_clk and the fabric side's reset into core_clk, each through one synchronizer whose output is the other side's only view of it, for its state machine and its handshake reset alike"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.toggle_q*", "u_register_core.ack_toggle_q*"]
-gated_by = ["u_reset_control.func_live_q*"]
-reason = "request and acknowledge toggles of the register crossing, whose core side is also cleared by the delayed functional reset"
+gated_by = ["u_reset_control.func_live_q*", "u_ahb_slave.u_core_live_sync.sync_q*", "u_register_core.u_fab_live_sync.sync_q*"]
+reason = "request and acknowledge toggles of the register crossing, each side cleared by its own reset and by its synchronized view of the other side's"
 
 [[crossing]]
 scheme = "qualified"

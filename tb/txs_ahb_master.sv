@@ -30,6 +30,7 @@ module txs_ahb_master (
 
   int errors;
   int cycles;
+  int address_cycles;
   bit last_aborted;
 
   assign hready = hreadyout & ~other_busy;
@@ -41,6 +42,27 @@ module txs_ahb_master (
     if (trace && (hsel || !hreadyout || hresp))
       $display("%t ahb hsel %b htrans %b haddr %h hwrite %b hsize %0d hwdata %h hready %b hreadyout %b hresp %b hrdata %h",
                $realtime, hsel, htrans, haddr, hwrite, hsize, hwdata, hready, hreadyout, hresp, hrdata);
+
+  // ERROR response: HRESP high with HREADYOUT low, then both high
+  bit error_first;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      error_first <= 0;
+    end else begin
+      if (error_first && hresp && !hreadyout) begin
+        $display("BENCH FAIL ahb: HRESP high with HREADYOUT low for a second cycle at %t", $realtime);
+        errors++;
+      end else if (error_first && !hresp) begin
+        $display("BENCH FAIL ahb: ERROR response withdrawn after its first cycle at %t", $realtime);
+        errors++;
+      end else if (!error_first && hresp && hreadyout) begin
+        $display("BENCH FAIL ahb: ERROR response without its first cycle at %t", $realtime);
+        errors++;
+      end
+      error_first <= hresp && !hreadyout;
+    end
+  end
 
   initial begin
     hsel = 0;
@@ -72,7 +94,8 @@ module txs_ahb_master (
   // One transfer. error reports an ERROR response, aborted a fab reset that cut it off.
   task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                         input logic [2:0] size, input logic [1:0] trans,
-                        output logic [31:0] rdata, output bit error, output bit aborted);
+                        output logic [31:0] rdata, output bit error, output bit aborted,
+                        input real drive_delay = DRIVE_DELAY);
     int wait_cycles;
     bit first_error;
 
@@ -80,9 +103,10 @@ module txs_ahb_master (
     error = 0;
     aborted = 0;
     cycles = 0;
+    address_cycles = 0;
 
     // address phase
-    #(DRIVE_DELAY);
+    if (drive_delay > 0.0) #(drive_delay);
     address(1, trans, addr, write, size);
     wait_cycles = 0;
     do begin
@@ -96,6 +120,7 @@ module txs_ahb_master (
         return;
       end
     end while (!hready && wait_cycles < TIMEOUT);
+    address_cycles = wait_cycles;
     if (wait_cycles >= TIMEOUT) begin
       $display("BENCH FAIL ahb: address phase to %h never taken", addr);
       errors++;
@@ -133,6 +158,24 @@ module txs_ahb_master (
       errors++;
     end
     last_aborted = 0;
+  endtask
+
+  // A transfer whose address phase is sampled at the rising edge cycle + 1 counted from the call,
+  // which is made between two edges. For cycle 0 the address is driven at once.
+  task automatic access_in_cycle(input int cycle, input bit write, input logic [15:0] addr,
+                                 input logic [31:0] wdata, output logic [31:0] rdata,
+                                 output bit error, output bit aborted);
+    if (cycle == 0) begin
+      access(write, addr, wdata, 3'd2, NONSEQ, rdata, error, aborted, 0.0);
+    end else begin
+      repeat (cycle) @(posedge clk);
+      access(write, addr, wdata, 3'd2, NONSEQ, rdata, error, aborted);
+    end
+    if (!aborted && address_cycles != 1) begin
+      $display("BENCH FAIL ahb: address phase to %h taken %0d edges late, not in cycle %0d",
+               addr, address_cycles - 1, cycle);
+      errors++;
+    end
   endtask
 
   // An address phase that is never taken: another slave holds hready low while it is on the

@@ -10,6 +10,7 @@ module txs_tb;
   localparam int BIST_CYCLES = 12000;
   localparam longint CONTROL_WAIT = 120;
   localparam int CORE_ACCESS_FAB_CYCLES = 16;
+  localparam int EARLY_FAB_CYCLES = 8;
 
   // clocks and resets
   real core_period;
@@ -1998,6 +1999,7 @@ module txs_tb;
     check_slots("core reset");
     check_counters("core reset");
     reg_expect(ADDR_SCRATCH, 32'h5CA1_AB1E, "SCRATCH kept through core reset");
+    core_reset_early_access();
   endtask
 
   // The partner frees a receive slot as soon as a frame arrives and returns its credit, and has 15
@@ -2013,6 +2015,49 @@ module txs_tb;
       if (sent < 8) fail($sformatf("case core_reset_credit_restart: stream %0d sent %0d frames after the restart", streams[i], sent));
     end
     if (model.errors == errors) $display("case core_reset_credit_restart: pass");
+  endtask
+
+  // A core register access with its address phase in each of the first fab_clk cycles after
+  // core_rst_n falls, one access for each reset, FRAMES read and a descriptor written. Each must end
+  // with the two-cycle ERROR, and the descriptor, which a core reset keeps, must not change.
+  task automatic core_reset_early_access();
+    int target = 83;
+    logic [63:0] kept = 64'h0D15_C0DE_5EED_F00D;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int errors = model.errors + u_ahb.errors;
+
+    reg_write(desc_lo_addr(target), kept[31:0]);
+    reg_write(desc_hi_addr(target), kept[63:32]);
+    for (int write = 0; write < 2; write++) begin
+      for (int early = 0; early < EARLY_FAB_CYCLES; early++) begin
+        logic [15:0] addr = write ? desc_hi_addr(target) : ADDR_FRAMES;
+        string kind = write ? "write" : "read";
+        string what = $sformatf("case core_reset_early_access: %s of %h in fab_clk cycle %0d after core_rst_n fell",
+                                kind, addr, early);
+
+        // the fall moves across the fab_clk cycle from one reset to the next
+        @(posedge fab_clk);
+        #(0.15 + 0.21 * ((5 * early + 3 * write) % 8));
+        core_rst_n = 0;
+        core_down();
+        cut_allowed = 1;
+        u_ahb.access_in_cycle(early, write, addr, ~kept[63:32], data, error, aborted);
+        if (!error) fail($sformatf("%s ended OKAY with %h", what, data));
+
+        wait_cycles(12);
+        core_reset_release();
+        wait_live();
+        wait_core_registers();
+        reg_expect(ADDR_STATUS, 32'h1, what);
+        if (write) begin
+          reg_expect(desc_lo_addr(target), kept[31:0], what);
+          reg_expect(desc_hi_addr(target), kept[63:32], what);
+        end
+      end
+    end
+    if (model.errors + u_ahb.errors == errors) $display("case core_reset_early_access: pass");
   endtask
 
   task automatic run_fab_reset();
@@ -2227,6 +2272,41 @@ module txs_tb;
     drain(4000);
     check_slots("after memory BIST");
     check_counters("after memory BIST");
+    bist_entry_early_access();
+  endtask
+
+  // The same for memory BIST entry, counted from the fall of host_ready, which shows the hold. One
+  // access for each entry, a FRAMES read and a STREAM_RESV write in turn. The write must not
+  // survive the hold.
+  task automatic bist_entry_early_access();
+    int target = 83;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int errors = model.errors + u_ahb.errors;
+
+    for (int early = 0; early < EARLY_FAB_CYCLES; early++) begin
+      bit write = early % 2;
+      logic [15:0] addr = write ? stream_resv_addr(target) : ADDR_FRAMES;
+      string kind = write ? "write" : "read";
+      string what = $sformatf("case bist_entry_early_access: %s of %h in fab_clk cycle %0d after BIST entry",
+                              kind, addr, early);
+
+      reg_expect(ADDR_STATUS, 32'h1, what);
+      if (!host_ready) fail($sformatf("%s: host_ready low before the entry", what));
+      fork
+        bist_enter();
+        begin
+          wait (!host_ready);
+          u_ahb.access_in_cycle(early, write, addr, 32'h3FF, data, error, aborted);
+          if (!error) fail($sformatf("%s ended OKAY with %h", what, data));
+        end
+      join
+      bist_leave();
+      wait_core_registers();
+      if (write) reg_expect(addr, 32'h0, what);
+    end
+    if (model.errors + u_ahb.errors == errors) $display("case bist_entry_early_access: pass");
   endtask
 
   // The control queue is filled while egress is stopped, so its flits take every pick once egress

@@ -33,6 +33,7 @@ module txs_ahb_slave (
   localparam logic [15:0] ADDR_SCRATCH = 16'h0004;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
 
+  logic        core_live_sync;
   logic        handshake_rst_n;
   logic        ack_sync;
   state_t      state_q;
@@ -58,6 +59,17 @@ module txs_ahb_slave (
   logic [31:0] fab_rdata;
 
   assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
+
+  // The core side's state is seen through this one synchronizer, by the
+  // state machine, the status register and the handshake reset alike. The
+  // core clears its acknowledge a core_clk cycle after it leaves live, so
+  // the fall here comes no later than the acknowledge's.
+  txs_sync u_core_live_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_live),
+    .q     (core_live_sync)
+  );
 
   // address phase
   txs_clock_gate u_address_gate (
@@ -89,12 +101,12 @@ module txs_ahb_slave (
     case (addr_q[3:2])
       2'd0: fab_rdata = ID_VALUE;
       2'd1: fab_rdata = scratch_q;
-      default: fab_rdata = {31'd0, core_live};
+      default: fab_rdata = {31'd0, core_live_sync};
     endcase
   end
 
   // data phase
-  assign request = (state_q == DATA) && size_q && core_register && core_live;
+  assign request = (state_q == DATA) && size_q && core_register && core_live_sync;
   assign acknowledged = (ack_sync == toggle_q);
   assign scratch_write = (state_q == DATA) && size_q && write_q && (addr_q == ADDR_SCRATCH);
 
@@ -126,7 +138,7 @@ module txs_ahb_slave (
           end
         end
         WAIT: begin
-          if (!core_live) begin
+          if (!core_live_sync) begin
             hresp_q <= 1'b1;
             state_q <= ERROR;
           end else if (acknowledged) begin
@@ -164,7 +176,7 @@ module txs_ahb_slave (
   end
 
   // request towards core_clk, reset from either side
-  assign handshake_rst_n = rst_n && core_live;
+  assign handshake_rst_n = rst_n && core_live_sync;
 
   txs_clock_gate u_wdata_gate (
     .clk         (clk),

@@ -46,6 +46,7 @@ module txs_register_core (
   localparam logic [2:0] LOCAL_ROUND = 3'd3;
   localparam logic [2:0] LOCAL_CTRLQ = 3'd4;
 
+  logic             fab_live_sync;
   logic             handshake_rst_n;
   logic             request_sync;
   logic             seen_q;
@@ -82,8 +83,16 @@ module txs_register_core (
   logic [2:0]       discard_count;
   logic [16:0]      discards_sum;
 
-  // handshake, reset from either side
-  assign handshake_rst_n = rst_n && fab_live;
+  // handshake, reset from either side, with the fabric side's reset seen
+  // through one synchronizer
+  txs_sync u_fab_live_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fab_live),
+    .q     (fab_live_sync)
+  );
+
+  assign handshake_rst_n = rst_n && fab_live_sync;
 
   txs_sync u_request_sync (
     .clk   (clk),

@@ -12,9 +12,7 @@ module txs_reset_control (
   output logic       bist_rst_n,
   output logic       bist_mode,
   output logic       func_rst_n,
-  output logic       fab_reset_n,
-  output logic       core_live_fab,
-  output logic       fab_live_core
+  output logic       fab_reset_n
 );
 
   logic mbist_mode_test;
@@ -83,20 +81,5 @@ module txs_reset_control (
   assign bist_rst_n = bist_rst_stage2_q;
   assign bist_mode = bist_mode_stage2_q;
   assign func_rst_n = func_live_q;
-
-  // each side of the register crossing sees the other side's reset
-  txs_reset_sync u_core_live_sync (
-    .clk        (fab_clk),
-    .rst_n      (func_live_q),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (core_live_fab)
-  );
-
-  txs_reset_sync u_fab_live_sync (
-    .clk        (core_clk),
-    .rst_n      (fab_reset_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (fab_live_core)
-  );
 
 endmodule

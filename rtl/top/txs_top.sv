@@ -46,8 +46,6 @@ module txs_top (
   logic             bist_mode;
   logic             func_rst_n;
   logic             fab_reset_n;
-  logic             core_live_fab;
-  logic             fab_live_core;
   logic             port_enable;
 
   // slice ports
@@ -143,9 +141,7 @@ module txs_top (
     .bist_rst_n       (bist_rst_n),
     .bist_mode        (bist_mode),
     .func_rst_n       (func_rst_n),
-    .fab_reset_n      (fab_reset_n),
-    .core_live_fab    (core_live_fab),
-    .fab_live_core    (fab_live_core)
+    .fab_reset_n      (fab_reset_n)
   );
 
   // no port takes a transfer from the cycle in which a reset or the bist
@@ -480,7 +476,7 @@ module txs_top (
   txs_ahb_slave u_ahb_slave (
     .clk            (fab_clk),
     .rst_n          (fab_reset_n),
-    .core_live      (core_live_fab),
+    .core_live      (func_rst_n),
     .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
@@ -503,7 +499,7 @@ module txs_top (
   txs_register_core u_register_core (
     .clk              (core_clk),
     .rst_n            (func_rst_n),
-    .fab_live         (fab_live_core),
+    .fab_live         (fab_reset_n),
     .scan_en          (scan_en),
     .request_toggle   (request_toggle),
     .request_write    (request_write),
