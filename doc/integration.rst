@@ -183,7 +183,7 @@ No order is required among the three resets. At power-up all three are asserted,
      - host_ready, host_free_valid and egr_valid fall at once, crd_valid is ignored and a frame on egress is cut short. AHB-Lite accesses to core_clk registers end with ERROR. The fab_clk registers and the descriptor SRAM keep their contents.
      - A host beat and a credit return are taken at E6, and a credit return at E5 is lost. Accesses to core_clk registers complete normally at most 8 fab_clk cycles after E6.
    * - fab_rst_n
-     - ahb_hreadyout is high and ahb_hresp is OKAY, and no transfer is taken. Core traffic carries on, and a core-register request in flight is dropped.
+     - ahb_hreadyout is high and ahb_hresp is OKAY, and no transfer is taken. Core traffic carries on. A core-register write in flight may land or not, a read in flight has no effect, and neither is acknowledged.
      - An address phase at F3 is taken, including one to a core_clk register.
    * - tap_trst_n
      - tap_tdo is low. MBIST_CTRL clears, which aborts a running BIST, and the core restarts from its reset state.

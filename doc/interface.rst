@@ -47,7 +47,7 @@ Edge numbering. E1 is the first rising edge of core_clk at which core_rst_n is s
      - host_ready, host_free_valid and egr_valid are low from the moment core_rst_n falls (they are gated asynchronously). crd_valid is ignored. A frame in progress on egress is cut short. An AHB-Lite access to a core_clk register completes with an ERROR response.
      - E6. host_ready is high after E5, so a beat can be accepted at E6. A credit return sampled at E6 is taken; one sampled at E5 or earlier is ignored. AHB-Lite accesses to core_clk registers complete normally once the fabric side has seen the core side leave reset, which is at most 8 fab_clk cycles after E6.
    * - fab_rst_n
-     - The AHB-Lite slave, the fab_clk registers (SCRATCH) and the fabric side of the register crossing. The core side of the crossing drops any request that was in flight, and the core_clk logic and traffic carry on unchanged.
+     - The AHB-Lite slave, the fab_clk registers (SCRATCH) and the fabric side of the register crossing. A core-register write in flight may land or not, a read in flight has no effect, and neither is acknowledged. The core_clk logic and traffic carry on unchanged.
      - ahb_hreadyout is high and ahb_hresp is OKAY. Transfers are not taken.
      - F3. An address phase sampled at F3 is taken and completes normally, including one to a core_clk register.
    * - tap_trst_n
@@ -134,7 +134,7 @@ Egress to the link layer (south edge)
      - out
      - The beat is the header of a frame.
 
-A frame is six beats: header, payload beats 0 to 3 of one flit, and the credit slot. Frames follow each other without gaps while egr_ready is high and work is available, so the sustained rate is one frame every six cycles. While egr_ready stays high, the header of a frame leaves at a fixed latency after its pick, at most 40 cycles, so frame slots show at egress as header times six cycles apart. The block sends a frame only for an eligible stream or a queued control flit. It never sends an empty frame.
+A frame is six beats: header, payload beats 0 to 3 of one flit, and the credit slot. Frames follow each other without gaps while egr_ready is high and work is available, so the sustained rate is one frame every six cycles. While egr_ready stays high, the header of a frame is sampled at edge T+21 of its pick, so frame slots show at egress as header times six cycles apart. The block sends a frame only for an eligible stream or a queued control flit. It never sends an empty frame.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -176,14 +176,14 @@ Credit return (south edge)
 
 Each stream is one virtual channel of the link and has a link credit counter of eight bits, 0 after core reset. The link partner sends the stream's initial credits as credit returns. A credit return adds its count to the counter, and each frame sent for the stream takes one. A stream is eligible only while its counter is at least 1. The counter saturates at 255 and sets ERR.CREDIT_OVF. A credit return for an invalid stream number is dropped and sets ERR.CREDIT_DROP. A credit return for a disabled stream is added as usual, so the credits survive a disable and a later enable.
 
-A credit return takes effect for eligibility within 8 cycles.
+A credit return sampled at edge C counts for the eligibility of every pick whose T is C+4 or later.
 
 A core reset also resets the credit exchange of every stream. The link layer resets its side with it: frames and credit returns in flight are dropped, and the link partner sends each stream's initial credits again, from E6 on. A credit return sampled before E6 is lost.
 
 Scheduling rules
 ----------------
 
-A pick happens every six cycles (a frame slot), whether or not a frame is sent. 2,048 frame slots make a bandwidth round. Every stream has a configuration in STREAM_CTRL and STREAM_RESV.
+A pick happens every six cycles (a frame slot), whether or not a frame is sent. Pick 0 after a core reset or BIST exit has T at E7, and pick n at E7 + 6n (T as defined under Slice timing). 2,048 frame slots make a bandwidth round. Every stream has a configuration in STREAM_CTRL and STREAM_RESV.
 
 A stream is eligible for a pick when all of these hold:
 
@@ -192,7 +192,7 @@ A stream is eligible for a pick when all of these hold:
 
    * - Condition
      - Applies to
-   * - STREAM_CTRL.EN is 1
+   * - STREAM_CTRL.EN is 1, and no flit held when the stream was last disabled is still to be dropped
      - every stream
    * - at least one complete flit is stored
      - every stream
@@ -203,13 +203,13 @@ A stream is eligible for a pick when all of these hold:
    * - the stream is not held by pacing
      - QOS streams only
 
-Remainder. At the start of each round the remainder of every stream is loaded with STREAM_RESV.RESV. Each frame sent for the stream takes one. A QOS stream therefore sends at most RESV flits a round. A service and the round's reload that meet in one cycle give RESV minus 1. The remainder is 0 after reset and a write to STREAM_RESV does not load it, so a QOS stream configured after reset becomes eligible at the next round start, at most 2,048 frame slots later. ROUND tells software where the current round stands.
+Remainder. At the start of each round the remainder of every stream is loaded with STREAM_RESV.RESV. Each frame sent for the stream takes one, down to 0. A QOS stream therefore sends at most RESV flits a round. A service and the round's reload that meet in one cycle give RESV minus 1. The remainder is 0 after reset and a write to STREAM_RESV does not load it, so a QOS stream configured after reset becomes eligible at the next round start, at most 2,048 frame slots later. ROUND tells software where the current round stands.
 
-Pacing. STREAM_CTRL.PACE is the interval P in picks. A QOS stream served in pick n is not eligible in picks n+1 to n+P-1 and is eligible again from pick n+P, if the other conditions hold. P of 0 or 1 means no pacing. A single QOS stream with P = 4 that is always backlogged and has credits is served in exactly one pick of every four, which is 512 flits a round.
+Pacing. STREAM_CTRL.PACE is the interval P in picks. A QOS stream served in pick n is not eligible in picks n+1 to n+P-1 and is eligible again from pick n+P, if the other conditions hold. P of 0 or 1 means no pacing. Every service starts the interval, QOS or not. A single QOS stream with P = 4 that is always backlogged and has credits is served in exactly one pick of every four, which is 512 flits a round.
 
 Priority. Each stream has a 16-bit priority, 0 after reset. It is cleared when the stream is served. Otherwise, once every frame slot, it grows by STREAM_CTRL.WEIGHT while the stream holds at least one complete flit, whether or not the stream is eligible, and saturates at 65,535. Software sets WEIGHT in proportion to the stream's reservation.
 
-Selection. Among the eligible streams the one with the highest priority wins. Ties are broken by a rotating order: within a slice the stream nearest after the slice's last winner goes first, and among the slices the slice nearest after the last winning slice goes first. A control flit that is complete in the control queue wins over every stream.
+Selection. Among the eligible streams the one with the highest priority wins. Ties are broken by a rotating order: within a slice the stream nearest after the slice's last winner goes first, and among the slices the slice nearest after the last winning slice goes first. After reset each slice's last winner is local 31, so local 0 goes first among equal keys, and the last winning slice is u_slice3, so u_slice0 goes first. A control flit that is complete in the control queue wins over every stream.
 
 Picks overlap, because a pick takes nine cycles from the candidates' capture to the winner's updated state, which the tenth cycle's candidates show, and a pick starts every six. A stream that was offered in pick n but whose outcome is not yet known when pick n+1 captures its candidates is judged for pick n+1 with its true state once that outcome is known: if it was served, with one flit, one credit and one unit of remainder fewer, pacing restarted and priority 0; if it was not, as it stands. A stream is never charged for a pick it lost. One backlogged stream alone, with credits and no pacing, fills every frame, provided the host answers a slot credit on host_free\_ with the flit's four beats in the next four cycles: the loop from a service through the slot credit, the refill and its storage to the capture of the pick four frames later fits in 24 cycles.
 
@@ -230,7 +230,7 @@ Requests that meet
    * - A configuration write to a stream that is being picked
      - The write applies from the next pick's capture. A pick already in flight completes with the state it captured, and its service is charged to the new configuration.
    * - STREAM_CTRL.EN cleared while the stream is offered in a pick in flight
-     - The pick completes. If it serves the stream, the flit is sent in full and its slot credit returned at the service. The stream's other flits are then dropped and their slot credits returned, once each.
+     - The pick completes. If it serves the stream, the flit is sent in full and its slot credit returned at the service. The stream's other flits are then dropped one every 64 cycles once no pick holds the stream, and their slot credits returned, once each. A flit counts in STREAM_STAT and for priority growth until it is dropped. The drops go on if EN is set again before the last one, and the stream is eligible again only after it.
    * - A STREAM_CTRL write that clears EN while flits for the stream arrive
      - The write applies at one edge between the AHB address phase and the end of the data phase. A flit whose beat 0 reaches the slice before that edge is stored, and one after it is discarded with its slot credit returned. Which flits sent during the transfer fall on either side is free.
    * - A descriptor write while the framer reads that descriptor
@@ -288,7 +288,7 @@ AHB-Lite register interface (west edge)
      - out
      - Read data.
 
-A transfer is taken when ahb_hsel, ahb_hready and htrans NONSEQ or SEQ are sampled together. An access to a fab_clk register ends after one wait state. An access to a core_clk register crosses to core_clk and back and takes up to 16 fab_clk cycles. An access with hsize other than 2, to an unmapped or unaligned address, or to a core_clk register while the core side is in reset or in memory BIST, ends with an ERROR response and has no effect. An access to a core_clk register whose address phase falls between E1 and the fabric side seeing the core live may end with OKAY, carrying post-reset values, or with ERROR. A write pending when core_rst_n falls may end with OKAY or ERROR and never lands in the reset registers. A write to a read-only register is ignored with OKAY. Unused bits read 0.
+A transfer is taken when ahb_hsel, ahb_hready and htrans NONSEQ or SEQ are sampled together. An access to a fab_clk register ends after one wait state. An access to a core_clk register crosses to core_clk and back and takes up to 16 fab_clk cycles from its address phase to the end of its data phase. An access with hsize other than 2, to an unmapped or unaligned address, or to a core_clk register while the core side is in reset or in memory BIST, ends with an ERROR response and has no effect. An access to a core_clk register whose address phase falls between E1 and the fabric side seeing the core live may end with OKAY, carrying post-reset values, or with ERROR. A write pending when core_rst_n falls may end with OKAY or ERROR, never lands in the reset registers, and a DESC_HI write may still land in the descriptor memory. An access that a core reset or BIST entry cuts ends with the two-cycle ERROR, and an OKAY always carries the access's own result. A write to a read-only register is ignored with OKAY. Unused bits read 0.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -317,22 +317,22 @@ A transfer is taken when ahb_hsel, ahb_hready and htrans NONSEQ or SEQ are sampl
      - ERR
      - core_clk
      - RW1C
-     - [0] DISCARD, [1] CREDIT_OVF, [2] CREDIT_DROP. Sticky, cleared by writing 1.
+     - [0] DISCARD, [1] CREDIT_OVF, [2] CREDIT_DROP. Sticky, cleared by writing 1. A flag set in the cycle of the clearing write stays set.
    * - 0x0104
      - DISCARDS
      - core_clk
      - RO, write clears
-     - [15:0] flits discarded since reset, saturating. Any write clears it.
+     - [15:0] flits discarded since reset, saturating. Any write clears it. A discard in the cycle of the write is not counted.
    * - 0x0108
      - FRAMES
      - core_clk
      - RO
-     - [31:0] frames sent since reset, stream and control.
+     - [31:0] frames sent since reset, stream and control, counted when the header beat is taken.
    * - 0x010C
      - ROUND
      - core_clk
      - RO
-     - [10:0] frame slot within the round, [31:16] rounds since reset.
+     - [10:0] frame slot within the round, [31:16] number of the current round, 0 in the first round after reset.
    * - 0x0110
      - CTRLQ
      - core_clk
@@ -362,14 +362,14 @@ A transfer is taken when ahb_hsel, ahb_hready and htrans NONSEQ or SEQ are sampl
      - DESC_LO[s]
      - core_clk
      - RW
-     - Descriptor bits [31:0]. A write goes to one staging register that all streams share, and lands with the next DESC_HI write to any stream. A read returns the descriptor memory.
+     - Descriptor bits [31:0]. A write goes to one staging register that all streams share, and lands with the next DESC_HI write to any stream. A read returns the descriptor memory. The staging register is 0 after a core reset.
    * - 0x2004 + 8 s
      - DESC_HI[s]
      - core_clk
      - RW
      - Descriptor bits [63:32]. A write writes {this word, staged DESC_LO} to the descriptor memory.
 
-s is the global stream number {slice, local}, 0 to 127, of which those with a local number below 24 are valid. The descriptor memory is not cleared by any reset, and its contents after power-up are unknown.
+s is the global stream number {slice, local}, 0 to 127, of which those with a local number below 24 are valid. DESC_LO and DESC_HI take every s from 0 to 127, and the words of invalid streams are kept and never sent. The descriptor memory is not cleared by any reset, and its contents after power-up are unknown.
 
 Memory BIST and TAP (west edge)
 -------------------------------
@@ -409,7 +409,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Instructions not 
      - 32 bits, 0x1A51_C001.
    * - 1000
      - MBIST_CTRL
-     - 2 bits: [0] MODE, [1] START. 0 after TAP reset. Updated in Update-DR.
+     - 2 bits: [0] MODE, [1] START. 0 after TAP reset. Updated on the falling edge of tap_tck in Update-DR. Capture-DR loads its current value.
    * - 1001
      - MBIST_STATUS
      - 19 bits, captured in Capture-DR: [0] DONE, [18:1] FAIL per macro.
@@ -419,7 +419,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Instructions not 
 
 Macro numbers for FAIL: 4 s + b is payload bank b (0 to 3) of slice s, 16 the descriptor memory, 17 the control queue.
 
-DONE and every FAIL bit read 0 before a test, while it runs, and after MODE falls. Running the test: set MODE with START 0, then MODE and START together. While MODE is high the core logic is held in reset: host_ready, host_free_valid and egr_valid stay low and credit returns are ignored. The BIST runs March C- with a solid and a checkerboard background on all 18 macros in parallel at core_clk speed and ends within 12,000 core_clk cycles. DONE then reads 1 and each FAIL bit tells whether its macro failed. Clearing MODE, or tap_trst_n, aborts the test if it is still running and releases the core logic, which starts from its reset state as after a core reset (E1 is the first core_clk edge at which the cleared MODE is seen, about three core_clk cycles after Update-DR). The descriptor memory contents are lost after a BIST run.
+DONE and every FAIL bit read 0 before a test, while it runs, and after MODE falls. Running the test: set MODE with START 0, then MODE and START together. While MODE is high the core logic is held in reset: host_ready, host_free_valid and egr_valid stay low and credit returns are ignored. The BIST runs March C- with a solid and a checkerboard background on all 18 macros in parallel at core_clk speed and ends within 12,000 core_clk cycles. DONE then reads 1 and each FAIL bit tells whether its macro failed. Clearing MODE, or tap_trst_n, aborts the test if it is still running and releases the core logic, which starts from its reset state as after a core reset. With MODE cleared at the falling edge of tap_tck in Update-DR, E1 is the next core_clk edge and the hold ends after E2, about three core_clk cycles after that falling edge. Setting MODE closes the ports in the same way, by the third core_clk edge after the falling edge. The descriptor memory contents are lost after a BIST run. A core reset during a run starts it again, since MODE and START stay set, and the core logic stays held until MODE falls.
 
 Scan (west edge)
 ----------------

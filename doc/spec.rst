@@ -305,7 +305,7 @@ The round timer raises tick_frame every six cycles from the top's first live cyc
 Register block and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AHB-Lite slave runs on fab_clk and holds ID, SCRATCH and STATUS itself. An access to a core_clk register is passed to core_clk by a toggle request, with its address, write flag and data held stable until the acknowledge returns. The core side serves ERR, DISCARDS, FRAMES, ROUND and CTRLQ from the top's own registers, STREAM_CTRL, STREAM_RESV, STREAM_STAT and STREAM_PRIO through the cfg\_ port of the owning slice, and DESC_LO and DESC_HI through the descriptor memory. A DESC_HI write writes the whole 64-bit word in one SRAM write and yields to the framer's read, so a header never carries half an old descriptor. The acknowledge toggle carries the request's toggle back, so the fabric side drops a stale one. Each domain's reset reaches the other side through a reset synchronizer and resets both ends of the handshake. While the core side is in reset or in BIST, the fabric side ends a core-register access with an ERROR response, and the fab_clk registers stay accessible.
+The AHB-Lite slave runs on fab_clk and holds ID, SCRATCH and STATUS itself. An access to a core_clk register is passed to core_clk by a toggle request, with its address, write flag and data held stable until the acknowledge returns. The core side serves ERR, DISCARDS, FRAMES, ROUND and CTRLQ from the top's own registers, STREAM_CTRL, STREAM_RESV, STREAM_STAT and STREAM_PRIO through the cfg\_ port of the owning slice, and DESC_LO and DESC_HI through the descriptor memory. A DESC_HI write writes the whole 64-bit word in one SRAM write and yields to the framer's read, so a header never carries half an old descriptor. The acknowledge toggle carries the request's toggle back, so the fabric side drops a stale one. Each side sees the other through one two-stage synchronizer, the fabric side the core's delayed functional reset and the core side the fabric reset. Its state machine, the STATUS register and the reset of its end of the handshake all take that one view, so no fab_clk register samples the core's reset without a synchronizer, and the reverse. The core clears its acknowledge toggle one core_clk cycle after it leaves live, so the fabric side sees the core go down no later than it sees the cleared toggle, and a waiting access ends with ERROR rather than with a false acknowledge. While the core side is in reset or in BIST, the fabric side ends a core-register access with an ERROR response, and the fab_clk registers stay accessible.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -317,7 +317,7 @@ March C- makes ten operations a word for each background. With a solid and a che
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 on tap_tck with a 4-bit instruction register. Its instructions and data registers are listed in the interface specification (Memory BIST and TAP). tap_tdo changes on the falling edge of tap_tck. The TAP is reset by tap_trst_n and is not scanned.
+The TAP follows IEEE 1149.1 on tap_tck with a 4-bit instruction register. Its instructions and data registers are listed in the interface specification (Memory BIST and TAP). tap_tdo changes on the falling edge of tap_tck. The instruction register and MBIST_CTRL take their new value on the falling edge of tap_tck in Update-IR and Update-DR, and their reset value on the falling edge in Test-Logic-Reset, as the standard gives, so the BIST hold follows the update by the two stages of its synchronizer at every tap_tck period. The TAP is reset by tap_trst_n and is not scanned.
 
 Scan
 ~~~~
@@ -327,7 +327,7 @@ The design has full mux-D scan. The flow swaps every flop except the reset synch
 Disable, reset and BIST exit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When STREAM_CTRL.EN is cleared the stream is offered in no new pick. The write applies at one edge between the AHB address phase and the end of the data phase. A flit whose beat 0 reaches the slice before that edge is stored, and one after it is discarded, and the flits that the host sends during the transfer may fall on either side. A pick already in flight completes. If it serves the stream, the flit is sent in full and its slot credit is owed at the service. Then every other stored flit is dropped, one at a time once no pick holds the stream, and one slot credit is owed for each. These flits are dropped without ERR.DISCARD and are not counted in DISCARDS. A flit that arrives for the stream while it is disabled is discarded with ERR.DISCARD and a count in DISCARDS, and its slot credit is owed because the host spent one on it. The link credit counter keeps its value through the disable and goes on adding returns, so a stream enabled again resumes with the credits that its partner has returned.
+When STREAM_CTRL.EN is cleared the stream is offered in no new pick. The write applies at one edge between the AHB address phase and the end of the data phase. A flit whose beat 0 reaches the slice before that edge is stored, and one after it is discarded, and the flits that the host sends during the transfer may fall on either side. A pick already in flight completes. If it serves the stream, the flit is sent in full and its slot credit is owed at the service. Then every other stored flit is dropped, one every 64 cycles once no pick holds the stream, and one slot credit is owed for each. These flits are dropped without ERR.DISCARD and are not counted in DISCARDS. A flit counts in STREAM_STAT and for priority growth until it is dropped. Each engine keeps a count of the flits still to drop, which follows the stored flits while EN is 0 and after that only falls, with each drop and with the service of a pick already in flight. The drops go on if EN is set again before the last one, and the stream is kept out of the picks until the count is 0, so it is eligible again at most 64 cycles a flit after the enable and never sends a flit that it held when it was disabled. Flits stored after the enable wait behind the drops. A flit that arrives for the stream while it is disabled is discarded with ERR.DISCARD and a count in DISCARDS, and its slot credit is owed because the host spent one on it. The link credit counter keeps its value through the disable and goes on adding returns, so a stream enabled again resumes with the credits that its partner has returned.
 
 A core reset in mid-traffic clears the stream state, the stored flits and the control queue, and cuts short any frame on the egress port. The link layer discards a frame shorter than six beats. A configuration write that meets a pick in flight takes effect from the next capture, as the interface specification gives (Requests that meet). At BIST exit the functional logic leaves reset as after a core reset. Its first live edge is counted from the first core_clk edge that sees the cleared MODE.
 
@@ -1029,17 +1029,21 @@ The self-checking bench txs_tb instantiates txs_top as dut and runs once per plu
    * - alternate_ends
      - winners alternate between u_slice0 and u_slice3, every egress beat checked against the model, frames back to back
    * - disable_overfill
-     - a fifth flit without a credit is discarded and counted, a stream holding four flits is disabled under traffic and returns each slot credit once, a stream is disabled while its flit is in a pick, flits held at a disable are dropped without a count, a flit to a disabled stream is counted and returns its credit, link credits survive disable and enable. Flits for the disabled streams of each slice return their slot credits in round-robin order
+     - a fifth flit without a credit is discarded and counted, a stream holding four flits is disabled under traffic and returns each slot credit once, a stream is disabled while its flit is in a pick, flits held at a disable are dropped without a count, a flit to a disabled stream is counted and returns its credit, link credits survive disable and enable. Flits for the disabled streams of each slice return their slot credits in round-robin order. Streams that hold four flits and no link credits are enabled again 0, 15, 30 and 60 cycles after their disable, and each still drops its four flits with four slot credits and sends only the flits written after the enable
    * - one_slice
      - all traffic in the 24 streams of u_slice0 with WEIGHT 0, served in the order 0, 1, ..., 23, 0, at most 6.0 cycles per flit. In every slice, each group of four streams turns eligible in one pick and leaves in the rotating order from the last served stream, and late streams are checked in all four slices
    * - core_reset
-     - core_rst_n pulsed under host traffic and credit returns, ports fall in the cycle the reset arrives, a beat and a credit return at E6 are taken and a credit return at E5 is not, fab registers keep their values, a core-register access during reset gets ERROR
+     - core_rst_n pulsed under host traffic and credit returns, ports fall in the cycle the reset arrives, a beat and a credit return at E6 are taken and a credit return at E5 is not, fab registers keep their values, a core-register access during reset gets ERROR. A core-register read and a descriptor write with the address phase in each of the first eight fab_clk cycles after core_rst_n falls, one for each reset, end with the two-cycle ERROR, and the descriptor keeps its contents
    * - fab_reset
      - fab_rst_n pulsed during a core-register read and write, the access at F3 completes correctly, traffic goes on
    * - bist_tap
-     - IDCODE, BIST entered under the peak workload, tap_trst_n in mid-March, traffic after the abort, a full BIST run with no FAIL bit, traffic after exit
+     - IDCODE, BIST entered under the peak workload, tap_trst_n in mid-March, traffic after the abort, a full BIST run with no FAIL bit, traffic after exit. A core-register access with the address phase in each of the first eight fab_clk cycles after the BIST hold closes host_ready, one for each entry, ends with the two-cycle ERROR
    * - registers_ctrl
      - the register map, registers of invalid streams reading 0, ERROR responses, control flits in order and ahead of streams, the control queue filled while egr_ready is low with no flit lost, credit saturation and zero credits. Writes to u_slice0's stream registers leave u_slice3's unchanged, and a read leaves a register as it was
+
+The bench's AHB-Lite master checks that every ERROR response takes two cycles, HRESP high with HREADYOUT low and then both high, and that HRESP is low in the wait states before it.
+
+The AHB-Lite slave also has a unit test of its own in tb/unit/, which make unit runs in Icarus and CI runs as a step. A FRAMES read waits on a core side that never acknowledges, and core_live falls between two fab_clk edges. The test then holds hresp_q, and in a second case state_q, over the first edge after the fall, as capture-window skew would hold one of them if the fall reached them without a synchronizer. The read must still end with the two-cycle ERROR.
 
 The runs must finish together in under 40 s in Verilator. They are kept short because mutant and gate runs repeat them. A four-state simulation in Icarus, in which no control output is unknown after reset, runs on the netlists at sign-off.
 
