@@ -105,7 +105,8 @@ reason = "the TAP reset clears the TAP asynchronously, as IEEE 1149.1 defines, a
 scheme = "synchroniser"
 from = ["u_reset_control.func_live_q*", "u_reset_control.u_fab_reset_sync.sync_q*"]
 modes = ["func", "mbist"]
-reason = "the core side's live flag into fab_clk and the fabric side's reset into core_clk, each through one synchronizer whose output is the other side's only view of it, for its state machine and its handshake reset alike"
+gated_by = ["u_reset_control.func_live_q*"]
+reason = "the core side's live flag into fab_clk and the fabric side's reset into core_clk, each through one synchronizer whose output is the other side's only view of it, for its state machine and its handshake reset alike; the core side's synchronizer is cleared by the core's own functional reset"
 
 [[crossing]]
 scheme = "synchroniser"
