@@ -1008,6 +1008,8 @@ Reference model
 
 The reference model is a SystemVerilog package of classes written from the interface specification. It keeps each stream's flit queue, link credits, remainder, pacing and slot credits, the control queue, the register values and the frame numbering. It predicts what egress may and must carry and checks every frame against it: header fields, payload data and order for each stream, link credits never below zero, the remainder of each QOS stream in a round, the pacing distance and the descriptor.
 
+The model also holds the drops after every disable to their pace. The j-th drop of a stream comes at least 64 (j - 1) cycles after the edge that applies the disable, so the slot report that stands for it must come no earlier than the end of the STREAM_CTRL write plus 64 (j - 1) cycles, less 5 cycles. With the 2 ns fab_clk the bench sees the write end at most 9 core_clk cycles after that edge, which is two core_clk edges for the acknowledge to leave the register block and at most four fab_clk edges for its synchronizer, the slave's state machine and the bus. The first drop comes one edge after the write at the earliest, and the free-report arbiter and the distributor add three registers, so a report is sampled at least 4 cycles after the write edge. Reports are only ever delayed. A report may also have another cause, which shifts the drop that each later report stands for by one. The model counts these: reports still outstanding at the write, flits served by a pick in flight, and flits taken near or after the write, which may be refused. It judges the reports at the stream's drop deadline, so a report delayed beyond it is not judged.
+
 Bench runs
 ~~~~~~~~~~
 
@@ -1029,7 +1031,7 @@ The self-checking bench txs_tb instantiates txs_top as dut and runs once per plu
    * - alternate_ends
      - winners alternate between u_slice0 and u_slice3, every egress beat checked against the model, frames back to back
    * - disable_overfill
-     - a fifth flit without a credit is discarded and counted, a stream holding four flits is disabled under traffic and returns each slot credit once, a stream is disabled while its flit is in a pick, flits held at a disable are dropped without a count, a flit to a disabled stream is counted and returns its credit, link credits survive disable and enable. Flits for the disabled streams of each slice return their slot credits in round-robin order. Streams that hold four flits and no link credits are enabled again 0, 15, 30 and 60 cycles after their disable, and each still drops its four flits with four slot credits and sends only the flits written after the enable
+     - a fifth flit without a credit is discarded and counted, a stream holding four flits is disabled under traffic and returns each slot credit once, a stream is disabled while its flit is in a pick, flits held at a disable are dropped without a count, a flit to a disabled stream is counted and returns its credit, link credits survive disable and enable. Flits for the disabled streams of each slice return their slot credits in round-robin order. Streams that hold four flits and no link credits are enabled again 0, 15, 30 and 60 cycles after their disable, and each still drops its four flits with four slot credits and sends only the flits written after the enable. Every valid stream then holds four flits as a QOS stream with no remainder, is disabled and enabled again at once as a best-effort stream with link credits, and must drop the four flits at their pace and send none of them
    * - one_slice
      - all traffic in the 24 streams of u_slice0 with WEIGHT 0, served in the order 0, 1, ..., 23, 0, at most 6.0 cycles per flit. In every slice, each group of four streams turns eligible in one pick and leaves in the rotating order from the last served stream, and late streams are checked in all four slices
    * - core_reset

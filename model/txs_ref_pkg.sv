@@ -26,6 +26,10 @@ package txs_ref_pkg;
   // A slice visits each of its streams once in 64 cycles and drops at most one held flit a visit.
   localparam longint DROP_TURN = 64;
 
+  // A drop's slot report is sampled at least 4 core_clk cycles after the edge that applies the
+  // disable, and with the 2 ns fab_clk the bench sees the write end at most 9 cycles after it.
+  localparam longint DROP_ALLOWANCE = 5;
+
   localparam logic [31:0] ID_VALUE = 32'h7A51_0001;
   localparam logic [31:0] IDCODE_VALUE = 32'h1A51_C001;
 
@@ -110,6 +114,19 @@ package txs_ref_pkg;
     int linger;
     flit_t dropped[$];
 
+    // Slot reports from the end of a disable's write until its drop deadline. Some of them may
+    // be owed for other causes: reports outstanding at the write (outstanding), flits served by
+    // a pick in flight or refused near the write (lost), and flits refused later (refused).
+    int sent;
+    int reports;
+    bit pace_open;
+    longint pace_start;
+    int pace_held;
+    int pace_outstanding;
+    int pace_lost;
+    int pace_refused;
+    longint pace_report[$];
+
     // link credits: returns taken minus frames sent, never below the block's own count
     longint credits;
 
@@ -145,6 +162,10 @@ package txs_ref_pkg;
       drop_deadline = -1;
       linger = 0;
       dropped.delete();
+      sent = 0;
+      reports = 0;
+      pace_open = 0;
+      pace_report.delete();
       credits = 0;
       frames = 0;
       last_header = -1;
@@ -160,6 +181,20 @@ package txs_ref_pkg;
       while (dropped.size() > 4 * SLOTS) void'(dropped.pop_front());
       held = 0;
       linger = 0;
+    endfunction
+
+    // The j-th drop after a disable comes at least DROP_TURN * (j - 1) cycles after the first.
+    // Each report that may have another cause moves the drop that a report stands for by one.
+    function string pace_fault();
+      int others = pace_outstanding + pace_lost + pace_refused;
+      foreach (pace_report[i]) begin
+        int drop = i + 1 - others;
+        if (drop > pace_held - pace_lost) break;
+        if (drop > 1 && pace_report[i] < pace_start + DROP_TURN * (drop - 1) - DROP_ALLOWANCE)
+          return $sformatf("stream %0d returned slot credit %0d after its disable with %0d flits held %0d cycles after the write, and a drop every %0d cycles allows it from %0d",
+                           id, i + 1, pace_held, pace_report[i] - pace_start, DROP_TURN, DROP_TURN * (drop - 1) - DROP_ALLOWANCE);
+      end
+      return "";
     endfunction
 
     function bit was_dropped(flit_t payload);
@@ -252,12 +287,29 @@ package txs_ref_pkg;
       // A flit taken shortly before the write ended may reach the slice after the disable, and
       // is then discarded and counted as one that arrived for a disabled stream.
       if (was_enabled && !st.enabled) begin
+        int near = 0;
+        foreach (st.taken[i]) if (st.taken[i] > cycle - APPLY_LATENCY - INGRESS_LATENCY) near++;
+        discard_slack += near;
+
+        // A disable before the last deadline continues the pace of the earlier one, because
+        // the drops go on at the stream's turn.
+        if (!st.pace_open) begin
+          st.pace_open = 1;
+          st.pace_start = cycle;
+          st.pace_held = st.flits.size();
+          st.pace_outstanding = st.sent - st.reports - st.flits.size();
+          if (st.pace_outstanding < 0) st.pace_outstanding = 0;
+          st.pace_lost = 0;
+          st.pace_refused = 0;
+          st.pace_report.delete();
+        end
+        st.pace_lost += near;
+
         st.held = st.flits.size();
         st.disable_cycle = cycle;
         st.drop_deadline = cycle + PICK_LATENCY + DROP_TURN * st.held;
         st.linger = DISABLE_LINGER;
         lingering++;
-        foreach (st.taken[i]) if (st.taken[i] > cycle - APPLY_LATENCY - INGRESS_LATENCY) discard_slack++;
       end
     endfunction
 
@@ -291,6 +343,12 @@ package txs_ref_pkg;
         if (st.disable_cycle < 0) continue;
         if (cycle > st.disable_cycle + PICK_LATENCY) st.linger = 0;
         if (cycle > st.drop_deadline) begin
+          if (st.pace_open) begin
+            string fault = st.pace_fault();
+            if (fault != "") fail(cycle, fault);
+            st.pace_open = 0;
+            st.pace_report.delete();
+          end
           st.drop_held();
           st.disable_cycle = -1;
         end else begin
@@ -307,6 +365,10 @@ package txs_ref_pkg;
         return;
       end
       st = streams[s];
+      if (!overfill && valid_stream(s)) begin
+        st.sent++;
+        if (!st.enabled && st.pace_open) st.pace_refused++;
+      end
       if (overfill || !valid_stream(s) || !st.enabled) begin
         if (discards < DISCARD_MAX) discards++;
         err[ERR_DISCARD] = 1;
@@ -314,6 +376,12 @@ package txs_ref_pkg;
       end
       st.flits.push_back(data);
       st.taken.push_back(cycle);
+    endfunction
+
+    function void slot_report(int s, longint cycle);
+      txs_stream st = streams[s];
+      st.reports++;
+      if (st.pace_open) st.pace_report.push_back(cycle);
     endfunction
 
     function void credit_return(int s, int count, longint cycle);
@@ -385,6 +453,7 @@ package txs_ref_pkg;
       if (in_flight) begin
         st.linger--;
         st.held--;
+        if (st.pace_open) st.pace_lost++;
       end else begin
         if (!st.enabled && st.disable_cycle < 0)
           fail(header, $sformatf("frame for disabled stream %0d", s));

@@ -261,6 +261,7 @@ module txs_tb;
       automatic int s = int'(host_free_stream);
       host_credit[s]++;
       free_reports[s]++;
+      model.slot_report(s, cycle);
       if (trace_host) $display("cycle %0d: slot credit back for stream %0d", cycle, s);
       if (host_credit[s] > SLOTS) fail($sformatf("slot credit of stream %0d returned with all four slots free", s));
       if (order_on) order_report(s);
@@ -1636,6 +1637,7 @@ module txs_tb;
     stat_expect(dropped, int'(model.streams[dropped].credits), 0, -1, "credits of a stream disabled in a pick");
     enable_during_drops();
     drain(3000);
+    held_drops_each_stream();
     check_slots("disable and overfill");
     check_counters("disable and overfill");
   endtask
@@ -1713,6 +1715,50 @@ module txs_tb;
     end
     check_discards("case enable_during_drops");
     if (model.errors == errors) $display("case enable_during_drops: pass");
+  endtask
+
+  // Every valid stream fills its four slots as a QOS stream with no remainder, so no pick holds
+  // it, and is then disabled and enabled again at once as a best-effort stream with link credits.
+  // Its drops must keep their pace (checked by the model), and it must stay out of the picks
+  // until the last one, or it would send that held flit.
+  task automatic held_drops_each_stream();
+    int streams[$];
+    int reports[STREAMS];
+    longint disabled[STREAMS];
+    longint first = cycle;
+    int errors = model.errors;
+
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!valid_stream(s)) continue;
+      streams.push_back(s);
+      reg_write(stream_ctrl_addr(s), ctrl_word(1, 1, 6, 0));
+      feed[s] = host_credit[s];
+    end
+    wait_filled(streams, 3000);
+    wait_cycles(INGRESS_LATENCY);
+    foreach (streams[i])
+      if (count_frames(streams[i], first, cycle) != 0)
+        fail($sformatf("case held_drops_each_stream: QOS stream %0d with no remainder was served", streams[i]));
+
+    // disable, enable with link credits
+    foreach (streams[i]) begin
+      int s = streams[i];
+      reports[s] = free_reports[s];
+      reg_write(stream_ctrl_addr(s), ctrl_word(0, 1, 6, 0));
+      disabled[s] = cycle;
+      reg_write(stream_ctrl_addr(s), ctrl_word(1, 0, 6, 0));
+      give_credits(s, 2);
+    end
+
+    wait_cycles(PICK_LATENCY + DROP_TURN * SLOTS + 60);
+    foreach (streams[i]) begin
+      int s = streams[i];
+      if (count_frames(s, disabled[s], cycle) != 0)
+        fail($sformatf("case held_drops_each_stream: stream %0d sent %0d frames after its disable", s, count_frames(s, disabled[s], cycle)));
+      if (free_reports[s] - reports[s] != SLOTS || model.stored(s) != 0)
+        fail($sformatf("case held_drops_each_stream: stream %0d returned %0d slot credits for four held flits", s, free_reports[s] - reports[s]));
+    end
+    if (model.errors == errors) $display("case held_drops_each_stream: pass");
   endtask
 
   // The host sends flits to the disabled streams of one slice at a time. They arrive one every four
