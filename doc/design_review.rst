@@ -35,8 +35,8 @@ Each row is a case that was worked through the plan step by step and broke it, w
    * - DR-5
      - fab_rst_n during a core-register read leaves a stale acknowledge, which ends the first access after reset with the old data while that access is never done. core_rst_n alone lets a pending write land in the freshly reset registers, and a held core reset hangs the bus.
      - serious
-     - Each domain's reset reaches the other through a reset synchronizer and resets both ends of the handshake. The acknowledge carries the request's toggle, so a stale one is dropped. A core-register access during core reset ends with ERROR.
-     - bench runs fab_reset and core_reset
+     - Each domain's reset reaches the other through a two-stage synchronizer, whose output is that side's only view of it, for its decisions and for the reset of its end of the handshake. The acknowledge carries the request's toggle, so a stale one is dropped. A core-register access during core reset ends with ERROR.
+     - bench runs fab_reset and core_reset, and the AHB-Lite slave's unit test
    * - DR-6
      - A clock-gated credit counter whose enable is low throughout reset keeps its count after a mid-traffic core reset. host_ready, reset synchronously, takes a beat in the cycle in which the reset arrives and loses it. The top's ports leave reset two cycles before the slices and lose a credit return.
      - serious

@@ -97,4 +97,85 @@ Mutants caught in that run were 30 of 30 and 19 of 20 in control logic, and cove
 Top
 ---
 
-TOP_PLACEHOLDER
+`make top-route` at 8 threads after the slice's views, and then `make top-gds top-views`, with 12 threads for detailed routing and the ECO stage (flow as in r30). Synthesis keeps 9,819 flops, since the two new synchronizers replace the two reset synchronizers of the crossing. Each stage, in seconds: floorplan 2, grid 124, placement 129, clock tree 392, global routing 1,564, detailed routing 3,333.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r30 (before the mends, r26's tree)
+     - r31
+   * - clock tree, setup at SS / hold at FF
+     -
+     - +6.5 ps / +3.1 ps
+   * - register clock at SS, min / mean / max, after the tree
+     -
+     - 499.0 / 559.3 / 695.4 ps
+   * - slice-row crossings placed at the channel mouths
+     - 24 (22 moved, 2 inserted)
+     - 32 (30 moved, 2 inserted)
+   * - global route after repair, setup at SS / hold at FF
+     - -4.2 ps / not recorded
+     - +6.5 ps / +9.0 ps, no overflow
+   * - detailed route, violations by iteration
+     - 0 in 78.6 min
+     - 17,007, 2,144, 1,315, 24, 1, 1, 0 in 55.6 min
+   * - routed, flow extraction, setup at SS / hold at SS / hold at FF
+     - -47.0 / -4.7 / +2.5 ps
+     - +28.6 / +7.9 / -9.0 ps (TNS -15.2 ps)
+
+The routed top reads slew over the 320 ps limit on the egress buffer's entry clock-gate enables and their drivers (up to 464.9 ps on u_egress_buffer.g_entry[7].u_entry_gate.u_icg/ENA), which the ECO stage's slew repair takes (132 violations found, 124 buffers inserted in its clock round).
+
+ECO stage
+---------
+
+The ECO stage's clock round made 5 threshold swaps, 30 slice-boundary window buffers (86 and 95 facing registers before the window at u_slice0 and u_slice1, none at u_slice2 and u_slice3), 9 clock-leaf buffers and the slew repair (124 buffers in 128 nets, 25 cells resized), 163 cells in all, and released 2,897 nets for routing, 2,537 of them over changed cells. Its detailed route then stopped twice on DRT-1231 in the second optimization iteration, each time on a pin that the round had not changed, and the third route, with those ten nets' wires removed too, settled at 837 markers and held there for 60 iterations, so the stage failed its own check (stage time 99.5 minutes)::
+
+    violations by iteration   12,635  734 | 13,139  1,214 | 13,544  1,591  1,323  840  837 ... 837
+    [ERROR DRT-1231] Pin u_payload_chain.pay_q\[870\]_reg/SI does not have access point
+    [ERROR DRT-1231] Pin u_egress_buffer.g_entry\[1\].value_q\[0\]_reg/D does not have access point
+    FLOW ERROR: 0 open nets and 837 routing markers after the ECO, against 0 and 0 before
+
+Of the 837 markers, 535 are metal spacing and 95 shorts, 537 lie on M2, 401 name VDD or VSS, and 589 lie in the south band, most between x 200 and 400 um, where the egress buffer and the payload chain's end took the slew repair buffers. This is the case that stalled in r28 (165 markers in the route that the stage started again) and that r30 met before its session ended. The round routes the whole top again from the incremental global route's guides, and after a DRT-1231 it removes only the named nets' wires before the next route. The kit notes report that destroying every wire and keeping the guides routed such an ECO clean; that, and a check of the boundary window buffers, which are new since r28, against the marker places, is the next step. No ECO database was written, so the markers could not be read against the cells.
+
+Top sign-off without the ECO
+----------------------------
+
+To read the new top at sign-off while the ECO stage is open, the routed database was put through the final stage directly (FINAL_SOURCE=route) in a scratch copy of the build folder, streamed to GDS, and `signoff run -j 12 signoff/txs_top.toml` was run on it from a copy of commit b488e69's tree (build/signoff/txs_top of the scratch folder, 20 minutes). This is not the flow's final database, and the run was not recorded in runs/signoff.csv::
+
+    SIGNOFF FAIL txs_top (not signed off): 24 passed; failed: slack, clocks, levels, record; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+    figures: ... synth_cells=28502 ... cell_area_um2=7080.6 wire_length_um=7.369e+05 power_mw=32.995 period_ns=1.111 setup_slack_ns=0.019634 hold_slack_ns=-0.009016 timed_endpoints=64865 exceptions=17 excepted_endpoints=1314
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r31 routed, no ECO
+     - r28 (before the mends, after the ECO)
+   * - setup at SS, every mode
+     - +19.6 ps
+     - met (+5.3 ps in the ECO's extraction)
+   * - hold
+     - -9.0 ps at FF on 5 endpoints, -1.0 ps at TT on 1 (u_payload_chain.pay_q[290] to u_register_core.ack_rdata_q[5]/SI), +7.9 ps at SS
+     - +2.9 ps at FF
+   * - clock slew at TT
+     - 130.8 ps on u_register_core.cfg_wdata_q[20]_reg/CLK, 52 of 9,819 pins over 60 ps
+     - 59.86 ps
+   * - port skew, core_clk at SS
+     - 50.1 ps, none of 869 over 55.55 ps
+     - 53.1 ps
+   * - signal slew
+     - 93 pins over 320 ps at SS (egress buffer entry clock-gate enables, up to 464.9 ps), 3 at TT and FF (wire17396/A 385.6 ps), on the pending list
+     - 6 pins
+   * - IR drop, VDD / VSS
+     - 1.259% / 1.141% against 1.8%
+     - 1.445% / 1.273%
+   * - crossings, lvs, drc, routing, grid, gatesim, equiv, rtl, bench, mutants
+     - pass
+     - pass
+
+These are the misses that the ECO stage's rounds repair (hold buffers, clock-leaf buffers, slew repair), so the top needs a working ECO stage to pass. levels failed only because the scratch folder held no run of the slice, whose run lies in the main build folder, and record because runs/signoff.csv still holds r28's figures of the top.
+
+The simulations on this final netlist with the r31 slice pass (make sim-scan-top, sim-mbist and sim-xcheck-netlist from the scratch tree): 34 chains of 913 and 910 flops in the slices, 1,069 to 1,071 in the top's core_clk chains and 123 in its fab_clk chain, memory BIST on 18 macros with a planted fault found on each macro's own FAIL bit, and no control output unknown in 900 core_clk cycles from E6. The slice's six chains and the four-state run on the RTL pass too.
+
+Not run on r31: make phys (flat timing, port-register clocks at the slice boundaries, IR per slice instance), the top's views, and a recorded sign-off of the top.

@@ -316,3 +316,23 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0
      - 44,228 top cells without taps, 9,010 um2 (r26 44,054, 8,990 um2); crossings at most 250.3 ps of slew routed (r26 472.0 ps); 73 slew pins in the bands
      - r30_top_crossings_channel_mouths.rst
+   * - r31
+     - slice
+     - whole flow and sign-off from an empty build folder with the engine's drop mend
+     - +15.8 ps at SS, sign-off
+     - 0
+     - +1.3 ps at FF, sign-off
+     - 0
+     - 0
+     - 53.45% of 109.728 x 193.59 um, 5,651.7 um2 of cells; SIGNOFF PASS, 28 checks
+     - r31_rtl_mends_rebuild.rst
+   * - r31
+     - top
+     - placement to detailed routing from an empty build folder with the crossing and TAP mends; the ECO stage failed (837 markers after DRT-1231 twice); final stage and sign-off without the ECO in a scratch folder
+     - +28.6 ps at SS routed; +19.6 ps at sign-off without the ECO
+     - 0
+     - -9.0 ps at FF at sign-off without the ECO (5 endpoints), +7.9 ps at SS
+     - 0
+     - 0 routed; 837 in the ECO's route
+     - 47,757 cells with taps, 71.52% of the core with the slices; SIGNOFF FAIL, 24 checks passed, without the ECO
+     - r31_rtl_mends_rebuild.rst

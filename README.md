@@ -2,9 +2,9 @@
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster interconnect adapter. It holds 96 connection streams in four slices of 24. Each stream has link credits for its virtual channel, a bandwidth reservation over rounds of 2,048 frame slots, pacing, and a priority that grows while it waits. Every six cycles of core_clk the block picks one eligible stream, or a queued host control flit, and sends a six-beat frame of 256-bit beats to the link layer, which is 153.6 Gb/s of payload at 900 MHz. It is hardened in ASAP7 as a slice partition, txs_slice, placed four times, and a top, txs_top, which holds the global pick, the framer, the control queue, the descriptor memory, the AHB-Lite registers, memory BIST and the TAP.
 
-![txs_top routed after its ECO stage (r27): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r27_routed.png)
+![txs_top routed (r31, final stage without the ECO): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r31_routed.png)
 
-The design is not signed off. The slice partition passes its whole sign-off run on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 29 checks (r26's rebuild, which repeats r11). The top's latest whole sign-off run is r28's, on r26's routing taken through the ECO stage, whose timing round now ends with an SLVT swap of clock-leaf drivers: SIGNOFF FAIL with electrical open, where clocks failed only because its pending row was still listed (since removed; its items all pass, 59.86 ps of clock slew at TT against 60 ps). It meets setup and hold at SS, TT and FF in every mode, port skew at every corner and the top's IR share (VDD and VSS under 1.8%), passes drc, lvs and routing, and leaves one class open on the pending list: 6 pins over the 320 ps slew limit at the far ends of single-load wires that cross the slice row on M7, where the router's guides added 60 to 106 um of lower-layer wire near the ends. An ECO round that gave those crossings larger drivers and guides of their own stopped twice in detailed routing (r28) and is not in the flow. Since r30 the global routing stage places the two ends of each crossing at the mouths of its nearest channel, because the global router lays no M7 over a slice's interior, and r30's routing keeps every crossing under 251 ps of slew at SS before the ECO; its ECO stage, final stage and sign-off are still to run. The ECO stage runs two rounds (clock edits, then timing repair on the clock round's extraction), each with a plain detailed route of the whole top, 75 and 60 minutes at 12 threads, so a clean `make signoff` of both levels takes longer than one working session and has not yet been run in one piece. Earlier states: r23 was the best routed top before (setup -1.4 ps, hold -8.9 ps at FF, IR VDD 2.04%); r24's ECO routed its changed nets through held wires that the router did not see (441 shorts); r26 without the ECO missed setup by 64.0 ps and the slew limit on 111 pins. Since r16 the bump array has been centred on the die so that one pad lies over the PLL keep-out and feeds the PLL, the two top SRAMs have a denser grid, the M8 and M9 straps are 2.0 um wide with a second strap of each rail, a 34th scan port gives the top nine core_clk chains of at most 1,071 flops, the clock tree stage has been reworked, and the channels between slices are closed to the global router rather than obstructed. The RTL is frozen at commit 14c155b, with one change since, the 34th scan port, whose reason is the floorplan check's chain limit.
+The design is not signed off. Three defects were found in the frozen RTL and mended in r31, each with a test that failed before the mend: a stream enabled again before its held flits had been dropped sent them, the AHB-Lite slave used the asynchronous fall of the core's live flag as data, and the TAP updated MBIST_CTRL on the rising edge that leaves Update-DR. Both levels were laid out again from the mended RTL by make from an empty build folder, since the routed databases of r26 to r30 were not kept. The slice passes its whole sign-off on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 28 checks (r31). The r31 top is routed with 0 violations (setup +28.6 ps at SS in the flow's extraction), but its ECO stage failed: the clock round's detailed route stopped twice on DRT-1231 and then settled at 837 markers. Taken through the final stage without the ECO in a scratch folder, the routed top reads SIGNOFF FAIL with 24 checks passed, on hold (-9.0 ps at FF on 5 endpoints), clock slew (52 register clock pins over 60 ps at TT) and signal slew (93 pins at SS, on the pending list), which are the repairs that the ECO stage makes. The top's last whole sign-off, r28, was made on the RTL before the mends and on r26's routing taken through the ECO stage: SIGNOFF FAIL with 27 checks passed and electrical open on the pending list (6 pins over the 320 ps slew limit at the far ends of wires that cross the slice row), where clocks failed only on a stale pending row. Since r30 the global routing stage places the two ends of each slice-row crossing at the mouths of its nearest channel, because the global router lays no M7 over a slice's interior. The ECO stage runs two rounds (clock edits, then timing repair on the clock round's extraction), each with a plain detailed route of the whole top, so a clean `make signoff` of both levels takes longer than one working session and has not yet been run in one piece. The RTL was frozen at commit 14c155b and has changed since for the 34th scan port, whose reason is the floorplan check's chain limit, and for the three mends (commits 6d1adde, 9e77611 and 395d9b6).
 
 ## Targets
 
@@ -12,41 +12,43 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +13.1 ps, extracted, every mode; top met at sign-off in every mode after the ECO stage (r27; +5.3 ps at SS in the ECO's own extraction, the control queue copy's clock-gate enable); r26 without the ECO read -64.0 ps, r23 -1.4 ps, r16 -88.3 ps | r26, r27 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +15.8 ps at sign-off, every mode (r31); top +19.6 ps at SS in every mode on r31's routed database without the ECO stage; on the RTL before the mends the top met at sign-off in every mode after the ECO stage (r27; +5.3 ps at SS in the ECO's own extraction, the control queue copy's clock-gate enable); r26 without the ECO read -64.0 ps, r23 -1.4 ps, r16 -88.3 ps | r31, r27 |
 | fab_clk | 2.0 ns | met at sign-off on the routed top | r16 |
-| Hold at FF | no violation | slice +1.4 ps, extracted; top +2.9 ps at FF, +8.1 ps at TT, +4.4 ps at SS at sign-off in every mode (r27); flat timing of both netlists +1.9 ps at FF in func (r27, make phys-timing); r23 read -8.9 ps at sign-off, r16 -55.3 ps | r26, r27 |
+| Hold at FF | no violation | slice +1.3 ps at sign-off (r31); top -9.0 ps at FF and -1.0 ps at TT on r31's routed database without the ECO stage, +7.9 ps at SS; on the RTL before the mends top +2.9 ps at FF, +8.1 ps at TT, +4.4 ps at SS at sign-off in every mode (r27); flat timing of both netlists +1.9 ps at FF in func (r27, make phys-timing); r23 read -8.9 ps at sign-off, r16 -55.3 ps | r31, r27 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
-| Slice utilization | 54% on the routed slice | 53.0% on the frozen 109.728 x 193.59 um core | r11 |
+| Slice utilization | 54% on the routed slice | 53.45% on the frozen 109.728 x 193.59 um core | r31 |
 | Channels between slices | 10 um at most | 9.94 um | r12, r13 |
 | SLVT share | 35% of cells at most | slice 10.2%, top 1.0% after the ECO | r11, r23 |
-| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 36.8 ps at SS against 55.55 ps; top port skew met at SS, TT and FF at sign-off (r27; 53.1 ps at SS in the ECO's extraction); the top's sdc, constrained and exceptions checks pass at sign-off | r11, r27 |
-| Slice cells | 25,000 planned | 36,961 at 24 streams a slice (40,343 at 32) | r01 |
+| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 47.8 ps at SS against 55.55 ps (r31); top port skew met at SS, TT and FF at sign-off on the RTL before the mends (r27; 53.1 ps at SS in the ECO's extraction); the top's sdc, constrained and exceptions checks pass at sign-off | r31, r27 |
+| Slice cells | 25,000 planned | 37,387 after synthesis at 24 streams a slice (40,343 at 32 in r01) | r31 |
 | Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 46,172 routed with taps | r16, r23 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | top grid after the ECO (r27, sign-off, workload's power): VDD 1.445% at the descriptor SRAM and VSS 1.273% against 1.8% (r26 before the ECO: 1.27% and 1.17%); slice VDD 0.181%, VSS 0.187% at the workload's power against 0.6%; each slice instance through the top grid at most 1.899% (u_slice2 VDD) against 3%, u_slice3 beside the keep-out 1.219% VDD and 1.638% VSS (r27, make phys-ir; r23 read at most 2.333%); r23's top grid read 2.04% on VDD and 1.50% on VSS; estimates, since they rest on the SRAM power estimate | r11, r26, r27 |
-| Scan and memory BIST in simulation | pass on the final netlists | pass on r28's final top netlist with the final slice: 34 chains (24 of 898 to 901 flops, nine of 1,068 to 1,071, one of 122) and BIST on 18 macros with a planted fault found in each | r28 |
-| No unknown control output after reset | four-state simulation | pass on the RTL, and on r28's final top netlist with the final slice | r28 |
-| Bench mutants | 85% of 30, 70% of 20 in control logic | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | CI |
-| Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.5% of branches; top 99.6% and 98.9% | CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 29 checks passed under the locked limits with the die-area goal (r26); top after the ECO stage: SIGNOFF FAIL, 27 checks passed (slack, drc, lvs, ir, routing, levels and goals among them); clocks failed only on its stale pending row, since removed, and passes all 33 items without it (--only clocks); electrical open on the pending list (r28, --record) | r26, r28 |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | r31's routed top without the ECO at sign-off: VDD 1.259%, VSS 1.141% against 1.8%; before the mends, top grid after the ECO (r27, sign-off, workload's power): VDD 1.445% at the descriptor SRAM and VSS 1.273% against 1.8% (r26 before the ECO: 1.27% and 1.17%); slice VDD 0.219%, VSS 0.221% at the workload's power against 0.6% (r31); each slice instance through the top grid at most 1.899% (u_slice2 VDD) against 3%, u_slice3 beside the keep-out 1.219% VDD and 1.638% VSS (r27, make phys-ir; r23 read at most 2.333%); r23's top grid read 2.04% on VDD and 1.50% on VSS; estimates, since they rest on the SRAM power estimate | r31, r26, r27 |
+| Scan and memory BIST in simulation | pass on the final netlists | pass on r31's top netlist made by the final stage without the ECO, with the r31 slice (34 chains of 910 to 1,071 flops and 123 in the fab_clk chain, BIST on 18 macros with a planted fault found in each), and before the mends on r28's final netlist: 34 chains (24 of 898 to 901 flops, nine of 1,068 to 1,071, one of 122) and BIST on 18 macros with a planted fault found in each | r31, r28 |
+| No unknown control output after reset | four-state simulation | pass on the RTL and on r31's top netlist made without the ECO, with the r31 slice; before the mends on r28's final netlist | r31, r28 |
+| Bench mutants | 85% of 30, 70% of 20 in control logic | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 (commit 9ef4920) | r31, CI |
+| Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.6% of branches; top 99.7% and 98.9% | r31, CI |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks passed under the locked limits with the die-area goal (r31, --record); r31's top without the ECO stage: SIGNOFF FAIL, 24 checks passed, failing slack (hold), clocks (clock slew), levels (the scratch folder held no slice run) and record (r28's figures), electrical open; not recorded; on the RTL before the mends, top after the ECO stage: SIGNOFF FAIL, 27 checks passed (slack, drc, lvs, ir, routing, levels and goals among them); clocks failed only on its stale pending row, since removed, and passes all 33 items without it (--only clocks); electrical open on the pending list (r28, --record) | r31, r28 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
-| Top sign-off | r28's whole run after the ECO stage: 27 checks passed; electrical (6 slew pins on the slice-row crossings) is on the pending list; clocks failed only because its pending row had not yet been removed, and every one of its items passed |
+| RTL mends (r31) | the engine drops every flit held at a disable even when EN is set again first, and keeps the stream out of the picks until then; each side of the register crossing sees the other through one synchronizer; the TAP updates on the falling edge of tap_tck. Tests that failed before: enable_during_drops (run disable_overfill), the slave's unit test (make unit), bist_hold_timing (run bist_tap). Weaknesses: the bench cases that place a core-register access in each of the first fab_clk cycles after a core reset or BIST entry pass on the RTL before the mend too, because RTL simulation gives every register the same value at one edge, so only the unit test shows that defect; the ordering of the core's live flag ahead of its cleared acknowledge at the fabric side rests on the one core_clk cycle between them and on the crossing paths' one-period bound, with no tighter constraint on their skew; on fabric reset entry a request toggle cleared by the reset can reach the core before its synchronized view of the reset, and the core then serves a read of ERR (address 0), which has no effect; the bench's check on the pace of drops allows 5 cycles for the report path, a figure that holds for the bench's 2 ns fab_clk, and does not judge a report that comes after the drop deadline; after tap_trst_n in mid-March the bench does not check that the ports stay closed until E5 |
+| Top layout of r31 | routed with 0 violations in 55.6 minutes (make top-route from an empty build folder; 32 slice-row crossings placed at the channel mouths, no overflow); the ECO stage's clock round (163 cells, 2,897 nets released) stopped on DRT-1231 at u_payload_chain.pay_q[870]_reg/SI and then at u_egress_buffer.g_entry[1].value_q[0]_reg/D, pins that it had not changed, and its third route held 837 markers (535 metal spacing, 401 naming VDD or VSS, most on M2 in the south band) for 60 iterations, so no ECO database exists. Next: route the round again from its guides with every signal wire removed after a DRT-1231, and check the boundary window buffers, new since r28, against the marker places. Scan shift, memory BIST and the four-state run pass on the final netlist made without the ECO; make phys and the top's views were not run on r31 |
+| Top sign-off | on the RTL before the mends, r28's whole run after the ECO stage: 27 checks passed; electrical (6 slew pins on the slice-row crossings) is on the pending list; clocks failed only because its pending row had not yet been removed, and every one of its items passed |
 | Top timing | met at sign-off in every mode and corner on r28, as on r27. Flat timing of both final netlists (make phys-timing) reads setup -16.6 ps at SS in func on 2 endpoints on r28 (r27 -15.6 ps), host_valid into u_distributor.count_q[0] and room_q, input paths whose budget the flat netlist counts from a later reference register than sign-off does, since its mean clock arrival takes in the slices' registers; flat hold is met at SS and FF, and shift and mbist (r27) pass |
 | Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss. r28 found 24 nets with pins in both bands; six break the slew limit at their far ends (open, see the pending list), because the router's guides add 60 to 106 um of M2 to M6 to their 200 um of M7; r30 found that the global router lays no M7 over a slice's interior, so every crossing reaches a channel, and r26's routing did so over up to 99 um of M2 to M6. The global routing stage now places each crossing's ends at the mouths of its nearest channel (22 repeater pairs moved, 2 pairs inserted, span nets kept from repair): r30's routing reads at most 250.3 ps on the crossings at SS before the ECO (r26 472.0 ps), and its ECO and sign-off have not yet been run |
 | Top clocks | r28: port skew met at every corner (53.1 ps at SS); clock slew at TT within 60 ps on every register clock pin, 59.86 ps at worst on the register block's read-data leaf after its driver took SLVT (r27 read 60.75 ps on 5 pins there); register clock 506.5 / 566.2 / 658.0 ps (min, mean, max) at SS. r26 without the ECO read 92.3 ps on 15 pins and port skew 55.7 ps on 1 register; r23 58.1 ps on 23 registers and 81.1 ps on 35 pins. Two clock-gate clock pins fed across the slice row read 87.4 and 117.7 ps at TT on r27's database (u_distributor.g_copy[4] and u_payload_chain.g_stage[0]); sign-off's clock slew check counts the 9,819 register clock pins and not these |
 | Top IR | closed: VDD and VSS within the top's 1.8% at sign-off on r26 (VDD 1.27%, VSS 1.17%) and on r27 after the ECO, with the 2.0 um M8 and M9 straps and a second strap of each rail (commit b1b983c); r23 read VDD 2.04% at the descriptor SRAM, r16 2.24% |
-| Top ECO | two rounds, each in a session of its own: the clock round (threshold swaps, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) and the timing round on its extraction (threshold swaps, delayed early port registers, hold repair, last swaps), each routed by a plain detailed route of the whole top from the incremental global route's guides. On r26's routing both rounds routed to 0 violations (r27). Weaknesses: the clock round sizes its new repeaters without their wires (setup read -149.6 ps after its routing, mended by the timing round); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; each round takes as long as a first detailed route. r24 held unchanged nets with ordinary wires, which the router did not see (441 shorts); commit a4d87dd held them as special wiring and stalled at 26 markers on r26. Since r28 the timing round's last extraction gives the driver of any register clock leaf over 57 ps its SLVT flavour. A third round for the slice-row crossings (BUFx16f drivers, guides along each crossing's column, a copy of a slow leaf's buffer) stopped twice on DRT-1231 in its detailed route, and the route that the stage then starts again in the same session stalled at 165 markers (r28); it is not in the flow |
+| Top ECO | two rounds, each in a session of its own: the clock round (threshold swaps, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) and the timing round on its extraction (threshold swaps, delayed early port registers, hold repair, last swaps), each routed by a plain detailed route of the whole top from the incremental global route's guides. On r26's routing both rounds routed to 0 violations (r27). Weaknesses: the clock round sizes its new repeaters without their wires (setup read -149.6 ps after its routing, mended by the timing round); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; each round takes as long as a first detailed route. r24 held unchanged nets with ordinary wires, which the router did not see (441 shorts); commit a4d87dd held them as special wiring and stalled at 26 markers on r26. Since r28 the timing round's last extraction gives the driver of any register clock leaf over 57 ps its SLVT flavour. A third round for the slice-row crossings (BUFx16f drivers, guides along each crossing's column, a copy of a slow leaf's buffer) stopped twice on DRT-1231 in its detailed route, and the route that the stage then starts again in the same session stalled at 165 markers (r28); it is not in the flow. On r31 the clock round's route stopped on DRT-1231 twice and then held 837 markers (see Top layout of r31) |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
 | Flat and cross-boundary checks | make phys on r27: flat timing as in Top timing (setup -15.6 ps at SS on 2 host_valid input paths; hold met at SS and FF, where r23 read -13.6 ps on 655 endpoints across the slice boundary); IR per slice instance passes at 1.25 times peak (at most 1.899%, u_slice2 VDD; maps in runs/img/txs_top_r27_ir_vdd.png and _vss.png, the slice's in txs_slice_r27_ir_*.png); the port-register clocks at the slice boundaries fail at u_slice0, u_slice2 and u_slice3 (within 69.7, 59.7 and 70.8 ps of their mean against 55.6 ps; u_slice1 54.7 ps), because the top registers that face each slice spread over 90 to 115 ps by themselves (r23 read 60.0 to 94.8 ps) |
-| Slice hold margin | +1.4 ps at FF on the mbist_mode input and +2.0 ps inside the slice alone; flat timing at the top reads -13.6 ps at FF on paths into the slice's writer data registers (r23), and the slice's Liberty view was found optimistic at hold across its boundary (make handoff-liberty-check) |
-| Slice utilization | 53.0% on the routed slice against the specification's 54%. The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
+| Slice hold margin | +1.3 ps at FF inside the slice (u_tree to u_merge's scan input) on r31, where r26 read +1.4 ps on the mbist_mode input; flat timing at the top reads -13.6 ps at FF on paths into the slice's writer data registers (r23), and the slice's Liberty view was found optimistic at hold across its boundary (make handoff-liberty-check) |
+| Slice utilization | 53.45% on the routed slice against the specification's 54% (r31; r26 53.0%). The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
-| Mutant survivors | slice: the engine's pick-hold flag, reached only by a STREAM_CTRL write that clears EN in the four cycles between a pick's capture and its merge in the stream's one drop turn in 64, which an AHB-Lite write cannot be placed on without calibrating the crossing for each stream; the round-reload and service collision, which cannot occur because a service lands at T+11 of its pick and a reload at T+2. Top: the distributor's ingress-credit check, which never blocks a beat because eight credits outlast the six-cycle credit loop; the pick-hold flag never cleared, which only delays a disabled stream's drops by one turn, and a control-queue hold at a stream pick, which only moves the cycle in which a control flit becomes complete; the specification fixes neither cycle |
+| Mutant survivors | slice: the round-reload and service collision, which cannot occur because a service lands at T+11 of its pick and a reload at T+2. Top: the distributor's ingress-credit check, which never blocks a beat because eight credits outlast the six-cycle credit loop; the pick-hold flag never cleared, which only delays a disabled stream's drops by one turn, and a control-queue hold at a stream pick, which only moves the cycle in which a control flit becomes complete; the specification fixes neither cycle |
 | Placed instances | about 185,000 with taps and repair buffers, against about 112,000 planned |
 
 ## Running
