@@ -13,9 +13,18 @@ set start [clock seconds]
 # The ECO runs in two rounds, each in a session of its own. The clock round moves clock pins and
 # splits clock leaves, and the timing round repairs on the extraction of its result, because an
 # edited net loses its parasitics in the session and the clock edits move whole branches. The
-# session that make starts runs the clock round as a child and then the timing round itself.
+# session that make starts runs the clock round as a stage of its own, which is skipped while its
+# inputs' contents are unchanged, and then the timing round itself.
 if {![info exists ::env(ECO_ROUND)]} {
-  exec env ECO_ROUND=clock openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+  set flow $::env(FLOW_DIR)
+  set views $::env(SLICE_VIEWS)
+  set inputs [list [info script] $flow/common/stage.sh $flow/common/platform.tcl $flow/common/checks.tcl \
+    $flow/common/reports.tcl $flow/common/eco.tcl $flow/top/timing.tcl $::env(SDC_FILE) constraints/txs_top.sdc \
+    $views/txs_slice.lef $views/txs_slice_SS.lib $views/txs_slice_TT.lib $views/txs_slice_FF.lib \
+    $views/txs_slice_port_clocks_SS.txt $::env(BUILD_DIR)/route.odb.sha256]
+  exec env ECO_ROUND=clock STAGE_SETTINGS=threads$::env(THREADS) $flow/common/stage.sh $::env(BUILD_DIR)/eco_clock.odb \
+    $::env(BUILD_DIR)/logs/eco_clock.log {*}$inputs -- openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    [info script] >@ stdout 2>@ stderr
   set eco_round timing
 } else {
   set eco_round $::env(ECO_ROUND)
@@ -746,80 +755,25 @@ proc stopping_nets {text} {
   return [lmap net $nets {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
 }
 
-# Wires over a changed cell can leave its pins without access (22 markers on a first trial of the
-# clock round). Every net with a wire or via on M1 to M3 over a changed cell, 0.5 um around it,
-# loses its wire and keeps its guides.
-set bin [ord::microns_to_dbu 5.0]
-set halo [ord::microns_to_dbu 0.5]
-set cell_bins {}
-foreach inst $moved_cells {
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  lassign $area x1 y1 x2 y2
-  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-      dict lappend cell_bins $bx,$by $area
-    }
-  }
-}
-
-proc over_changed_cell {net} {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [$via getBottomLayer]
-      } else {
-        set layer [$shape getTechLayer]
-      }
-      if {[$layer getRoutingLevel] > 3} continue
-      set box [$shape getBox]
-      set x1 [$box xMin]
-      set y1 [$box yMin]
-      set x2 [$box xMax]
-      set y2 [$box yMax]
-      for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
-        for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
-          if {![dict exists $::cell_bins $bx,$by]} continue
-          foreach area [dict get $::cell_bins $bx,$by] {
-            lassign $area cx1 cy1 cx2 cy2
-            if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
-              return 1
-            }
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
+# The router is given the whole top from guides: every signal net loses its wire. Released
+# around the changed cells alone (2,537 nets over them and 317 changed ones, r31), the clock
+# round's route stopped twice on DRT-1231 and then held 837 markers through 60 iterations, most of
+# them on M2 between the rails and the clock roots, which keep their non-default rule of double
+# spacing and could not move their access past the wires held in place. From guides the route is
+# the route stage's, which ended with 0 markers, and takes as long as the incremental one did.
 set neighbours 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] eq "NULL" || ![llength [$net getGuides]] || ![over_changed_cell $net]} continue
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
-  dict set touched [$net getName] $net
-  incr neighbours
+  if {![dict exists $touched [$net getName]]} {
+    incr neighbours
+  }
 }
-puts "eco: $neighbours nets over changed cells routed again"
+puts "eco: $neighbours unchanged nets routed again from their guides"
 
 # detailed route
-# With the other nets' wires left in place, the router routes the whole top again, as long as its
-# first route (81 min at 12 threads in r26). Holding the unchanged nets as special wiring made
-# that a few minutes in r24, but on r26's routing the router kept 26 markers against held wiring
-# through every iteration and then stopped on guides that the released nets no longer covered
-# (DRT-0218). The changed nets therefore route with the rest, from their guides. If the router
-# stops with DRT-1231, a pin without an access point, the nets that it names lose their wires
-# too and it runs again.
+# If the router stops with DRT-1231, a pin without an access point, the nets that it names lose
+# their wires too and it runs again.
 set rerouted {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -861,7 +815,7 @@ puts "delay_cells_added $delay_count"
 puts "cells_resized $resized"
 puts "cells_removed $removed"
 puts "nets_rerouted [dict size $touched]"
-puts "nets_rerouted_over_changed_cells $neighbours"
+puts "nets_rerouted_unchanged $neighbours"
 puts "nets_rerouted_for_access [llength [lsort -unique $rerouted]]"
 puts "routing_markers_before $route_markers"
 puts "routing_markers $markers"
