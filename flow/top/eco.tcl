@@ -126,6 +126,8 @@ set skipped_stages 0
 set clock_buffers 0
 set delayed 0
 set delay_count 0
+set slew_repeaters 0
+set window_buffers 0
 # threshold swaps
 # Every flavour of a cell shares its layout, so a swap keeps the wires. A cell on a failing path
 # takes a faster or slower flavour.
@@ -530,6 +532,53 @@ if {![llength $misses]} {
 puts "eco: timing round with new cells for [llength $misses] misses, first [lindex $misses 0]"
 global_route -start_incremental
 
+# long wires over the slew limit
+# The clock round's repair sizes its new repeaters on estimated wires, and the swap of their
+# drivers to SLVT after its route leaves the longest over the limit: on r31 a BUFx2 drove 178 um
+# to one inverter, 417.9 ps at SS. Each load pin still over the limit gets a repeater of its own
+# halfway along its driver's span, at the first of the span's centre and its two corners that
+# lies outside the slices and macros.
+set blocks [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
+}]
+proc outside_blocks {x y} {
+  set margin [ord::microns_to_dbu 2.0]
+  foreach box $::blocks {
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+set slew_repeaters 0
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set from [[sta::sta_to_db_pin $driver] getBBox]
+  set to [[sta::sta_to_db_pin $pin] getBBox]
+  set x1 [$from xCenter]
+  set y1 [$from yCenter]
+  set x2 [$to xCenter]
+  set y2 [$to yCenter]
+  set location ""
+  foreach {x y} [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $x1 $y2 $x2 $y1] {
+    if {[outside_blocks $x $y]} {
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      break
+    }
+  }
+  if {$location eq ""} {
+    puts "eco: $name over the slew limit, no place for a repeater outside the blocks"
+    continue
+  }
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin -location $location -buffer_name eco_slew \
+    -net_name eco_slew
+  incr slew_repeaters
+  puts "eco: $name over the slew limit, repeater at $location"
+}
+
 # port registers
 # Registers on port paths must lie within 5% of the period of their clock's mean at every
 # corner. The earliest of them get a clock buffer in front of them, which moves them about 15 ps
@@ -810,6 +859,7 @@ puts "clock_stages_skipped $skipped_stages"
 puts "boundary_window_buffers $window_buffers"
 puts "clock_leaf_buffers $clock_buffers"
 puts "port_registers_delayed $delayed"
+puts "slew_repeaters $slew_repeaters"
 puts "cells_added $added"
 puts "delay_cells_added $delay_count"
 puts "cells_resized $resized"
