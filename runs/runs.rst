@@ -336,3 +336,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0 routed; 837 in the ECO's route
      - 47,757 cells with taps, 71.52% of the core with the slices; SIGNOFF FAIL, 24 checks passed, without the ECO
      - r31_rtl_mends_rebuild.rst
+   * - r32
+     - top
+     - r31's routed top through the ECO stage, each round routed from guides with every signal wire removed, the final stage with one hold swap, GDS, views and a recorded whole sign-off
+     - +22.3 ps at SS, sign-off
+     - 0
+     - +0.9 ps at FF, sign-off
+     - 0
+     - 0 after each ECO round
+     - 47,947 cells with taps, 71.54% of the core with the slices; SIGNOFF PASS, 29 checks
+     - r32_top_eco_from_guides.rst

@@ -2,9 +2,9 @@
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster interconnect adapter. It holds 96 connection streams in four slices of 24. Each stream has link credits for its virtual channel, a bandwidth reservation over rounds of 2,048 frame slots, pacing, and a priority that grows while it waits. Every six cycles of core_clk the block picks one eligible stream, or a queued host control flit, and sends a six-beat frame of 256-bit beats to the link layer, which is 153.6 Gb/s of payload at 900 MHz. It is hardened in ASAP7 as a slice partition, txs_slice, placed four times, and a top, txs_top, which holds the global pick, the framer, the control queue, the descriptor memory, the AHB-Lite registers, memory BIST and the TAP.
 
-![txs_top routed (r31, final stage without the ECO): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r31_routed.png)
+![txs_top final (r32): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r32_final.png)
 
-The design is not signed off. Three defects were found in the frozen RTL and mended in r31, each with a test that failed before the mend: a stream enabled again before its held flits had been dropped sent them, the AHB-Lite slave used the asynchronous fall of the core's live flag as data, and the TAP updated MBIST_CTRL on the rising edge that leaves Update-DR. Both levels were laid out again from the mended RTL by make from an empty build folder, since the routed databases of r26 to r30 were not kept. The slice passes its whole sign-off on the frozen outline under the locked limits with the outline's die-area goal, SIGNOFF PASS with 28 checks (r31). The r31 top is routed with 0 violations (setup +28.6 ps at SS in the flow's extraction), but its ECO stage failed: the clock round's detailed route stopped twice on DRT-1231 and then settled at 837 markers. Taken through the final stage without the ECO in a scratch folder, the routed top reads SIGNOFF FAIL with 24 checks passed, on hold (-9.0 ps at FF on 5 endpoints), clock slew (52 register clock pins over 60 ps at TT) and signal slew (93 pins at SS, on the pending list), which are the repairs that the ECO stage makes. The top's last whole sign-off, r28, was made on the RTL before the mends and on r26's routing taken through the ECO stage: SIGNOFF FAIL with 27 checks passed and electrical open on the pending list (6 pins over the 320 ps slew limit at the far ends of wires that cross the slice row), where clocks failed only on a stale pending row. Since r30 the global routing stage places the two ends of each slice-row crossing at the mouths of its nearest channel, because the global router lays no M7 over a slice's interior. The ECO stage runs two rounds (clock edits, then timing repair on the clock round's extraction), each with a plain detailed route of the whole top, so a clean `make signoff` of both levels takes longer than one working session and has not yet been run in one piece. The RTL was frozen at commit 14c155b and has changed since for the 34th scan port, whose reason is the floorplan check's chain limit, and for the three mends (commits 6d1adde, 9e77611 and 395d9b6).
+Both levels are signed off on the mended RTL: SIGNOFF PASS at the slice (28 checks, r31, --record) and at the top (29 checks, r32, --record), under the locked limits. Three defects were found in the frozen RTL and mended in r31, each with a test that failed before the mend: a stream enabled again before its held flits had been dropped sent them, the AHB-Lite slave used the asynchronous fall of the core's live flag as data, and the TAP updated MBIST_CTRL on the rising edge that leaves Update-DR. Both levels were laid out again from the mended RTL by make from an empty build folder (r31). The top's ECO stage now routes each round from guides with every signal wire removed, since the route that released only the nets around the changed cells stalled at 837 markers on r31; both rounds routed to 0 markers (r32), and the final stage gives one flop its RVT flavour for a hold miss of 1.2 ps at SS that fill caused. Open, outside sign-off: the port-register clocks at the slice boundaries (make phys-floorplan) and the flat timing of both netlists (make phys-timing), on the pending list. Each ECO round takes as long as a first detailed route, so a clean `make signoff` of both levels takes longer than one working session and has not been run in one piece. The RTL was frozen at commit 14c155b and has changed since for the 34th scan port, whose reason is the floorplan check's chain limit, and for the three mends (commits 6d1adde, 9e77611 and 395d9b6).
 
 ## Targets
 
@@ -12,36 +12,36 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +15.8 ps at sign-off, every mode (r31); top +19.6 ps at SS in every mode on r31's routed database without the ECO stage; on the RTL before the mends the top met at sign-off in every mode after the ECO stage (r27; +5.3 ps at SS in the ECO's own extraction, the control queue copy's clock-gate enable); r26 without the ECO read -64.0 ps, r23 -1.4 ps, r16 -88.3 ps | r31, r27 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +15.8 ps at sign-off, every mode (r31); top +22.3 ps at sign-off in func (egr_ready into the egress buffer's output clock-gate enable), +32.2 ps in mbist, every corner met (r32); r31 without the ECO read +19.6 ps, r16 -88.3 ps | r31, r32 |
 | fab_clk | 2.0 ns | met at sign-off on the routed top | r16 |
-| Hold at FF | no violation | slice +1.3 ps at sign-off (r31); top -9.0 ps at FF and -1.0 ps at TT on r31's routed database without the ECO stage, +7.9 ps at SS; on the RTL before the mends top +2.9 ps at FF, +8.1 ps at TT, +4.4 ps at SS at sign-off in every mode (r27); flat timing of both netlists +1.9 ps at FF in func (r27, make phys-timing); r23 read -8.9 ps at sign-off, r16 -55.3 ps | r31, r27 |
+| Hold at FF | no violation | slice +1.3 ps at sign-off (r31); top +0.9 ps at FF, +5.0 ps at TT, +3.7 ps at SS at sign-off in every mode, scan paths from the free-report registers into the distributor's copy registers (r32); r31 without the ECO read -9.0 ps at FF | r31, r32 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
 | Slice utilization | 54% on the routed slice | 53.45% on the frozen 109.728 x 193.59 um core | r31 |
 | Channels between slices | 10 um at most | 9.94 um | r12, r13 |
-| SLVT share | 35% of cells at most | slice 10.2%, top 1.0% after the ECO | r11, r23 |
-| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 47.8 ps at SS against 55.55 ps (r31); top port skew met at SS, TT and FF at sign-off on the RTL before the mends (r27; 53.1 ps at SS in the ECO's extraction); the top's sdc, constrained and exceptions checks pass at sign-off | r31, r27 |
+| SLVT share | 35% of cells at most | slice 8.7%, top 0.9% of logic cells, whole design 7.1% (make phys) | r32 |
+| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 47.8 ps at SS against 55.55 ps (r31); top port skew 52.0 ps at SS, 47.5 ps at TT, none of 869 port registers over (r32); the top's sdc, constrained and exceptions checks pass at sign-off | r31, r32 |
 | Slice cells | 25,000 planned | 37,387 after synthesis at 24 streams a slice (40,343 at 32 in r01) | r31 |
 | Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 46,172 routed with taps | r16, r23 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | r31's routed top without the ECO at sign-off: VDD 1.259%, VSS 1.141% against 1.8%; before the mends, top grid after the ECO (r27, sign-off, workload's power): VDD 1.445% at the descriptor SRAM and VSS 1.273% against 1.8% (r26 before the ECO: 1.27% and 1.17%); slice VDD 0.219%, VSS 0.221% at the workload's power against 0.6% (r31); each slice instance through the top grid at most 1.899% (u_slice2 VDD) against 3%, u_slice3 beside the keep-out 1.219% VDD and 1.638% VSS (r27, make phys-ir; r23 read at most 2.333%); r23's top grid read 2.04% on VDD and 1.50% on VSS; estimates, since they rest on the SRAM power estimate | r31, r26, r27 |
-| Scan and memory BIST in simulation | pass on the final netlists | pass on r31's top netlist made by the final stage without the ECO, with the r31 slice (34 chains of 910 to 1,071 flops and 123 in the fab_clk chain, BIST on 18 macros with a planted fault found in each), and before the mends on r28's final netlist: 34 chains (24 of 898 to 901 flops, nine of 1,068 to 1,071, one of 122) and BIST on 18 macros with a planted fault found in each | r31, r28 |
-| No unknown control output after reset | four-state simulation | pass on the RTL and on r31's top netlist made without the ECO, with the r31 slice; before the mends on r28's final netlist | r31, r28 |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | top at sign-off: VDD 1.448% at the descriptor SRAM, VSS 1.228%, against 1.8% (r32, workload's power); slice VDD 0.219%, VSS 0.221% against 0.6% (r31); per slice instance through the top grid see Flat and cross-boundary checks; estimates, since they rest on the SRAM power estimate | r31, r32 |
+| Scan and memory BIST in simulation | pass on the final netlists | pass on r32's final top netlist with the r31 slice (make sim): 34 chains (24 of 910 to 913 flops in the slices, nine of 1,069 to 1,071 and one of 123 in the top), memory BIST on 18 macros with a planted fault found on each macro's own FAIL bit | r32 |
+| No unknown control output after reset | four-state simulation | pass on the RTL and on r32's final top netlist (900 core_clk cycles from E6) | r32 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 (commit 9ef4920) | r31, CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.6% of branches; top 99.7% and 98.9% | r31, CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks passed under the locked limits with the die-area goal (r31, --record); r31's top without the ECO stage: SIGNOFF FAIL, 24 checks passed, failing slack (hold), clocks (clock slew), levels (the scratch folder held no slice run) and record (r28's figures), electrical open; not recorded; on the RTL before the mends, top after the ECO stage: SIGNOFF FAIL, 27 checks passed (slack, drc, lvs, ir, routing, levels and goals among them); clocks failed only on its stale pending row, since removed, and passes all 33 items without it (--only clocks); electrical open on the pending list (r28, --record) | r31, r28 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks passed under the locked limits with the die-area goal (r31, --record); top SIGNOFF PASS, 29 checks passed under the locked limits (r32, --record, 25 minutes at -j 10) | r31, r32 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
 | RTL mends (r31) | the engine drops every flit held at a disable even when EN is set again first, and keeps the stream out of the picks until then; each side of the register crossing sees the other through one synchronizer; the TAP updates on the falling edge of tap_tck. Tests that failed before: enable_during_drops (run disable_overfill), the slave's unit test (make unit), bist_hold_timing (run bist_tap). Weaknesses: the bench cases that place a core-register access in each of the first fab_clk cycles after a core reset or BIST entry pass on the RTL before the mend too, because RTL simulation gives every register the same value at one edge, so only the unit test shows that defect; the ordering of the core's live flag ahead of its cleared acknowledge at the fabric side rests on the one core_clk cycle between them and on the crossing paths' one-period bound, with no tighter constraint on their skew; on fabric reset entry a request toggle cleared by the reset can reach the core before its synchronized view of the reset, and the core then serves a read of ERR (address 0), which has no effect; the bench's check on the pace of drops allows 5 cycles for the report path, a figure that holds for the bench's 2 ns fab_clk, and does not judge a report that comes after the drop deadline; after tap_trst_n in mid-March the bench does not check that the ports stay closed until E5 |
-| Top layout of r31 | routed with 0 violations in 55.6 minutes (make top-route from an empty build folder; 32 slice-row crossings placed at the channel mouths, no overflow); the ECO stage's clock round (163 cells, 2,897 nets released) stopped on DRT-1231 at u_payload_chain.pay_q[870]_reg/SI and then at u_egress_buffer.g_entry[1].value_q[0]_reg/D, pins that it had not changed, and its third route held 837 markers (535 metal spacing, 401 naming VDD or VSS, most on M2 in the south band) for 60 iterations, so no ECO database exists. Next: route the round again from its guides with every signal wire removed after a DRT-1231, and check the boundary window buffers, new since r28, against the marker places. Scan shift, memory BIST and the four-state run pass on the final netlist made without the ECO; make phys and the top's views were not run on r31 |
-| Top sign-off | on the RTL before the mends, r28's whole run after the ECO stage: 27 checks passed; electrical (6 slew pins on the slice-row crossings) is on the pending list; clocks failed only because its pending row had not yet been removed, and every one of its items passed |
+| Top layout | r31's top routed with 0 violations in 55.6 minutes from an empty build folder; r32 took it through the ECO stage, whose two rounds each route the whole top from guides with every signal wire removed (clock round 163 cells, 53 minutes; timing round 27 cells, 44 minutes; 0 markers after each), and through the final stage with one hold swap; 47,947 cells with taps, 71.54% of the core with the slices. On r31 the clock round, routed with only the nets around its cells released, stopped twice on DRT-1231 and then held 837 markers, most on M2 between the rails and the clock roots that carry the tree's double-spacing rule (run records r31 and r32) |
+| Top sign-off | SIGNOFF PASS, 29 checks, recorded (r32): slack, clocks (clock slew 59.65 ps at TT against 60, u_free_report.stream_q[0]), electrical (worst slew 318.6 ps at SS against 320), crossings 13 of 13, drc on 287 of 1,431 windows, lvs, routing, ir, levels and goals among them. A first run on the final database before the final stage's hold swap failed slack by 1.172 ps at SS and was not recorded |
 | Top timing | met at sign-off in every mode and corner on r28, as on r27. Flat timing of both final netlists (make phys-timing) reads setup -16.6 ps at SS in func on 2 endpoints on r28 (r27 -15.6 ps), host_valid into u_distributor.count_q[0] and room_q, input paths whose budget the flat netlist counts from a later reference register than sign-off does, since its mean clock arrival takes in the slices' registers; flat hold is met at SS and FF, and shift and mbist (r27) pass |
 | Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss. r28 found 24 nets with pins in both bands; six break the slew limit at their far ends (open, see the pending list), because the router's guides add 60 to 106 um of M2 to M6 to their 200 um of M7; r30 found that the global router lays no M7 over a slice's interior, so every crossing reaches a channel, and r26's routing did so over up to 99 um of M2 to M6. The global routing stage now places each crossing's ends at the mouths of its nearest channel (22 repeater pairs moved, 2 pairs inserted, span nets kept from repair): r30's routing reads at most 250.3 ps on the crossings at SS before the ECO (r26 472.0 ps), and its ECO and sign-off have not yet been run |
-| Top clocks | r28: port skew met at every corner (53.1 ps at SS); clock slew at TT within 60 ps on every register clock pin, 59.86 ps at worst on the register block's read-data leaf after its driver took SLVT (r27 read 60.75 ps on 5 pins there); register clock 506.5 / 566.2 / 658.0 ps (min, mean, max) at SS. r26 without the ECO read 92.3 ps on 15 pins and port skew 55.7 ps on 1 register; r23 58.1 ps on 23 registers and 81.1 ps on 35 pins. Two clock-gate clock pins fed across the slice row read 87.4 and 117.7 ps at TT on r27's database (u_distributor.g_copy[4] and u_payload_chain.g_stage[0]); sign-off's clock slew check counts the 9,819 register clock pins and not these |
-| Top IR | closed: VDD and VSS within the top's 1.8% at sign-off on r26 (VDD 1.27%, VSS 1.17%) and on r27 after the ECO, with the 2.0 um M8 and M9 straps and a second strap of each rail (commit b1b983c); r23 read VDD 2.04% at the descriptor SRAM, r16 2.24% |
-| Top ECO | two rounds, each in a session of its own: the clock round (threshold swaps, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) and the timing round on its extraction (threshold swaps, delayed early port registers, hold repair, last swaps), each routed by a plain detailed route of the whole top from the incremental global route's guides. On r26's routing both rounds routed to 0 violations (r27). Weaknesses: the clock round sizes its new repeaters without their wires (setup read -149.6 ps after its routing, mended by the timing round); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; each round takes as long as a first detailed route. r24 held unchanged nets with ordinary wires, which the router did not see (441 shorts); commit a4d87dd held them as special wiring and stalled at 26 markers on r26. Since r28 the timing round's last extraction gives the driver of any register clock leaf over 57 ps its SLVT flavour. A third round for the slice-row crossings (BUFx16f drivers, guides along each crossing's column, a copy of a slow leaf's buffer) stopped twice on DRT-1231 in its detailed route, and the route that the stage then starts again in the same session stalled at 165 markers (r28); it is not in the flow. On r31 the clock round's route stopped on DRT-1231 twice and then held 837 markers (see Top layout of r31) |
+| Top clocks | r32 at sign-off: port skew met at every corner (52.0 ps at SS on u_egress_buffer.read_pointer_q[3]); clock slew at TT within 60 ps on all 9,819 register clock pins, 59.65 ps at worst on u_free_report.stream_q[0]; the clock round's 9 clock-leaf buffers took r31's 52 pins over 60 ps (130.8 ps at worst). Sign-off's clock slew check counts register clock pins and not clock-gate clock pins |
+| Top IR | closed: VDD 1.448% and VSS 1.228% against the top's 1.8% at sign-off (r32), with the 2.0 um M8 and M9 straps and a second strap of each rail (commit b1b983c); r23 read VDD 2.04% at the descriptor SRAM, r16 2.24% |
+| Top ECO | two rounds, each a session of its own: the clock round (threshold swaps, slice-boundary window buffers, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) as a stage with its own digest, and the timing round on its extraction (threshold swaps, delayed early port registers, a repeater halfway along any wire still over the slew limit, hold repair, last swaps). Each routes the whole top from guides with every signal wire removed (commit 23e0674), as long as a first detailed route (53 and 44 minutes at 12 threads, r32). Weaknesses: the clock round sizes its new repeaters on estimated wires (one BUFx2 drove 178 um at 417.9 ps in r32, which the timing round's repeater took); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; fill after the ECO moved one scan path's hold at SS by 4.9 ps, which the final stage's hold swap takes. The third round for the slice-row crossings tried on r28 is not in the flow |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
 | Flat and cross-boundary checks | make phys on r27: flat timing as in Top timing (setup -15.6 ps at SS on 2 host_valid input paths; hold met at SS and FF, where r23 read -13.6 ps on 655 endpoints across the slice boundary); IR per slice instance passes at 1.25 times peak (at most 1.899%, u_slice2 VDD; maps in runs/img/txs_top_r27_ir_vdd.png and _vss.png, the slice's in txs_slice_r27_ir_*.png); the port-register clocks at the slice boundaries fail at u_slice0, u_slice2 and u_slice3 (within 69.7, 59.7 and 70.8 ps of their mean against 55.6 ps; u_slice1 54.7 ps), because the top registers that face each slice spread over 90 to 115 ps by themselves (r23 read 60.0 to 94.8 ps) |
