@@ -3,7 +3,7 @@ Hwange-TXS integration notes
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port. It serves 96 connection streams held in four instances of the slice partition txs_slice, and its top, txs_top, picks one stream or host control flit every six cycles of core_clk and sends a six-beat frame of 256-bit beats to the link layer, 153.6 Gb/s of payload at 900 MHz. The design is given in the Hwange-TXS specification and what is seen at its ports and registers in the Hwange-TXS interface. These notes give what the chip needs to place, clock, power and test it.
 
-The design is not signed off (see Open items). The slice passes sign-off on its frozen outline (r11, and again on r26's rebuild with 29 checks passed). The top's latest whole sign-off run is r28, on r26's placement and routing taken through the ECO stage (r27). It ends SIGNOFF FAIL with 27 checks passed and electrical open. Its clocks check failed only because a pending row for it was still listed, and it passes all 33 of its items with the row removed (r28). Top figures are those of the latest recorded run that measured them, named beside each, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
+Both levels pass sign-off on the mended RTL: the slice on its frozen outline with 28 checks (r31) and the top with 29 checks (r32), each recorded in runs/signoff.csv. The port-register clock window at the slice boundaries and the flat timing of both netlists are checks of the project's own, outside sign-off (see Open items). Top figures are those of the run named beside each; the clock arrivals, budgets and macro figures below are still r28's, on the RTL before the mends, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
 
 Clocks
 ------
@@ -480,14 +480,14 @@ Open items
      - Figures
      - Run
    * - sign-off
-     - No make signoff has been run in one piece from a clean checkout, so the design is not signed off. Each of the ECO stage's two rounds runs a detailed route of the whole top (75 and 60 minutes at 12 threads), and a clean run of both levels takes longer than one working session. The top's latest whole sign-off run ends SIGNOFF FAIL with electrical open (see the slice-row crossings below).
-     - r27, r28
+     - SIGNOFF PASS at both levels, each run on its final database from the flow and recorded (slice 28 checks, top 29). No make signoff has been run in one piece from a clean checkout: each of the ECO stage's two rounds routes the whole top (53 and 44 minutes at 12 threads), and a clean run of both levels takes longer than one working session.
+     - r31, r32
    * - flat timing
-     - Flat timing of both final netlists (make phys-timing) misses setup by 16.6 ps at SS in func on 2 endpoints (TNS -30.5 ps), host_valid into u_distributor.count_q[0] and room_q. It counts these input budgets from u_payload_chain.stage_q[297] at 644.1 ps, the register nearest the mean of all registers with the slices' own, while sign-off counts them from the top's own mean of 566.2 ps and meets setup. Each path also carries two hold cells (248 ps) that hold repair put there for the input's zero minimum delay. Flat hold is met in func at SS (+4.4 ps) and FF (+1.9 ps), and shift and mbist pass at SS and FF.
-     - r28, r27 for shift and mbist
+     - Flat timing of both final netlists (make phys-timing) meets setup in func at SS (+7.0 ps) and FF, and hold at SS (+3.7 ps). It misses hold at FF by 1.9 ps on 11 endpoints inside u_slice0 and u_slice1 (u_tree.stage1_moved_q[167] to u_merge.last_served_q[3]), where the slice alone keeps +1.3 ps: the slice keeps less hold margin than flat timing takes from the top's clock at its pin.
+     - r32
    * - clock window at the slice boundaries
-     - The registers on both sides of the u_slice0, u_slice2 and u_slice3 boundaries lie within 69.7, 59.7 and 70.8 ps of their mean against 55.6 ps, and u_slice1's within 54.7 ps. The top registers that face each slice spread over 89.8 to 115.1 ps at SS by themselves, more than the 111 ps window, and the slices' port registers lie 18 to 48 ps after the facing registers' means. The top's clock tree must balance the facing registers of each slice on branches of their own.
-     - r27, r28
+     - The registers on both sides of each slice boundary lie within 62.7, 74.3, 95.5 and 83.3 ps of their mean (u_slice0 to u_slice3) against 55.6 ps. The top registers that face each slice spread over 112.5 to 133.6 ps at SS by themselves, more than the 111 ps window, and the ECO's clock round delays only the early ones. The top's clock tree must balance the facing registers of each slice on branches of their own. Sign-off's port-skew check of the top passes (52.0 ps at SS).
+     - r32
    * - slew on the slice-row crossings
      - 6 pins over the 320 ps slew limit at SS, TT and FF in every mode, worst wire18214/A 490.7 ps at SS. They are the far ends of single-load wires that cross the slice row in one 200 um span of M7, to which the router's guides added 60 to 106 um of M2 to M6 near the ends. A BUFx16f driver alone leaves three over (423, 347 and 376 ps). An ECO round with BUFx16f drivers and guides along each crossing's own column stopped twice in detailed routing, so the fix moves before routing.
      - r27, r28

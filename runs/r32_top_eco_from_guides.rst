@@ -101,4 +101,22 @@ runs/signoff.csv holds these figures for the top. The simulations on this final 
 Physical checks
 ---------------
 
-make phys on r32 is given in the next commit of this record.
+`make phys THREADS=8` on r32's final databases and its sign-off parasitics (the IR part reads the sign-off run's report), 27 minutes: 2 of 3 checks failed, both on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r32
+   * - flat timing, setup
+     - met in func, shift and mbist at SS and FF; func +7.0 ps at SS, mbist +20.0 ps
+   * - flat timing, hold
+     - met at SS in every mode (+3.7 ps); at FF -1.9 ps on 11 endpoints (TNS -6.3 ps) in every mode, all inside u_slice0 and u_slice1: u_tree.stage1_moved_q[167] to u_merge.last_served_q[3] (-1.9 and -1.5 ps), an engine's pace_q[1] to u_config.rdata_q[5] (-1.0 and -0.6 ps), and seven more under 0.5 ps
+   * - port-register clocks at the slice boundaries
+     - within 62.7, 74.3, 95.5 and 83.3 ps of their mean against 55.6 ps (u_slice0 to u_slice3); the facing top registers spread over 112.5 to 133.6 ps at SS and the slices' port registers over 84.5 ps
+   * - database figures
+     - slice utilization 53.4%, channels 9.94 um, SLVT slice 8.7%, top 0.9%, whole design 7.1%: pass
+   * - IR per slice instance at 1.25 times peak
+     - pass, at most 1.947% (u_slice2 VDD) and 1.746% (u_slice0 VSS) against 3%
+
+The flat hold misses lie on paths that the slice's own sign-off meets at +1.3 ps at FF: the slice keeps less hold margin than flat timing takes from the top's clock at its pin.

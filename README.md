@@ -37,14 +37,14 @@ Open items:
 | RTL mends (r31) | the engine drops every flit held at a disable even when EN is set again first, and keeps the stream out of the picks until then; each side of the register crossing sees the other through one synchronizer; the TAP updates on the falling edge of tap_tck. Tests that failed before: enable_during_drops (run disable_overfill), the slave's unit test (make unit), bist_hold_timing (run bist_tap). Weaknesses: the bench cases that place a core-register access in each of the first fab_clk cycles after a core reset or BIST entry pass on the RTL before the mend too, because RTL simulation gives every register the same value at one edge, so only the unit test shows that defect; the ordering of the core's live flag ahead of its cleared acknowledge at the fabric side rests on the one core_clk cycle between them and on the crossing paths' one-period bound, with no tighter constraint on their skew; on fabric reset entry a request toggle cleared by the reset can reach the core before its synchronized view of the reset, and the core then serves a read of ERR (address 0), which has no effect; the bench's check on the pace of drops allows 5 cycles for the report path, a figure that holds for the bench's 2 ns fab_clk, and does not judge a report that comes after the drop deadline; after tap_trst_n in mid-March the bench does not check that the ports stay closed until E5 |
 | Top layout | r31's top routed with 0 violations in 55.6 minutes from an empty build folder; r32 took it through the ECO stage, whose two rounds each route the whole top from guides with every signal wire removed (clock round 163 cells, 53 minutes; timing round 27 cells, 44 minutes; 0 markers after each), and through the final stage with one hold swap; 47,947 cells with taps, 71.54% of the core with the slices. On r31 the clock round, routed with only the nets around its cells released, stopped twice on DRT-1231 and then held 837 markers, most on M2 between the rails and the clock roots that carry the tree's double-spacing rule (run records r31 and r32) |
 | Top sign-off | SIGNOFF PASS, 29 checks, recorded (r32): slack, clocks (clock slew 59.65 ps at TT against 60, u_free_report.stream_q[0]), electrical (worst slew 318.6 ps at SS against 320), crossings 13 of 13, drc on 287 of 1,431 windows, lvs, routing, ir, levels and goals among them. A first run on the final database before the final stage's hold swap failed slack by 1.172 ps at SS and was not recorded |
-| Top timing | met at sign-off in every mode and corner on r28, as on r27. Flat timing of both final netlists (make phys-timing) reads setup -16.6 ps at SS in func on 2 endpoints on r28 (r27 -15.6 ps), host_valid into u_distributor.count_q[0] and room_q, input paths whose budget the flat netlist counts from a later reference register than sign-off does, since its mean clock arrival takes in the slices' registers; flat hold is met at SS and FF, and shift and mbist (r27) pass |
-| Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss. r28 found 24 nets with pins in both bands; six break the slew limit at their far ends (open, see the pending list), because the router's guides add 60 to 106 um of M2 to M6 to their 200 um of M7; r30 found that the global router lays no M7 over a slice's interior, so every crossing reaches a channel, and r26's routing did so over up to 99 um of M2 to M6. The global routing stage now places each crossing's ends at the mouths of its nearest channel (22 repeater pairs moved, 2 pairs inserted, span nets kept from repair): r30's routing reads at most 250.3 ps on the crossings at SS before the ECO (r26 472.0 ps), and its ECO and sign-off have not yet been run |
+| Top timing | met at sign-off in every mode and corner (r32). Flat timing of both final netlists (make phys-timing) meets setup in func at SS (+7.0 ps) and FF and hold at SS (+3.7 ps), and misses hold at FF by 1.9 ps on 11 endpoints inside u_slice0 and u_slice1, where the slice alone keeps +1.3 ps (on the pending list); r28 read setup -16.6 ps at SS on 2 host_valid input paths |
+| Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss. r28 found 24 nets with pins in both bands; six break the slew limit at their far ends (open, see the pending list), because the router's guides add 60 to 106 um of M2 to M6 to their 200 um of M7; r30 found that the global router lays no M7 over a slice's interior, so every crossing reaches a channel, and r26's routing did so over up to 99 um of M2 to M6. The global routing stage now places each crossing's ends at the mouths of its nearest channel (22 repeater pairs moved, 2 pairs inserted, span nets kept from repair): r30's routing read at most 250.3 ps on the crossings at SS before the ECO (r26 472.0 ps), and r32's sign-off finds no pin over the 320 ps limit (worst 318.6 ps at SS, _26772_/Y) |
 | Top clocks | r32 at sign-off: port skew met at every corner (52.0 ps at SS on u_egress_buffer.read_pointer_q[3]); clock slew at TT within 60 ps on all 9,819 register clock pins, 59.65 ps at worst on u_free_report.stream_q[0]; the clock round's 9 clock-leaf buffers took r31's 52 pins over 60 ps (130.8 ps at worst). Sign-off's clock slew check counts register clock pins and not clock-gate clock pins |
 | Top IR | closed: VDD 1.448% and VSS 1.228% against the top's 1.8% at sign-off (r32), with the 2.0 um M8 and M9 straps and a second strap of each rail (commit b1b983c); r23 read VDD 2.04% at the descriptor SRAM, r16 2.24% |
-| Top ECO | two rounds, each a session of its own: the clock round (threshold swaps, slice-boundary window buffers, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) as a stage with its own digest, and the timing round on its extraction (threshold swaps, delayed early port registers, a repeater halfway along any wire still over the slew limit, hold repair, last swaps). Each routes the whole top from guides with every signal wire removed (commit 23e0674), as long as a first detailed route (53 and 44 minutes at 12 threads, r32). Weaknesses: the clock round sizes its new repeaters on estimated wires (one BUFx2 drove 178 um at 417.9 ps in r32, which the timing round's repeater took); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; fill after the ECO moved one scan path's hold at SS by 4.9 ps, which the final stage's hold swap takes. The third round for the slice-row crossings tried on r28 is not in the flow |
+| Top ECO | two rounds, each a session of its own: the clock round (threshold swaps, slice-boundary window buffers, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) as a stage with its own digest, and the timing round on its extraction (threshold swaps, delayed early port registers, a repeater halfway along any wire still over the slew limit, hold repair, last swaps). Each routes the whole top from guides with every signal wire removed (commit 23e0674), as long as a first detailed route (53 and 44 minutes at 12 threads, r32). Weaknesses: the clock round sizes its new repeaters on estimated wires (one BUFx2 drove 178 um at 417.9 ps in r32, which the timing round's repeater took); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; fill after the ECO moved one scan path's hold at SS by 4.9 ps, which the final stage's hold swap takes. The third round for the slice-row crossings tried on r28 is not in the flow. The stage's earlier route, which released only the nets over the changed cells, runs at commit c56d3f2 |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
-| Flat and cross-boundary checks | make phys on r27: flat timing as in Top timing (setup -15.6 ps at SS on 2 host_valid input paths; hold met at SS and FF, where r23 read -13.6 ps on 655 endpoints across the slice boundary); IR per slice instance passes at 1.25 times peak (at most 1.899%, u_slice2 VDD; maps in runs/img/txs_top_r27_ir_vdd.png and _vss.png, the slice's in txs_slice_r27_ir_*.png); the port-register clocks at the slice boundaries fail at u_slice0, u_slice2 and u_slice3 (within 69.7, 59.7 and 70.8 ps of their mean against 55.6 ps; u_slice1 54.7 ps), because the top registers that face each slice spread over 90 to 115 ps by themselves (r23 read 60.0 to 94.8 ps) |
+| Flat and cross-boundary checks | make phys on r32: flat timing as in Top timing; the port-register clocks at the slice boundaries fail at every slice (within 62.7, 74.3, 95.5 and 83.3 ps of their mean against 55.6 ps, u_slice0 to u_slice3), because the top registers that face each slice spread over 112.5 to 133.6 ps at SS by themselves (on the pending list); IR per slice instance passes at 1.25 times peak (at most 1.947%, u_slice2 VDD). r27 read the boundaries within 54.7 to 70.8 ps and IR per slice instance at most 1.899% (u_slice2 VDD) |
 | Slice hold margin | +1.3 ps at FF inside the slice (u_tree to u_merge's scan input) on r31, where r26 read +1.4 ps on the mbist_mode input; flat timing at the top reads -13.6 ps at FF on paths into the slice's writer data registers (r23), and the slice's Liberty view was found optimistic at hold across its boundary (make handoff-liberty-check) |
 | Slice utilization | 53.45% on the routed slice against the specification's 54% (r31; r26 53.0%). The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
