@@ -4,7 +4,7 @@ Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster i
 
 ![txs_top final (r32): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r32_final.png)
 
-Both levels are signed off on the mended RTL: SIGNOFF PASS at the slice (28 checks, r31, --record) and at the top (29 checks, r32, --record), under the locked limits. Three defects were found in the frozen RTL and mended in r31, each with a test that failed before the mend: a stream enabled again before its held flits had been dropped sent them, the AHB-Lite slave used the asynchronous fall of the core's live flag as data, and the TAP updated MBIST_CTRL on the rising edge that leaves Update-DR. Both levels were laid out again from the mended RTL by make from an empty build folder (r31). The top's ECO stage now routes each round from guides with every signal wire removed, since the route that released only the nets around the changed cells stalled at 837 markers on r31; both rounds routed to 0 markers (r32), and the final stage gives one flop its RVT flavour for a hold miss of 1.2 ps at SS that fill caused. Open, outside sign-off: the port-register clocks at the slice boundaries (make phys-floorplan) and the flat timing of both netlists (make phys-timing), on the pending list. Each ECO round takes as long as a first detailed route, so a clean `make signoff` of both levels takes longer than one working session and has not been run in one piece. The RTL was frozen at commit 14c155b and has changed since for the 34th scan port, whose reason is the floorplan check's chain limit, and for the three mends (commits 6d1adde, 9e77611 and 395d9b6).
+Hwange-TXS is not signed off. The sign-off command gives SIGNOFF PASS at the slice (28 checks, r31, --record) and at the top (29 checks, r32, --record) under the locked limits, but two of the project's own checks fail, and no `make signoff` has run in one piece from a clean checkout. Flat timing of both final netlists (make phys-timing) misses hold at FF by 1.9 ps on 11 endpoints inside u_slice0 and u_slice1 (TNS -6.3 ps, r32 with the r31 slice). The port-register clocks at the slice boundaries (make phys-floorplan) lie within 62.7, 74.3, 95.5 and 83.3 ps of their mean at u_slice0 to u_slice3, against 55.6 ps (r32). Each miss stands in signoff/pending with its figure. The RTL has changed since its freeze at commit 14c155b for the 34th scan port and for three mends (commits 6d1adde, 9e77611 and 395d9b6).
 
 ## Targets
 
@@ -12,9 +12,9 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +15.8 ps at sign-off, every mode (r31); top +22.3 ps at sign-off in func (egr_ready into the egress buffer's output clock-gate enable), +32.2 ps in mbist, every corner met (r32); r31 without the ECO read +19.6 ps, r16 -88.3 ps | r31, r32 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +15.8 ps at sign-off, every mode (r31); top +22.3 ps at sign-off in func (egr_ready into the egress buffer's output clock-gate enable), +32.2 ps in mbist, every corner met (r32) | r31, r32 |
 | fab_clk | 2.0 ns | met at sign-off on the routed top | r16 |
-| Hold at FF | no violation | slice +1.3 ps at sign-off (r31); top +0.9 ps at FF, +5.0 ps at TT, +3.7 ps at SS at sign-off in every mode, scan paths from the free-report registers into the distributor's copy registers (r32); r31 without the ECO read -9.0 ps at FF | r31, r32 |
+| Hold at FF | no violation | slice +1.3 ps at sign-off (r31); top +0.9 ps at FF, +5.0 ps at TT, +3.7 ps at SS at sign-off in every mode, scan paths from the free-report registers into the distributor's copy registers (r32) | r31, r32 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
 | Slice utilization | 54% on the routed slice | 53.45% on the frozen 109.728 x 193.59 um core | r31 |
@@ -28,20 +28,20 @@ Figures are from the commit and run that each row names; runs are described in r
 | No unknown control output after reset | four-state simulation | pass on the RTL and on r32's final top netlist (900 core_clk cycles from E6) | r32 |
 | Bench mutants | 85% of 30, 70% of 20 in control logic | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 (commit 9ef4920) | r31, CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.6% of branches; top 99.7% and 98.9% | r31, CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks passed under the locked limits with the die-area goal (r31, --record); top SIGNOFF PASS, 29 checks passed under the locked limits (r32, --record, 25 minutes at -j 10) | r31, r32 |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean checkout, with the project's own checks passing | not met: no `make signoff` in one piece, and make phys-timing and make phys-floorplan fail; per level, slice SIGNOFF PASS, 28 checks passed under the locked limits with the die-area goal (r31, --record); top SIGNOFF PASS, 29 checks passed under the locked limits (r32, --record, 25 minutes at -j 10) | r31, r32 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
-| RTL mends (r31) | the engine drops every flit held at a disable even when EN is set again first, and keeps the stream out of the picks until then; each side of the register crossing sees the other through one synchronizer; the TAP updates on the falling edge of tap_tck. Tests that failed before: enable_during_drops (run disable_overfill), the slave's unit test (make unit), bist_hold_timing (run bist_tap). Weaknesses: the bench cases that place a core-register access in each of the first fab_clk cycles after a core reset or BIST entry pass on the RTL before the mend too, because RTL simulation gives every register the same value at one edge, so only the unit test shows that defect; the ordering of the core's live flag ahead of its cleared acknowledge at the fabric side rests on the one core_clk cycle between them and on the crossing paths' one-period bound, with no tighter constraint on their skew; on fabric reset entry a request toggle cleared by the reset can reach the core before its synchronized view of the reset, and the core then serves a read of ERR (address 0), which has no effect; the bench's check on the pace of drops allows 5 cycles for the report path, a figure that holds for the bench's 2 ns fab_clk, and does not judge a report that comes after the drop deadline; after tap_trst_n in mid-March the bench does not check that the ports stay closed until E5 |
-| Top layout | r31's top routed with 0 violations in 55.6 minutes from an empty build folder; r32 took it through the ECO stage, whose two rounds each route the whole top from guides with every signal wire removed (clock round 163 cells, 53 minutes; timing round 27 cells, 44 minutes; 0 markers after each), and through the final stage with one hold swap; 47,947 cells with taps, 71.54% of the core with the slices. On r31 the clock round, routed with only the nets around its cells released, stopped twice on DRT-1231 and then held 837 markers, most on M2 between the rails and the clock roots that carry the tree's double-spacing rule (run records r31 and r32) |
-| Top sign-off | SIGNOFF PASS, 29 checks, recorded (r32): slack, clocks (clock slew 59.65 ps at TT against 60, u_free_report.stream_q[0]), electrical (worst slew 318.6 ps at SS against 320), crossings 13 of 13, drc on 287 of 1,431 windows, lvs, routing, ir, levels and goals among them. A first run on the final database before the final stage's hold swap failed slack by 1.172 ps at SS and was not recorded |
+| RTL weaknesses | the bench cases that place a core-register access in each of the first fab_clk cycles after a core reset or BIST entry cannot tell a slave that samples the core's reset without a synchronizer, because RTL simulation gives every register the same value at one edge, so only the slave's unit test (make unit) covers that; the ordering of the core's live flag ahead of its cleared acknowledge at the fabric side rests on the one core_clk cycle between them and on the crossing paths' one-period bound, with no tighter constraint on their skew; on fabric reset entry a request toggle cleared by the reset can reach the core before its synchronized view of the reset, and the core then serves a read of ERR (address 0), which has no effect; the bench's check on the pace of drops allows 5 cycles for the report path, a figure that holds for the bench's 2 ns fab_clk, and does not judge a report that comes after the drop deadline; after tap_trst_n in mid-March the bench does not check that the ports stay closed until E5 |
+| Top layout | r31's top routed with 0 violations in 55.6 minutes; r32 took it through the ECO stage, whose two rounds each route the whole top from guides with every signal wire removed (clock round 163 cells, 53 minutes; timing round 27 cells, 44 minutes; 0 markers after each), and through the final stage with one hold swap; 47,947 cells with taps, 71.54% of the core with the slices |
+| Top sign-off | SIGNOFF PASS, 29 checks, recorded (r32): slack, clocks (clock slew 59.65 ps at TT against 60, u_free_report.stream_q[0]), electrical (worst slew 318.6 ps at SS against 320), crossings 13 of 13, drc on 287 of 1,431 windows, lvs, routing, ir, levels and goals among them |
 | Top timing | met at sign-off in every mode and corner (r32). Flat timing of both final netlists (make phys-timing) meets setup in func at SS (+7.0 ps) and FF and hold at SS (+3.7 ps), and misses hold at FF by 1.9 ps on 11 endpoints inside u_slice0 and u_slice1, where the slice alone keeps +1.3 ps (on the pending list); r28 read setup -16.6 ps at SS on 2 host_valid input paths |
 | Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss. r28 found 24 nets with pins in both bands; six break the slew limit at their far ends (open, see the pending list), because the router's guides add 60 to 106 um of M2 to M6 to their 200 um of M7; r30 found that the global router lays no M7 over a slice's interior, so every crossing reaches a channel, and r26's routing did so over up to 99 um of M2 to M6. The global routing stage now places each crossing's ends at the mouths of its nearest channel (22 repeater pairs moved, 2 pairs inserted, span nets kept from repair): r30's routing read at most 250.3 ps on the crossings at SS before the ECO (r26 472.0 ps), and r32's sign-off finds no pin over the 320 ps limit (worst 318.6 ps at SS, _26772_/Y) |
 | Top clocks | r32 at sign-off: port skew met at every corner (52.0 ps at SS on u_egress_buffer.read_pointer_q[3]); clock slew at TT within 60 ps on all 9,819 register clock pins, 59.65 ps at worst on u_free_report.stream_q[0]; the clock round's 9 clock-leaf buffers took r31's 52 pins over 60 ps (130.8 ps at worst). Sign-off's clock slew check counts register clock pins and not clock-gate clock pins |
 | Top IR | closed: VDD 1.448% and VSS 1.228% against the top's 1.8% at sign-off (r32), with the 2.0 um M8 and M9 straps and a second strap of each rail (commit b1b983c); r23 read VDD 2.04% at the descriptor SRAM, r16 2.24% |
-| Top ECO | two rounds, each a session of its own: the clock round (threshold swaps, slice-boundary window buffers, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) as a stage with its own digest, and the timing round on its extraction (threshold swaps, delayed early port registers, a repeater halfway along any wire still over the slew limit, hold repair, last swaps). Each routes the whole top from guides with every signal wire removed (commit 23e0674), as long as a first detailed route (53 and 44 minutes at 12 threads, r32). Weaknesses: the clock round sizes its new repeaters on estimated wires (one BUFx2 drove 178 um at 417.9 ps in r32, which the timing round's repeater took); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; fill after the ECO moved one scan path's hold at SS by 4.9 ps, which the final stage's hold swap takes. The third round for the slice-row crossings tried on r28 is not in the flow. The stage's earlier route, which released only the nets over the changed cells, runs at commit c56d3f2 |
+| Top ECO | two rounds, each a session of its own: the clock round (threshold swaps, slice-boundary window buffers, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) as a stage with its own digest, and the timing round on its extraction (threshold swaps, delayed early port registers, a repeater halfway along any wire still over the slew limit, hold repair, last swaps). Each routes the whole top from guides with every signal wire removed, as long as a first detailed route (53 and 44 minutes at 12 threads, r32). Weaknesses: the clock round sizes its new repeaters on estimated wires (one BUFx2 drove 178 um at 417.9 ps in r32, which the timing round's repeater took); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; fill after the ECO moved one scan path's hold at SS by 4.9 ps, which the final stage's hold swap takes. The third round for the slice-row crossings tried on r28 is not in the flow. The stage's earlier route, which released only the nets over the changed cells, runs at commit c56d3f2 |
 | Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
 | Flat and cross-boundary checks | make phys on r32: flat timing as in Top timing; the port-register clocks at the slice boundaries fail at every slice (within 62.7, 74.3, 95.5 and 83.3 ps of their mean against 55.6 ps, u_slice0 to u_slice3), because the top registers that face each slice spread over 112.5 to 133.6 ps at SS by themselves (on the pending list); IR per slice instance passes at 1.25 times peak (at most 1.947%, u_slice2 VDD). r27 read the boundaries within 54.7 to 70.8 ps and IR per slice instance at most 1.899% (u_slice2 VDD) |
