@@ -89,6 +89,11 @@ set reset_ports [get_ports {core_rst_n fab_rst_n tap_trst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# The core sees the fabric reset through its synchronizer from u_ahb_slave.live_q, and the request toggle
+# clears one fab_clk cycle after live_q falls. Held within 0.8 ns, live_q's path reaches the core at most
+# 0.889 ns (2 ns less one core_clk period) after the cleared toggle's, so the core sees the reset first.
+set_max_delay 800 -ignore_clock_latency -from [get_cells u_ahb_slave.live_q_reg] -to [get_cells u_register_core.u_fab_live_sync.meta_q_reg]
+
 # clock domain crossings
 # every path between the asynchronous clocks ends in a synchronizer, or in held data that a synchronized
 # flag qualifies, so each is bounded by the faster period instead of a cycle relation

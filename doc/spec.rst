@@ -305,7 +305,7 @@ The round timer raises tick_frame every six cycles from the top's first live cyc
 Register block and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AHB-Lite slave runs on fab_clk and holds ID, SCRATCH and STATUS itself. An access to a core_clk register is passed to core_clk by a toggle request, with its address, write flag and data held stable until the acknowledge returns. The core side serves ERR, DISCARDS, FRAMES, ROUND and CTRLQ from the top's own registers, STREAM_CTRL, STREAM_RESV, STREAM_STAT and STREAM_PRIO through the cfg\_ port of the owning slice, and DESC_LO and DESC_HI through the descriptor memory. A DESC_HI write writes the whole 64-bit word in one SRAM write and yields to the framer's read, so a header never carries half an old descriptor. The acknowledge toggle carries the request's toggle back, so the fabric side drops a stale one. Each side sees the other through one two-stage synchronizer, the fabric side the core's delayed functional reset and the core side the fabric reset. Its state machine, the STATUS register and the reset of its end of the handshake all take that one view, so no fab_clk register samples the core's reset without a synchronizer, and the reverse. The core clears its acknowledge toggle one core_clk cycle after it leaves live, so the fabric side sees the core go down no later than it sees the cleared toggle, and a waiting access ends with ERROR rather than with a false acknowledge. While the core side is in reset or in BIST, the fabric side ends a core-register access with an ERROR response, and the fab_clk registers stay accessible.
+The AHB-Lite slave runs on fab_clk and holds ID, SCRATCH and STATUS itself. An access to a core_clk register is passed to core_clk by a toggle request, with its address, write flag and data held stable until the acknowledge returns. The core side serves ERR, DISCARDS, FRAMES, ROUND and CTRLQ from the top's own registers, STREAM_CTRL, STREAM_RESV, STREAM_STAT and STREAM_PRIO through the cfg\_ port of the owning slice, and DESC_LO and DESC_HI through the descriptor memory. A DESC_HI write writes the whole 64-bit word in one SRAM write and yields to the framer's read, so a header never carries half an old descriptor. The acknowledge toggle carries the request's toggle back, so the fabric side drops a stale one. Each side sees the other through one two-stage synchronizer, the fabric side the core's delayed functional reset and the core side the fabric reset. Its state machine, the STATUS register and the reset of its end of the handshake all take that one view, so no fab_clk register samples the core's reset without a synchronizer, and the reverse. The core clears its acknowledge toggle one core_clk cycle after it leaves live, so the fabric side sees the core go down no later than it sees the cleared toggle, and a waiting access ends with ERROR rather than with a false acknowledge. In the other direction the core sees the fabric reset through a registered copy of it (u_ahb_slave.live_q), and the fabric side clears its request toggle one fab_clk cycle after that copy falls and the request fields one cycle later still. The copy's path into the core's synchronizer is held within 0.8 ns, so the core sees the fabric reset before the cleared toggle and never takes it for a new request, and an access launched as the reset arrives keeps its fields while the core may still capture them. Once the copy has fallen, the address fields take no new transfer. While the core side is in reset or in BIST, the fabric side ends a core-register access with an ERROR response, and the fab_clk registers stay accessible.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -1,5 +1,6 @@
 UNIT_BUILD ?= build/unit
 UNIT_AHB_SLAVE ?= rtl/top/txs_ahb_slave.sv
+UNIT_TESTS = txs_ahb_slave_unit txs_register_crossing_unit
 
 .PHONY: unit
 
@@ -8,6 +9,13 @@ unit:
 	@mkdir -p $(UNIT_BUILD)
 	iverilog -g2012 -s txs_ahb_slave_unit -o $(UNIT_BUILD)/txs_ahb_slave_unit.vvp tb/unit/txs_ahb_slave_unit.sv \
 	  rtl/common/txs_sync.sv rtl/common/txs_clock_gate.sv $(UNIT_AHB_SLAVE) scripts/sim/asap7_seq_cells.v
-	@vvp -n $(UNIT_BUILD)/txs_ahb_slave_unit.vvp > $(UNIT_BUILD)/txs_ahb_slave_unit.log 2>&1; status=$$?; \
-	cat $(UNIT_BUILD)/txs_ahb_slave_unit.log; \
-	test $$status -eq 0 && grep -q '^UNIT PASS$$' $(UNIT_BUILD)/txs_ahb_slave_unit.log
+	iverilog -g2012 -s txs_register_crossing_unit -o $(UNIT_BUILD)/txs_register_crossing_unit.vvp \
+	  tb/unit/txs_register_crossing_unit.sv rtl/common/txs_sync.sv rtl/common/txs_reset_sync.sv \
+	  rtl/common/txs_clock_gate.sv $(UNIT_AHB_SLAVE) rtl/top/txs_register_core.sv scripts/sim/asap7_seq_cells.v
+	@status=0; \
+	for test in $(UNIT_TESTS); do \
+	  vvp -n $(UNIT_BUILD)/$$test.vvp > $(UNIT_BUILD)/$$test.log 2>&1 || status=1; \
+	  cat $(UNIT_BUILD)/$$test.log; \
+	  grep -q '^UNIT PASS$$' $(UNIT_BUILD)/$$test.log || status=1; \
+	done; \
+	exit $$status

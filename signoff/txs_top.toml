@@ -103,10 +103,10 @@ reason = "the TAP reset clears the TAP asynchronously, as IEEE 1149.1 defines, a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_control.func_live_q*", "u_reset_control.u_fab_reset_sync.sync_q*"]
+from = ["u_reset_control.func_live_q*", "u_ahb_slave.live_q*"]
 modes = ["func", "mbist"]
 gated_by = ["u_reset_control.func_live_q*"]
-reason = "the core side's live flag into fab_clk and the fabric side's reset into core_clk, each through one synchronizer whose output is the other side's only view of it, for its state machine and its handshake reset alike; the core side's synchronizer is cleared by the core's own functional reset"
+reason = "the core side's live flag into fab_clk and the fabric side's registered reset into core_clk, each through one synchronizer whose output is the other side's only view of it, for its state machine and its handshake reset alike; the core side's synchronizer is cleared by the core's own functional reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,7 +117,7 @@ reason = "request and acknowledge toggles of the register crossing, each side cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.write_q*", "u_ahb_slave.addr_q*", "u_ahb_slave.wdata_q*", "u_register_core.ack_rdata_q*"]
-reason = "request fields and read data are held until the other side has seen the toggle, and are captured under its synchronized edge"
+reason = "request fields and read data are held until the other side has seen the toggle, and are captured under its synchronized edge; at a fabric reset the toggle clears one fab_clk cycle after the registered reset that the core synchronizes, and the fields a cycle later, so the core sees the reset first"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -13,6 +13,7 @@ module txs_ahb_slave (
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
   output logic [31:0] ahb_hrdata,
+  output logic        fab_live,
   output logic        request_toggle,
   output logic        request_write,
   output logic [15:0] request_addr,
@@ -49,6 +50,10 @@ module txs_ahb_slave (
   logic        address_clk;
   logic        wdata_clk;
   logic        scratch_clk;
+  logic        live_q;
+  logic        field_live_q;
+  logic        toggle_rst_n;
+  logic        field_rst_n;
 
   logic        accept;
   logic        fab_register;
@@ -71,16 +76,32 @@ module txs_ahb_slave (
     .q     (core_live_sync)
   );
 
-  // address phase
+  // The core side sees this side's reset through its synchronizer from a
+  // registered copy, live_q. The request toggle is cleared one fab_clk cycle
+  // after live_q falls and the request fields one cycle after that, so the
+  // cleared toggle reaches the core after its view of the reset, and the
+  // fields of an access launched as the reset arrives stay stable while the
+  // core may capture them.
+  always_ff @(posedge clk) begin
+    live_q <= rst_n;
+    field_live_q <= live_q;
+  end
+
+  assign fab_live = live_q;
+  assign toggle_rst_n = live_q;
+  assign field_rst_n = rst_n || field_live_q;
+
+  // address phase, taken only while idle so that the ready forced in reset
+  // cannot change the fields under a request
   txs_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (accept || !rst_n),
+    .enable      ((accept && (state_q == IDLE) && (rst_n || live_q)) || !field_rst_n),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    if (!rst_n) begin
+    if (!field_rst_n) begin
       addr_q <= '0;
       write_q <= 1'b0;
       size_q <= 1'b0;
@@ -176,17 +197,17 @@ module txs_ahb_slave (
   end
 
   // request towards core_clk, reset from either side
-  assign handshake_rst_n = rst_n && core_live_sync;
+  assign handshake_rst_n = toggle_rst_n && core_live_sync;
 
   txs_clock_gate u_wdata_gate (
     .clk         (clk),
-    .enable      (request || !rst_n),
+    .enable      (request || !field_rst_n),
     .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );
 
   always_ff @(posedge wdata_clk) begin
-    if (!rst_n) begin
+    if (!field_rst_n) begin
       wdata_q <= '0;
     end else begin
       wdata_q <= ahb_hwdata;

@@ -108,6 +108,7 @@ module txs_top (
   logic             write_valid;
   logic             write_sof;
   logic [255:0]     write_data;
+  logic             fab_live;
   logic             request_toggle;
   logic             request_write;
   logic [15:0]      request_addr;
@@ -488,6 +489,7 @@ module txs_top (
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata),
+    .fab_live       (fab_live),
     .request_toggle (request_toggle),
     .request_write  (request_write),
     .request_addr   (request_addr),
@@ -499,7 +501,7 @@ module txs_top (
   txs_register_core u_register_core (
     .clk              (core_clk),
     .rst_n            (func_rst_n),
-    .fab_live         (fab_reset_n),
+    .fab_live         (fab_live),
     .scan_en          (scan_en),
     .request_toggle   (request_toggle),
     .request_write    (request_write),

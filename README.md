@@ -57,7 +57,7 @@ Open items:
 | --- | --- |
 | `bash .ci/run` | the test command, which runs `make ci` and ends with a line `N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench,coverage` on both levels |
-| `make unit` | the unit test of the AHB-Lite slave in Icarus, in build/unit/ |
+| `make unit` | the unit tests in Icarus, in build/unit/: the AHB-Lite slave alone, and the slave with the register core across delayed crossing wires at fabric reset entry |
 | `make slice-place`, `make top-place` | the flow through placement, with a checkpoint after every stage in build/ |
 | `make slice-final`, `make top-gds` | each level through the clock tree, routing, ECO and fill to its final database, DEF, netlist and GDS |
 | `make slice-views` | the slice's abstract LEF, netlist, SDC, and a Liberty view and SPEF a corner, from the final slice (from placement in CI) |
