@@ -31,6 +31,53 @@ set swaps [eco_swap_slew_drivers]
 set left [llength [slew_violators]]
 puts "eco: [expr {[llength $swaps] / 2}] drivers swapped, $left slew violations left"
 
+# hold margin for the top
+# Flat timing of both levels takes a few picoseconds of hold off paths inside the slice (r32: the
+# worst scan path, +1.3 ps at FF here, read -1.9 ps flat), so every path under 8 ps at SS or FF
+# gets its cells' RVT flavour where their setup at SS keeps 30 ps. The flavours share one layout.
+# Paths are read once a round and the swaps made after, since a swap invalidates them.
+set hold_margin 8.0
+set hold_swaps {}
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers {}
+  foreach corner $corners {
+    foreach end [find_timing_paths -scenes $corner -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $hold_margin] {
+      foreach pin [[$end path] pins] {
+        if {![sta::is_clock $pin] && [$pin is_driver]} {
+          lappend drivers [get_full_name $pin]
+        }
+      }
+    }
+  }
+  set round_swaps {}
+  foreach name [lsort -unique $drivers] {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[dict exists $hold_swaps [$inst getName]] || [dict exists $round_swaps [$inst getName]]} continue
+    if {[dict exists $swaps [$inst getName]]} continue
+    if {![regsub {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] _ASAP7_75t_R slower]} continue
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < 30.0} continue
+    dict set round_swaps [$inst getName] $slower
+  }
+  dict for {name slower} $round_swaps {
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $slower]
+  }
+  set hold_swaps [dict merge $hold_swaps $round_swaps]
+  puts "eco: hold round $round, [dict size $round_swaps] cells take RVT"
+  if {![dict size $round_swaps]} break
+}
+foreach corner $corners {
+  set short [llength [find_timing_paths -scenes $corner -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]]
+  puts "eco: $short endpoints under [format %.0f $hold_margin] ps of hold at $corner"
+}
+lappend swaps {*}$hold_swaps
+set left [llength [slew_violators]]
+puts "eco: $left slew violations after the hold swaps"
+
 # checks
 check_supplies
 check_slvt 35
