@@ -244,6 +244,7 @@ foreach corner $corners {
 # registers on either side of a boundary may lie from their mean.
 set register_latency [mean_clock_arrival core_clk SS]
 set leaf_window 20.0
+set facing_window 20.0
 set sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set stage_estimate 30.0
 set sink_stage 30.0
@@ -394,21 +395,148 @@ proc find_taps {skip} {
   return $taps
 }
 
+# top register clock pins that face each slice, across logic, without the macros
+proc facing_clock_pins {} {
+  set facing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "txs_slice"} continue
+    set name [$inst getName]
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {[regexp {/(core_clk|scan_\w+)(\[\d+\])?$} [get_full_name $pin]]} continue
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+    set cells [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells -trace_arcs timing] \
+      [get_fanout -from $outputs -flat -endpoints_only -only_cells -trace_arcs timing]]
+    foreach cell [lsort -unique $cells] {
+      set db_inst [sta::sta_to_db_inst $cell]
+      if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
+      set clock [$db_inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+      dict lappend facing [iterm_name $clock] $name
+    }
+  }
+  return $facing
+}
+
+# The element that sets a register's clock time: the clock gate above it, or the register itself
+# where an ungated leaf drives it.
+proc clock_element {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach member [$net getITerms] {
+      if {[$member isOutputSignal]} {
+        set driver [$member getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver findITerm CLK]
+    }
+    if {![string match BUF* $master] || [ungated_from $net core_clk]} {
+      return $iterm
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# facing registers
+# The top's registers on each slice boundary are held within 55.6 ps of one mean with the slice's
+# 2,502 port registers, which spread over about 85 ps themselves, so each must arrive near them.
+# After the first two rounds the boundary time of a slice is its pin's arrival plus its insertion
+# delay, and a register that faces several slices aims at their mean. Where the registers under a
+# clock gate, or a facing register on an ungated leaf, arrive more than the window off that time,
+# the gate's clock pin, or a new leaf buffer for those registers, becomes a sink of its own.
+proc facing_sinks {block} {
+  set boundary {}
+  foreach entry $::slice_clocks {
+    set pin [lindex $entry 0]
+    dict set boundary [[$pin getInst] getName] \
+      [expr {[arrival_at [get_pins [iterm_name $pin]] SS] + [dict get $::insertion SS]}]
+  }
+
+  # registers grouped by the gate above them, or by leaf net and direction where none is
+  set elements {}
+  dict for {name slices} [facing_clock_pins] {
+    set iterm [[$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]] findITerm CLK]
+    set element [clock_element $iterm]
+    if {$element eq ""} continue
+    set slices [lsort -unique $slices]
+    set target [expr {[tcl::mathop::+ {*}[lmap slice $slices {dict get $boundary $slice}]] / [llength $slices]}]
+    set late [expr {[arrival_at [get_pins $name] SS] - $target}]
+    if {$element eq $iterm} {
+      if {abs($late) <= $::facing_window} continue
+      set key "[[$iterm getNet] getName] [expr {$late > 0 ? {late} : {early}}]"
+    } else {
+      set key [iterm_name $element]
+    }
+    dict lappend elements $key [list $iterm $late]
+  }
+
+  set sinks {}
+  set splits 0
+  dict for {key members} $elements {
+    set lates [lmap member $members {lindex $member 1}]
+    set late [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+    if {abs($late) <= $::facing_window} continue
+    if {[llength $key] == 2} {
+      set pins [lmap member $members {lindex $member 0}]
+      set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+      set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      incr splits
+      insert_buffer -buffer_cell $::clock_buffer -net [get_nets [lindex $key 0]] \
+        -load_pins [lmap iterm $pins {get_pins [iterm_name $iterm]}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkfacing_$splits -net_name clkfacing_$splits
+      # insert_buffer appends a count to the names, so the buffer is found from its loads
+      set net [[lindex $pins 0] getNet]
+      $net setSigType CLOCK
+      set input ""
+      foreach member [$net getITerms] {
+        if {[$member isOutputSignal]} {
+          set input [[$member getInst] findITerm A]
+        }
+      }
+    } else {
+      set input [[$block findInst [string range $key 0 [expr {[string last / $key] - 1}]]] findITerm CLK]
+    }
+    lappend sinks [list $input [expr {[arrival_at [get_pins [iterm_name $input]] SS] - $late}] 0]
+  }
+  puts "facing registers: [dict size $elements] groups, [llength $sinks] of them more than $::facing_window ps off, $splits leaf buffers added"
+  return $sinks
+}
+
 # Branches that a first round moves to other parents shift the leaves that share those parents,
 # so a second round takes the leaves that are still off.
 set branches {}
 set handled {}
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   set taps [find_taps {}]
 
   set sinks {}
+  if {$round == 3} {
+    set sinks [facing_sinks $block]
+    set taps [lmap tap $taps {expr {[lindex $tap 4] in $handled ? [continue] : $tap}}]
+  }
   foreach entry [expr {$round == 1 ? [concat $slice_clocks $sram_clocks] : {}}] {
     set pin [lindex $entry 0]
     set delay [expr {[[[$pin getInst] getMaster] getName] eq "txs_slice" ? [dict get $insertion SS] : 0.0}]
     lappend sinks [list $pin [expr {$register_latency - $delay}] 1]
   }
   set moved_leaves {}
-  foreach tap $taps {
+  foreach tap [expr {$round < 3 ? $taps : {}}] {
     lassign $tap net x y arrival name
     set times {}
     foreach iterm [leaf_registers $net 0] {
@@ -516,6 +644,7 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # A leaf moved to a branch of its own can leave the buffers that fed it driving nothing.
 set removed 0
+set removed_names {}
 for {set pass 1} {$pass <= 32} {incr pass} {
   set idle {}
   foreach inst [$block getInsts] {
@@ -540,6 +669,7 @@ for {set pass 1} {$pass <= 32} {incr pass} {
   if {![llength $idle]} break
   foreach entry $idle {
     lassign $entry inst net
+    lappend removed_names [$inst getName]
     odb::dbInst_destroy $inst
     if {$net ne ""} {
       odb::dbNet_destroy $net
@@ -559,7 +689,9 @@ foreach corner $corners {
   puts [format "corner %s slice_insertion_ps %.1f register_latency_ps %.1f" $corner \
     [dict get $insertion $corner] [mean_clock_arrival core_clk $corner]]
 }
+# a leaf whose registers all went to facing buffers has been removed with its branch
 dict for {name branch} $branches {
+  if {[regsub {_(A|CLK|clk|core_clk)$} [lindex $name 1] {} owner] && $owner in $removed_names} continue
   lassign $branch pin target buffers tap
   set sink [get_pins [iterm_name $pin]]
   puts [format "%s tap %s stages %d target_ps %.1f arrival_ps SS %.1f FF %.1f" $name $tap [llength $buffers] \
