@@ -7,9 +7,9 @@ txs_slice,core_area_um2,21242.2
 txs_slice,die_area_um2,21902.1
 txs_slice,excepted_endpoints,0
 txs_slice,exceptions,8
-txs_slice,hold_slack_ns,0.001336
+txs_slice,hold_slack_ns,0.008071
 txs_slice,period_ns,1.111
-txs_slice,power_mw,34.2601
+txs_slice,power_mw,34.2592
 txs_slice,setup_slack_ns,0.015762
 txs_slice,synth_cells,37387
 txs_slice,timed_endpoints,35595
