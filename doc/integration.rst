@@ -3,7 +3,7 @@ Hwange-TXS integration notes
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port. It serves 96 connection streams held in four instances of the slice partition txs_slice, and its top, txs_top, picks one stream or host control flit every six cycles of core_clk and sends a six-beat frame of 256-bit beats to the link layer, 153.6 Gb/s of payload at 900 MHz. The design is given in the Hwange-TXS specification and what is seen at its ports and registers in the Hwange-TXS interface. These notes give what the chip needs to place, clock, power and test it.
 
-Both levels pass sign-off on the mended RTL: the slice on its frozen outline with 28 checks (r31) and the top with 29 checks (r32), each recorded in runs/signoff.csv. The port-register clock window at the slice boundaries and the flat timing of both netlists are checks of the project's own, outside sign-off (see Open items). Top figures are those of the run named beside each; the clock arrivals, budgets and macro figures below are still r28's, on the RTL before the mends, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
+The slice passes sign-off on its frozen outline with 28 checks (r33). The top passes 28 checks and fails static IR drop, VDD 1.885% against its share of 1.8% on one rail of the west column (r33). Both runs are recorded in runs/signoff.csv, and the design is not signed off. The port-register clock window at the slice boundaries and the flat timing of both netlists are checks of the project's own, outside sign-off (see Open items). Top figures are those of the run named beside each; the clock arrivals, budgets and macro figures below are still r28's, on the RTL before the mends, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
 
 Clocks
 ------
@@ -480,14 +480,14 @@ Open items
      - Figures
      - Run
    * - sign-off
-     - SIGNOFF PASS at both levels, each run on its final database from the flow and recorded (slice 28 checks, top 29). No make signoff has been run in one piece from a clean checkout: each of the ECO stage's two rounds routes the whole top (53 and 44 minutes at 12 threads), and a clean run of both levels takes longer than one working session.
-     - r31, r32
+     - SIGNOFF PASS at the slice (28 checks) and SIGNOFF FAIL at the top on IR alone (28 checks passed), each run on its final database from the flow and recorded. No make signoff has been run in one piece from a clean checkout: each of the ECO stage's two rounds routes the whole top (about 56 minutes at 12 threads), and a clean run of both levels takes longer than one working session.
+     - r33
    * - flat timing
-     - Flat timing of both final netlists (make phys-timing) meets setup in func at SS (+7.0 ps) and FF, and hold at SS (+3.7 ps). It misses hold at FF by 1.9 ps on 11 endpoints inside u_slice0 and u_slice1 (u_tree.stage1_moved_q[167] to u_merge.last_served_q[3]), where the slice alone keeps +1.3 ps: the slice keeps less hold margin than flat timing takes from the top's clock at its pin.
-     - r32
+     - Flat timing of both final netlists (make phys-timing) meets setup and hold in func, shift and mbist at SS and FF. Hold at FF reads +0.7 ps on the top's payload chain and +4.3 ps on paths inside the slices, where the slice alone keeps +8.1 ps, because the slice's ECO stage keeps 8 ps of hold for the few picoseconds that flat timing takes.
+     - r33
    * - clock window at the slice boundaries
-     - The registers on both sides of each slice boundary lie within 62.7, 74.3, 95.5 and 83.3 ps of their mean (u_slice0 to u_slice3) against 55.6 ps. The top registers that face each slice spread over 112.5 to 133.6 ps at SS by themselves, more than the 111 ps window, and the ECO's clock round delays only the early ones. The top's clock tree must balance the facing registers of each slice on branches of their own. Sign-off's port-skew check of the top passes (52.0 ps at SS).
-     - r32
+     - The registers on both sides of each slice boundary lie within 54.3, 57.9, 55.0 and 52.6 ps of their mean (u_slice0 to u_slice3) against 55.6 ps, so u_slice1 misses by 2.3 ps. The top's clock tree gives the registers that face the slices branches aimed at each slice's boundary time; the register core's cfg_ registers face all four slices and aim at the mean of their boundary times, which differ by up to 24 ps. Sign-off's port-skew check of the top passes (49.3 ps at SS).
+     - r33
    * - slew on the slice-row crossings
      - 6 pins over the 320 ps slew limit at SS, TT and FF in every mode, worst wire18214/A 490.7 ps at SS. They are the far ends of single-load wires that cross the slice row in one 200 um span of M7, to which the router's guides added 60 to 106 um of M2 to M6 near the ends. A BUFx16f driver alone leaves three over (423, 347 and 376 ps). An ECO round with BUFx16f drivers and guides along each crossing's own column stopped twice in detailed routing, so the fix moves before routing.
      - r27, r28

@@ -346,3 +346,23 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0 after each ECO round
      - 47,947 cells with taps, 71.54% of the core with the slices; SIGNOFF PASS, 29 checks
      - r32_top_eco_from_guides.rst
+   * - r33
+     - slice
+     - r31's routed slice through the ECO stage with its new hold swaps (77 cells to RVT), final stage, views and a recorded sign-off
+     - +15.8 ps at SS, sign-off
+     - 0
+     - +8.1 ps at FF, sign-off
+     - 0
+     - 0
+     - 53.45% of 109.728 x 193.59 um; SIGNOFF PASS, 28 checks
+     - r33_crossing_reset_mend_relayout.rst
+   * - r33
+     - top
+     - whole flow from synthesis with the crossing mend and the clock tree's facing-register round, ECO stage, final stage, GDS, views and a recorded whole sign-off
+     - +20.3 ps at SS, sign-off
+     - 0
+     - +0.7 ps at FF, sign-off
+     - 0
+     - 0 routed and after each ECO round
+     - 48,348 cells with taps, 71.56% of the core with the slices; SIGNOFF FAIL, 28 checks passed, IR VDD 1.885% against 1.8%
+     - r33_crossing_reset_mend_relayout.rst

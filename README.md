@@ -2,9 +2,9 @@
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster interconnect adapter. It holds 96 connection streams in four slices of 24. Each stream has link credits for its virtual channel, a bandwidth reservation over rounds of 2,048 frame slots, pacing, and a priority that grows while it waits. Every six cycles of core_clk the block picks one eligible stream, or a queued host control flit, and sends a six-beat frame of 256-bit beats to the link layer, which is 153.6 Gb/s of payload at 900 MHz. It is hardened in ASAP7 as a slice partition, txs_slice, placed four times, and a top, txs_top, which holds the global pick, the framer, the control queue, the descriptor memory, the AHB-Lite registers, memory BIST and the TAP.
 
-![txs_top final (r32): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r32_final.png)
+![txs_top final (r33): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r33_final.png)
 
-Hwange-TXS is not signed off. The sign-off command gives SIGNOFF PASS at the slice (28 checks, r31, --record) and at the top (29 checks, r32, --record) under the locked limits, but two of the project's own checks fail, and no `make signoff` has run in one piece from a clean checkout. Flat timing of both final netlists (make phys-timing) misses hold at FF by 1.9 ps on 11 endpoints inside u_slice0 and u_slice1 (TNS -6.3 ps, r32 with the r31 slice). The port-register clocks at the slice boundaries (make phys-floorplan) lie within 62.7, 74.3, 95.5 and 83.3 ps of their mean at u_slice0 to u_slice3, against 55.6 ps (r32). Each miss stands in signoff/pending with its figure. The RTL has changed since its freeze at commit 14c155b for the 34th scan port and for three mends (commits 6d1adde, 9e77611 and 395d9b6).
+Hwange-TXS is not signed off. The sign-off command gives SIGNOFF PASS at the slice (28 checks, r33, --record) and SIGNOFF FAIL at the top (28 checks passed, r33, --record), whose static IR drop on VDD reads 1.885% against the top's share of 1.8% on one rail of the west column. One check of the project's own fails too: the port-register clocks at the u_slice1 boundary lie within 57.9 ps of their mean against 55.6 ps (make phys-floorplan, r33), while the other three boundaries pass. Flat timing of both final netlists meets setup and hold in every mode at SS and FF (make phys-timing). No `make signoff` has run in one piece from a clean checkout. Each miss stands in signoff/pending with its figure. The RTL has changed since its freeze at commit 14c155b for the 34th scan port and for four mends (commits 6d1adde, 9e77611, 395d9b6 and 4c15bff).
 
 ## Targets
 
@@ -12,40 +12,40 @@ Figures are from the commit and run that each row names; runs are described in r
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +15.8 ps at sign-off, every mode (r31); top +22.3 ps at sign-off in func (egr_ready into the egress buffer's output clock-gate enable), +32.2 ps in mbist, every corner met (r32) | r31, r32 |
+| core_clk at SS, 0.63 V, 100 C | 1.111 ns | slice +15.8 ps at sign-off, every mode; top +20.3 ps at sign-off in func and mbist, every corner met | r33 |
 | fab_clk | 2.0 ns | met at sign-off on the routed top | r16 |
-| Hold at FF | no violation | slice +1.3 ps at sign-off (r31); top +0.9 ps at FF, +5.0 ps at TT, +3.7 ps at SS at sign-off in every mode, scan paths from the free-report registers into the distributor's copy registers (r32) | r31, r32 |
+| Hold at FF | no violation | slice +8.1 ps at sign-off; top +0.7 ps at FF, +5.7 ps at TT, +6.5 ps at SS at sign-off in every mode | r33 |
 | Sustained rate | 6.0 cycles per flit at most | 6.00 (bench run workload) | bench, CI |
 | One stream alone, one per slice, one slice | 6.0 cycles per flit at most | 6.00 each | bench, CI |
 | Slice utilization | 54% on the routed slice | 53.45% on the frozen 109.728 x 193.59 um core | r31 |
 | Channels between slices | 10 um at most | 9.94 um | r12, r13 |
-| SLVT share | 35% of cells at most | slice 8.7%, top 0.9% of logic cells, whole design 7.1% (make phys) | r32 |
-| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 47.8 ps at SS against 55.55 ps (r31); top port skew 52.0 ps at SS, 47.5 ps at TT, none of 869 port registers over (r32); the top's sdc, constrained and exceptions checks pass at sign-off | r31, r32 |
+| SLVT share | 35% of cells at most | slice 8.7%, top 1.2% of logic cells (make phys) | r33 |
+| Port budgets and skew at port registers | host 500 ps in, crd 555 ps in, egr 444 ps out, ahb 800 ps; skew 5% of the period | slice port skew 47.8 ps at SS against 55.55 ps; top port skew 49.3 ps at SS; the top's sdc, constrained and exceptions checks pass at sign-off | r33 |
 | Slice cells | 25,000 planned | 37,387 after synthesis at 24 streams a slice (40,343 at 32 in r01) | r31 |
-| Top cells of its own | 12,000 planned | 28,515 after synthesis with 9,819 flops, of which about 1,050 are the per-slice beat registers; 46,172 routed with taps | r16, r23 |
-| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | top at sign-off: VDD 1.448% at the descriptor SRAM, VSS 1.228%, against 1.8% (r32, workload's power); slice VDD 0.219%, VSS 0.221% against 0.6% (r31); per slice instance through the top grid see Flat and cross-boundary checks; estimates, since they rest on the SRAM power estimate | r31, r32 |
-| Scan and memory BIST in simulation | pass on the final netlists | pass on r32's final top netlist with the r31 slice (make sim): 34 chains (24 of 910 to 913 flops in the slices, nine of 1,069 to 1,071 and one of 123 in the top), memory BIST on 18 macros with a planted fault found on each macro's own FAIL bit | r32 |
-| No unknown control output after reset | four-state simulation | pass on the RTL and on r32's final top netlist (900 core_clk cycles from E6) | r32 |
-| Bench mutants | 85% of 30, 70% of 20 in control logic | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 (commit 9ef4920) | r31, CI |
+| Top cells of its own | 12,000 planned | 28,487 after synthesis; 48,348 routed with taps | r33 |
+| Static IR drop at 1.25 x peak | 3% per rail (0.6% slice, 1.8% top) | not met at the top: VDD 1.885% at delaybuf_2_fab_clk in the west column, VSS 1.347%, against 1.8% (workload's power); slice VDD 0.221% against 0.6%; per slice instance through the top grid see Flat and cross-boundary checks; estimates, since they rest on the SRAM power estimate | r33 |
+| Scan and memory BIST in simulation | pass on the final netlists | pass on r33's final netlists (make sim): 34 chains (24 of 910 to 913 flops in the slices, nine of 1,069 to 1,071 and one of 125 in the top), memory BIST on 18 macros with a planted fault found on each macro's own FAIL bit | r33 |
+| No unknown control output after reset | four-state simulation | pass on the RTL and on r33's final top netlist (900 core_clk cycles from E6) | r33 |
+| Bench mutants | 85% of 30, 70% of 20 in control logic | slice 30 of 30 and 19 of 20 (r33 sign-off); top 29 of 30 and 18 of 20 (commit 4c15bff) | r33, CI |
 | Bench coverage | 90% of lines and branches | slice 99.6% of lines, 98.6% of branches; top 99.7% and 98.9% | r31, CI |
-| Sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean checkout, with the project's own checks passing | not met: no `make signoff` in one piece, and make phys-timing and make phys-floorplan fail; per level, slice SIGNOFF PASS, 28 checks passed under the locked limits with the die-area goal (r31, --record); top SIGNOFF PASS, 29 checks passed under the locked limits (r32, --record, 25 minutes at -j 10) | r31, r32 |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean checkout, with the project's own checks passing | not met: no `make signoff` in one piece; top SIGNOFF FAIL on IR (28 checks passed, r33, --record); make phys-floorplan fails at u_slice1; slice SIGNOFF PASS, 28 checks under the locked limits with the die-area goal (r33, --record) | r33 |
 
 Open items:
 
 | Item | State |
 | --- | --- |
-| RTL weaknesses | the bench cases that place a core-register access in each of the first fab_clk cycles after a core reset or BIST entry cannot tell a slave that samples the core's reset without a synchronizer, because RTL simulation gives every register the same value at one edge, so only the slave's unit test (make unit) covers that; the ordering of the core's live flag ahead of its cleared acknowledge at the fabric side rests on the one core_clk cycle between them and on the crossing paths' one-period bound, with no tighter constraint on their skew; on fabric reset entry a request toggle cleared by the reset can reach the core before its synchronized view of the reset, and the core then serves a read of ERR (address 0), which has no effect; the bench's check on the pace of drops allows 5 cycles for the report path, a figure that holds for the bench's 2 ns fab_clk, and does not judge a report that comes after the drop deadline; after tap_trst_n in mid-March the bench does not check that the ports stay closed until E5 |
-| Top layout | r31's top routed with 0 violations in 55.6 minutes; r32 took it through the ECO stage, whose two rounds each route the whole top from guides with every signal wire removed (clock round 163 cells, 53 minutes; timing round 27 cells, 44 minutes; 0 markers after each), and through the final stage with one hold swap; 47,947 cells with taps, 71.54% of the core with the slices |
-| Top sign-off | SIGNOFF PASS, 29 checks, recorded (r32): slack, clocks (clock slew 59.65 ps at TT against 60, u_free_report.stream_q[0]), electrical (worst slew 318.6 ps at SS against 320), crossings 13 of 13, drc on 287 of 1,431 windows, lvs, routing, ir, levels and goals among them |
-| Top timing | met at sign-off in every mode and corner (r32). Flat timing of both final netlists (make phys-timing) meets setup in func at SS (+7.0 ps) and FF and hold at SS (+3.7 ps), and misses hold at FF by 1.9 ps on 11 endpoints inside u_slice0 and u_slice1, where the slice alone keeps +1.3 ps (on the pending list); r28 read setup -16.6 ps at SS on 2 host_valid input paths |
+| RTL weaknesses | the bench cases that place a core-register access in each of the first fab_clk cycles after a core reset or BIST entry cannot tell a slave that samples the core's reset without a synchronizer, because RTL simulation gives every register the same value at one edge, so only the slave's unit test (make unit) covers that; the ordering of the core's live flag ahead of its cleared acknowledge at the fabric side rests on the one core_clk cycle between them and on the crossing paths' one-period bound, with no tighter constraint on their skew; at fabric reset entry the core sees the reset before the cleared request toggle only while u_ahb_slave.live_q's path into the core's synchronizer stays 0.889 ns faster than the toggle's, which the SDC holds with a 0.8 ns bound (204 ps on r33); an address phase taken in IDLE at the edge at which live_q falls still loads the address fields, harmless within that bound since the toggle does not change until the next edge; live_q and field_live_q are scan flops, so in scan capture the request resets follow scan data; the memory BIST fail bits clear at the same core_clk edge as BIST done on a core reset or a new start, so a MBIST_STATUS capture in the tap_tck cycles before the TAP sees done fall can read fail bits while they change (not mended); the bench's check on the pace of drops allows 5 cycles for the report path, a figure that holds for the bench's 2 ns fab_clk, and does not judge a report that comes after the drop deadline; after tap_trst_n in mid-March the bench does not check that the ports stay closed until E5 |
+| Top layout | r33: laid out from synthesis, routed with 0 violations in 52 minutes at 12 threads, and taken through the ECO stage, whose two rounds each route the whole top from guides with every signal wire removed (clock round 173 cells, timing round 60 cells, 0 markers after each, 112 minutes together), and through the final stage with no hold swap; 48,348 cells with taps, 71.56% of the core with the slices |
+| Top sign-off | SIGNOFF FAIL, recorded (r33): ir fails on VDD (1.885% against 1.8%); slack, clocks (clock slew 56.1 ps at TT against 60), electrical, crossings 13 of 13, drc on 287 of 1,431 windows, lvs, routing, grid, levels and goals among the 28 that pass |
+| Top timing | met at sign-off in every mode and corner (r33). Flat timing of both final netlists (make phys-timing) meets setup and hold in func, shift and mbist at SS and FF: setup +19.3 ps at SS in func, hold +0.7 ps at FF on the top's payload chain and +4.3 ps at FF on paths inside the slices, where the slice alone keeps +8.1 ps |
 | Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss. r28 found 24 nets with pins in both bands; six break the slew limit at their far ends (open, see the pending list), because the router's guides add 60 to 106 um of M2 to M6 to their 200 um of M7; r30 found that the global router lays no M7 over a slice's interior, so every crossing reaches a channel, and r26's routing did so over up to 99 um of M2 to M6. The global routing stage now places each crossing's ends at the mouths of its nearest channel (22 repeater pairs moved, 2 pairs inserted, span nets kept from repair): r30's routing read at most 250.3 ps on the crossings at SS before the ECO (r26 472.0 ps), and r32's sign-off finds no pin over the 320 ps limit (worst 318.6 ps at SS, _26772_/Y) |
-| Top clocks | r32 at sign-off: port skew met at every corner (52.0 ps at SS on u_egress_buffer.read_pointer_q[3]); clock slew at TT within 60 ps on all 9,819 register clock pins, 59.65 ps at worst on u_free_report.stream_q[0]; the clock round's 9 clock-leaf buffers took r31's 52 pins over 60 ps (130.8 ps at worst). Sign-off's clock slew check counts register clock pins and not clock-gate clock pins |
-| Top IR | closed: VDD 1.448% and VSS 1.228% against the top's 1.8% at sign-off (r32), with the 2.0 um M8 and M9 straps and a second strap of each rail (commit b1b983c); r23 read VDD 2.04% at the descriptor SRAM, r16 2.24% |
-| Top ECO | two rounds, each a session of its own: the clock round (threshold swaps, slice-boundary window buffers, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) as a stage with its own digest, and the timing round on its extraction (threshold swaps, delayed early port registers, a repeater halfway along any wire still over the slew limit, hold repair, last swaps). Each routes the whole top from guides with every signal wire removed, as long as a first detailed route (53 and 44 minutes at 12 threads, r32). Weaknesses: the clock round sizes its new repeaters on estimated wires (one BUFx2 drove 178 um at 417.9 ps in r32, which the timing round's repeater took); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; fill after the ECO moved one scan path's hold at SS by 4.9 ps, which the final stage's hold swap takes. The third round for the slice-row crossings tried on r28 is not in the flow. The stage's earlier route, which released only the nets over the changed cells, runs at commit c56d3f2 |
-| Top scan chains | nine core_clk chains of 1,068 to 1,071 flops and one fab_clk chain of 122 since the 34th scan port (r18); the floorplan check passes with its limit of 1,200 |
+| Top clocks | r33 at sign-off: port skew met at every corner (49.3 ps at SS); clock slew at TT within 60 ps on every register clock pin (56.1 ps at worst). The clock tree's third branch round gives the top's registers that face the slices clock branches aimed at each slice's boundary time. Sign-off's clock slew check counts register clock pins and not clock-gate clock pins |
+| Top IR | open (on the pending list): VDD 1.885% at sign-off (r33) against the top's 1.8%, VSS 1.347%. The VDD rail at y = 98.55 um, the first above the control-queue SRAM in the west column, reaches the straps only near x = 40 um, and r33's placement put the AHB-Lite slave's fab_clk delay buffers and address clock gate at its west end; the fix is a strap or via stack over that rail in the grid stage, and it needs the top laid out again from there. r32 read VDD 1.448% on the same grid |
+| Top ECO | two rounds, each a session of its own: the clock round (threshold swaps, slice-boundary window buffers, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) as a stage with its own digest, and the timing round on its extraction (threshold swaps, delayed early port registers, a repeater halfway along any wire still over the slew limit, hold repair, last swaps). Each routes the whole top from guides with every signal wire removed, as long as a first detailed route (about 56 minutes each at 12 threads, r33). Weaknesses: the clock round sizes its new repeaters on estimated wires (one BUFx2 drove 178 um at 417.9 ps in r32, which the timing round's repeater took); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; fill after the ECO moved one scan path's hold at SS by 4.9 ps, which the final stage's hold swap takes. The third round for the slice-row crossings tried on r28 is not in the flow. The stage's earlier route, which released only the nets over the changed cells, runs at commit c56d3f2 |
+| Top scan chains | nine core_clk chains of 1,069 to 1,071 flops and one fab_clk chain of 125 (r33); the floorplan check passes with its limit of 1,200 |
 | PLL bump | the bump array is centred on the die and the pad at (511.684, 30.815) um lies over the keep-out and feeds the PLL, with M8 and M9 kept clear of it; the core has 27 VDD and 27 VSS bumps (r18); sign-off's grid check passes on r23 |
-| Flat and cross-boundary checks | make phys on r32: flat timing as in Top timing; the port-register clocks at the slice boundaries fail at every slice (within 62.7, 74.3, 95.5 and 83.3 ps of their mean against 55.6 ps, u_slice0 to u_slice3), because the top registers that face each slice spread over 112.5 to 133.6 ps at SS by themselves (on the pending list); IR per slice instance passes at 1.25 times peak (at most 1.947%, u_slice2 VDD). r27 read the boundaries within 54.7 to 70.8 ps and IR per slice instance at most 1.899% (u_slice2 VDD) |
-| Slice hold margin | +1.3 ps at FF inside the slice (u_tree to u_merge's scan input) on r31, where r26 read +1.4 ps on the mbist_mode input; flat timing at the top reads -13.6 ps at FF on paths into the slice's writer data registers (r23), and the slice's Liberty view was found optimistic at hold across its boundary (make handoff-liberty-check) |
+| Flat and cross-boundary checks | make phys on r33: flat timing as in Top timing; the port-register clocks at the slice boundaries lie within 54.3, 57.9, 55.0 and 52.6 ps of their mean at u_slice0 to u_slice3 against 55.6 ps, so u_slice1 fails (on the pending list), with the register core's cfg_ registers in the west column the farthest, since they face all four slices, whose boundary times differ by up to 24 ps; IR per slice instance passes at 1.25 times peak (at most 1.947%, u_slice2 VDD) |
+| Slice hold margin | +8.1 ps at FF at the slice's sign-off (r33): the slice's ECO stage gives the cells of every path under 8 ps of hold their RVT flavour, since flat timing takes a few picoseconds of hold off paths inside the slice; the slice's Liberty view was found optimistic at hold across its boundary (make handoff-liberty-check) |
 | Slice utilization | 53.45% on the routed slice against the specification's 54% (r31; r26 53.0%). The outline was frozen from the first routed slice, and the final slice needed about 206 um2 less repair than that one, so the same core holds less cell area; the floorplan check accepts one point either side |
 | Slice and top cell counts | over the plan's estimates for the reasons in runs/r01_trial_synthesis.rst, within the locked planned sizes |
 | Mutant survivors | slice: the round-reload and service collision, which cannot occur because a service lands at T+11 of its pick and a reload at T+2. Top: the distributor's ingress-credit check, which never blocks a beat because eight credits outlast the six-cycle credit loop; the pick-hold flag never cleared, which only delays a disabled stream's drops by one turn, and a control-queue hold at a stream pick, which only moves the cycle in which a control flit becomes complete; the specification fixes neither cycle |
