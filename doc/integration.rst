@@ -169,7 +169,7 @@ Resets
      - asynchronous
      - the next tap_tck edge
 
-All three resets are active low and asserted asynchronously. E1 is the first core_clk edge that samples core_rst_n high, and F1 the same for fab_clk, as defined in Clocks and resets in the Hwange-TXS interface. Each clock must run while its reset is asserted, because every register outside the synchronizers and the TAP has a synchronous reset. The core reset passes three register stages before the slice logic, which is reset at the fourth core_clk edge after core_rst_n falls. core_rst_n must therefore stay low for at least four core_clk edges.
+All three resets are active low and asserted asynchronously. E1 is the first core_clk edge that samples core_rst_n high, and F1 the same for fab_clk, as defined in Clocks and resets in the Hwange-TXS interface. Each clock must run while its reset is asserted, because every register outside the synchronizers, the TAP and the held crossing data has a synchronous reset. The core reset passes three register stages before the slice logic, which is reset at the fourth core_clk edge after core_rst_n falls. core_rst_n must therefore stay low for at least four core_clk edges.
 
 No order is required among the three resets. At power-up all three are asserted, and tap_trst_n must be among them, because MBIST_CTRL powers up unknown and a set MODE bit holds the core in reset. tap_trst_n can be held low whenever the TAP is not in use. The testbench releases tap_trst_n, then fab_rst_n, then core_rst_n.
 

@@ -80,7 +80,7 @@ The three clocks are asynchronous to each other. Hold uncertainty is 10 ps on ev
      - asynchronous
      - asynchronous (TAP only)
 
-Every register outside the synchronizers and the TAP has a synchronous reset from its domain's synchronized reset, because no ASAP7 scan flop has an asynchronous reset. Every clock gate enable includes the domain's reset, so that gated registers see the reset edge. What each reset clears and the ports' behaviour during it are given in the interface specification (Clocks and resets).
+Every register outside the synchronizers and the TAP has a synchronous reset from its domain's synchronized reset, because no ASAP7 scan flop has an asynchronous reset. Two groups of held data that cross to another clock have no reset: the read data of the register crossing and the BIST FAIL bits (see Register block and crossing, and Memory BIST). Every clock gate enable includes the domain's reset, so that gated registers see the reset edge. What each reset clears and the ports' behaviour during it are given in the interface specification (Clocks and resets).
 
 The core reset reaches the logic in steps. With E1 the first core_clk edge that samples core_rst_n high, the synchronizer output rises after E2. The top registers it once more for each slice, so each slice's rst_n is high after E3. The slice registers rst_n at its boundary (high after E4) and registers its functional reset once more before it fans out (high after E5), so the slice logic takes inputs from E6. The top's own functional logic is released from a reset delayed by the same number of stages, so it too is live from E6. host_ready, host_free_valid and egr_valid are also gated by the asynchronously asserted synchronizer output and by the synchronized BIST mode. They fall in the cycle in which a reset arrives or BIST is entered, so no transfer is accepted then.
 
@@ -305,12 +305,12 @@ The round timer raises tick_frame every six cycles from the top's first live cyc
 Register block and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AHB-Lite slave runs on fab_clk and holds ID, SCRATCH and STATUS itself. An access to a core_clk register is passed to core_clk by a toggle request, with its address, write flag and data held stable until the acknowledge returns. The core side serves ERR, DISCARDS, FRAMES, ROUND and CTRLQ from the top's own registers, STREAM_CTRL, STREAM_RESV, STREAM_STAT and STREAM_PRIO through the cfg\_ port of the owning slice, and DESC_LO and DESC_HI through the descriptor memory. A DESC_HI write writes the whole 64-bit word in one SRAM write and yields to the framer's read, so a header never carries half an old descriptor. The acknowledge toggle carries the request's toggle back, so the fabric side drops a stale one. Each side sees the other through one two-stage synchronizer, the fabric side the core's delayed functional reset and the core side the fabric reset. Its state machine, the STATUS register and the reset of its end of the handshake all take that one view, so no fab_clk register samples the core's reset without a synchronizer, and the reverse. The core clears its acknowledge toggle one core_clk cycle after it leaves live, so the fabric side sees the core go down no later than it sees the cleared toggle, and a waiting access ends with ERROR rather than with a false acknowledge. In the other direction the core sees the fabric reset through a registered copy of it (u_ahb_slave.live_q), and the fabric side clears its request toggle one fab_clk cycle after that copy falls and the request fields one cycle later still. The copy's path into the core's synchronizer is held within 0.8 ns, so the core sees the fabric reset before the cleared toggle and never takes it for a new request, and an access launched as the reset arrives keeps its fields while the core may still capture them. Once the copy has fallen, the address fields take no new transfer. While the core side is in reset or in BIST, the fabric side ends a core-register access with an ERROR response, and the fab_clk registers stay accessible.
+The AHB-Lite slave runs on fab_clk and holds ID, SCRATCH and STATUS itself. An access to a core_clk register is passed to core_clk by a toggle request, with its address, write flag and data held stable until the acknowledge returns. The core side serves ERR, DISCARDS, FRAMES, ROUND and CTRLQ from the top's own registers, STREAM_CTRL, STREAM_RESV, STREAM_STAT and STREAM_PRIO through the cfg\_ port of the owning slice, and DESC_LO and DESC_HI through the descriptor memory. A DESC_HI write writes the whole 64-bit word in one SRAM write and yields to the framer's read, so a header never carries half an old descriptor. The acknowledge toggle carries the request's toggle back, so the fabric side drops a stale one. Each side sees the other through one two-stage synchronizer, the fabric side the core's delayed functional reset and the core side the fabric reset. Its state machine, the STATUS register and the reset of its end of the handshake all take that one view, so no fab_clk register samples the core's reset without a synchronizer, and the reverse. The core clears its acknowledge toggle one core_clk cycle after it leaves live, so the fabric side sees the core go down no later than it sees the cleared toggle, and a waiting access ends with ERROR rather than with a false acknowledge. The read data behind the acknowledge have no reset and change only with the next acknowledge, because the fabric side can take them for up to three fab_clk edges after the core leaves live. A read acknowledged just before a core reset or BIST entry therefore ends either with ERROR or with OKAY and its own data. In the other direction the core sees the fabric reset through a registered copy of it (u_ahb_slave.live_q), and the fabric side clears its request toggle one fab_clk cycle after that copy falls and the request fields one cycle later still. The copy's path into the core's synchronizer is held within 0.8 ns, so the core sees the fabric reset before the cleared toggle and never takes it for a new request, and an access launched as the reset arrives keeps its fields while the core may still capture them. Once the copy has fallen, the address fields take no new transfer. While the core side is in reset or in BIST, the fabric side ends a core-register access with an ERROR response, and the fab_clk registers stay accessible.
 
 Memory BIST
 ~~~~~~~~~~~
 
-MBIST_CTRL.MODE is forced to 0 in scan_mode, synchronized into core_clk, and sent to the slices' mbist_mode through the same per-slice registers as rst_n. The top's own functional reset takes it with the same delay, so the top and the slices enter and leave the BIST hold at the same edge. While it is high the functional logic is held in reset and the SRAM wrappers give their ports to the BIST. A rising MBIST_CTRL.START seen while MODE is high is synchronized, and the sequencer then pulses mbist_start to the four slices and starts the top's two controllers. Each slice's controller runs March C- on its four payload SRAMs, and the top's run on the descriptor memory and the control queue. DONE is the AND of all done outputs. The DONE and FAIL bits return to tap_tck through a synchronizer on DONE, and the FAIL bits are captured only with the synchronized DONE. A fall of MODE, by a TAP write or by tap_trst_n, aborts every controller, and traffic restarts from the reset state.
+MBIST_CTRL.MODE is forced to 0 in scan_mode, synchronized into core_clk, and sent to the slices' mbist_mode through the same per-slice registers as rst_n. The top's own functional reset takes it with the same delay, so the top and the slices enter and leave the BIST hold at the same edge. While it is high the functional logic is held in reset and the SRAM wrappers give their ports to the BIST. A rising MBIST_CTRL.START seen while MODE is high is synchronized, and the sequencer then pulses mbist_start to the four slices and starts the top's two controllers. Each slice's controller runs March C- on its four payload SRAMs, and the top's run on the descriptor memory and the control queue. DONE is the AND of all done outputs. The DONE and FAIL bits return to tap_tck through a synchronizer on DONE, and the FAIL bits are captured only with the synchronized DONE. The FAIL bits load as DONE rises and have no reset, so they hold through a core reset, an abort or a new start while the synchronized DONE may still show the finished run. A fall of MODE, by a TAP write or by tap_trst_n, aborts every controller, and traffic restarts from the reset state.
 
 March C- makes ten operations a word for each background. With a solid and a checkerboard background a 256-word payload SRAM takes 5,120 operations, the descriptor memory 2,560 and the control queue 1,280, so at one operation a cycle the payload SRAMs set the run time, within the 12,000 cycles of the interface specification (Memory BIST and TAP).
 
@@ -1046,6 +1046,10 @@ The self-checking bench txs_tb instantiates txs_top as dut and runs once per plu
 The bench's AHB-Lite master checks that every ERROR response takes two cycles, HRESP high with HREADYOUT low and then both high, and that HRESP is low in the wait states before it.
 
 The AHB-Lite slave also has a unit test of its own in tb/unit/, which make unit runs in Icarus and CI runs as a step. A FRAMES read waits on a core side that never acknowledges, and core_live falls between two fab_clk edges. The test then holds hresp_q, and in a second case state_q, over the first edge after the fall, as capture-window skew would hold one of them if the fall reached them without a synchronizer. The read must still end with the two-cycle ERROR.
+
+A second unit test connects the slave and the register core through route delays, with stand-ins for the slices' cfg\_ port and the descriptor memory. Besides the fabric reset cases, it acknowledges a FRAMES or STREAM_CTRL read and lowers the core's functional reset 0 to 4 core_clk cycles later, with the core_clk edges moved against fab_clk in 0.111 ns steps over a core_clk period. Each of the 100 reads must end with the two-cycle ERROR or with OKAY and its own data.
+
+A third unit test takes the MBIST sequencer and the TAP together, stands in for the March controllers and drives the TAP through its pins. A finished run must read DONE 1 with exactly its FAIL bits. A core reset, an abort or a new start then comes at eight phases against tap_tck, and MBIST_STATUS is captured at each of the first four tap_tck edges after it, so that some captures fall while the TAP's synchronized DONE still shows the finished run. Every capture must read DONE 0 with no FAIL bit, or DONE 1 with exactly the finished run's FAIL bits.
 
 The runs must finish together in under 40 s in Verilator. They are kept short because mutant and gate runs repeat them. A four-state simulation in Icarus, in which no control output is unknown after reset, runs on the netlists at sign-off.
 

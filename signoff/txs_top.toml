@@ -117,7 +117,7 @@ reason = "request and acknowledge toggles of the register crossing, each side cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.write_q*", "u_ahb_slave.addr_q*", "u_ahb_slave.wdata_q*", "u_register_core.ack_rdata_q*"]
-reason = "request fields and read data are held until the other side has seen the toggle, and are captured under its synchronized edge; at a fabric reset the toggle clears one fab_clk cycle after the registered reset that the core synchronizes, and the fields a cycle later, so the core sees the reset first"
+reason = "request fields and read data are held until the other side has seen the toggle, and are captured under its synchronized edge; at a fabric reset the toggle clears one fab_clk cycle after the registered reset that the core synchronizes, and the fields a cycle later, so the core sees the reset first; the read data have no reset and change only with the next acknowledge, so a core reset leaves them as the acknowledge left them until the fabric side has seen the core go down"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,7 +127,7 @@ reason = "BIST mode and start from the TAP into core_clk, and BIST done back int
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_sequencer.fail_q*"]
-reason = "fail bits are stable once BIST done is set, and the TAP captures them only with its synchronized done"
+reason = "fail bits load only as BIST done rises and have no reset, so they stay stable while the TAP's synchronized done is high, through a core reset, an abort or a new start, and the TAP captures them only with its synchronized done"
 
 [[crossing]]
 scheme = "static"

@@ -22,6 +22,7 @@ module txs_mbist_sequencer (
   logic        done_q;
   logic [17:0] fail_q;
   logic        armed;
+  logic        all_done;
 
   txs_sync u_start_sync (
     .clk   (clk),
@@ -46,16 +47,25 @@ module txs_mbist_sequencer (
   assign bist_start = start_q;
 
   // results, fail bit 4 s + b for payload bank b of slice s
+  assign all_done = (&slice_done_q) && desc_done && queue_done;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_done_q <= '0;
       slice_fail_q <= '0;
       done_q <= 1'b0;
-      fail_q <= '0;
     end else begin
       slice_done_q <= slice_done;
       slice_fail_q <= slice_fail;
-      done_q <= (&slice_done_q) && desc_done && queue_done;
+      done_q <= all_done;
+    end
+  end
+
+  // The fail bits have no reset and load only as done rises. The TAP takes
+  // them under its synchronized done, which still shows a done that a reset,
+  // an abort or a new start has just cleared here.
+  always_ff @(posedge clk) begin
+    if (rst_n && all_done && !done_q) begin
       fail_q <= {queue_fail, desc_fail, slice_fail_q};
     end
   end

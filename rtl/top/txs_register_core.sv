@@ -110,7 +110,6 @@ module txs_register_core (
       seen_q <= 1'b0;
       live_q <= 1'b0;
       ack_toggle_q <= 1'b0;
-      ack_rdata_q <= '0;
     end else if (start) begin
       seen_q <= request_sync;
       live_q <= 1'b1;
@@ -118,8 +117,16 @@ module txs_register_core (
       live_q <= 1'b0;
       if (live_q) begin
         ack_toggle_q <= seen_q;
-        ack_rdata_q <= finish_data;
       end
+    end
+  end
+
+  // The read data have no reset. The fabric side can still take them after
+  // this side has left live, until its synchronizer shows the fall, so they
+  // change only with the next acknowledge.
+  always_ff @(posedge clk) begin
+    if (handshake_rst_n && !start && finish && live_q) begin
+      ack_rdata_q <= finish_data;
     end
   end
 

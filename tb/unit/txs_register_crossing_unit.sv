@@ -37,6 +37,11 @@ module txs_register_crossing_unit;
   localparam int HOLD_ADDRESS = 1;
   localparam int HOLD_ALL = 2;
 
+  localparam int LEADS = 10;
+  localparam int LEAD_FIRST_PS = 55;
+  localparam int LEAD_STEP_PS = 111;
+  localparam int RESET_DELAYS = 5;
+
   logic             fab_clk;
   logic             core_clk;
   logic             fab_rst_n;
@@ -84,6 +89,8 @@ module txs_register_crossing_unit;
   logic        held_write;
   logic        held_size;
   logic [31:0] held_wdata;
+  int          core_stretch_ps;
+  int          core_shift_ps;
 
   // clocks, core_clk edges at 0.3 ns + n * 1.111 ns
   initial begin
@@ -91,14 +98,22 @@ module txs_register_crossing_unit;
     forever #(FAB_PERIOD / 2) fab_clk = ~fab_clk;
   end
 
+  // A stretch set by case d lengthens one low phase, which moves every later core_clk edge
+  // against fab_clk. core_shift_ps keeps the sum for core_lead.
   initial begin
     core_clk = 0;
+    core_stretch_ps = 0;
+    core_shift_ps = 0;
     #0.3;
     forever begin
       core_clk = 1;
       #0.556;
       core_clk = 0;
       #0.555;
+      if (core_stretch_ps > 0) begin
+        #(core_stretch_ps / 1000.0);
+        core_stretch_ps = 0;
+      end
     end
   end
 
@@ -217,9 +232,11 @@ module txs_register_crossing_unit;
   // time from a fab_clk edge to the next core_clk edge
   function automatic real core_lead(real edge_time);
     int edge_ps;
+    int first_ps;
     int next_ps;
     edge_ps = $rtoi(edge_time * 1000.0 + 0.5);
-    next_ps = CORE_FIRST_EDGE_PS + ((edge_ps - CORE_FIRST_EDGE_PS) / CORE_PERIOD_PS + 1) * CORE_PERIOD_PS;
+    first_ps = CORE_FIRST_EDGE_PS + core_shift_ps;
+    next_ps = first_ps + ((edge_ps - first_ps) / CORE_PERIOD_PS + 1) * CORE_PERIOD_PS;
     return (next_ps - edge_ps) / 1000.0;
   endfunction
 
@@ -558,6 +575,81 @@ module txs_register_crossing_unit;
     passed = (errors == start_errors);
   endtask
 
+  // d: a read acknowledged just before the core leaves live. lead_ps is the time from the
+  // fab_clk edge that sends the request toggle to the next core_clk edge, and the core reset
+  // falls as a register output after the delay-th core_clk edge from the acknowledge.
+  task automatic read_before_core_reset(input logic [15:0] addr, input logic [31:0] expected,
+                                        input int lead_ps, input int delay,
+                                        output bit passed, output bit okay);
+    logic [31:0] data;
+    logic        toggle_before;
+    string name;
+    int start_errors;
+    int now_ps;
+    int call_ps;
+    int stretch_ps;
+    int cycles;
+    bit error;
+    bit error_seen;
+    real acknowledge_time;
+
+    start_errors = errors;
+    okay = 0;
+    name = $sformatf("case d, read of %h, core reset %0d core_clk cycles after the acknowledge, core edge %0.3f ns after the request toggle",
+                     addr, delay, lead_ps / 1000.0);
+    full_reset();
+    if (addr != ADDR_FRAMES) reg_write(addr, expected);
+
+    // move the core_clk edges so that the request toggle, sent two fab_clk edges after the
+    // address phase, sees the next core_clk edge lead_ps later
+    @(posedge core_clk);
+    now_ps = $rtoi($realtime * 1000.0 + 0.5);
+    call_ps = 1000 + ((now_ps - 1000) / 2000 + 2) * 2000;
+    stretch_ps = lead_ps - $rtoi(core_lead((call_ps + 4000) / 1000.0) * 1000.0 + 0.5);
+    stretch_ps = ((stretch_ps % CORE_PERIOD_PS) + CORE_PERIOD_PS) % CORE_PERIOD_PS;
+    core_stretch_ps = stretch_ps;
+    core_shift_ps = (core_shift_ps + stretch_ps) % CORE_PERIOD_PS;
+    while ($realtime < (call_ps - 500) / 1000.0) @(posedge fab_clk);
+
+    toggle_before = ack_toggle;
+    fork
+      begin
+        #(DRIVE_DELAY);
+        drive_address(0, addr);
+        @(posedge fab_clk);
+        if (!hreadyout) fail($sformatf("%s: address phase not taken", name));
+        #(DRIVE_DELAY);
+        drive_idle();
+        hwdata = 32'hDEAD_BEEF;
+        cycles = 0;
+        error_seen = 0;
+        do begin
+          @(posedge fab_clk);
+          cycles++;
+          if (!hreadyout) begin
+            if (error_seen) fail($sformatf("%s: HRESP high in more than one wait state", name));
+            error_seen = hresp;
+          end
+        end while (!hreadyout && cycles < TIMEOUT);
+        if (cycles >= TIMEOUT) fail($sformatf("%s: read did not end in %0d cycles", name, TIMEOUT));
+        error = hresp;
+        data = hrdata;
+      end
+      begin
+        wait (ack_toggle !== toggle_before);
+        acknowledge_time = $realtime;
+        repeat (delay) @(posedge core_clk);
+        core_reset_n <= 1'b0;
+      end
+    join
+
+    if (error != error_seen) fail($sformatf("%s: response not OKAY or a two-cycle ERROR", name));
+    if (!error && data !== expected)
+      fail($sformatf("%s: acknowledge at %0.3f ns, OKAY with %h, expected %h", name, acknowledge_time, data, expected));
+    okay = !error;
+    passed = (errors == start_errors);
+  endtask
+
   task automatic write_pair(input logic [15:0] write_addr, input logic [31:0] write_data,
                             input logic [15:0] next_addr, input logic [31:0] next_data,
                             inout int runs, inout int failed_runs, inout int landed_runs);
@@ -580,6 +672,8 @@ module txs_register_crossing_unit;
     int failed_runs;
     int runs;
     int landed_runs;
+    int okay_runs;
+    bit okay;
 
     errors = 0;
     desc_writes = 0;
@@ -618,6 +712,27 @@ module txs_register_crossing_unit;
     end
     if (failed_runs == 0) $display("case c: ID and core-register reads at F3 end normally in %0d runs", runs);
     else $display("case c: failed in %0d of %0d runs", failed_runs, runs);
+
+    failed_runs = 0;
+    runs = 0;
+    okay_runs = 0;
+    for (int lead = 0; lead < LEADS; lead++) begin
+      for (int delay = 0; delay < RESET_DELAYS; delay++) begin
+        read_before_core_reset(ADDR_FRAMES, FRAMES_VALUE, LEAD_FIRST_PS + lead * LEAD_STEP_PS, delay, passed, okay);
+        runs++;
+        if (okay) okay_runs++;
+        if (!passed) failed_runs++;
+        read_before_core_reset(stream_ctrl_addr(52), 32'h0003_2A03, LEAD_FIRST_PS + lead * LEAD_STEP_PS, delay,
+                               passed, okay);
+        runs++;
+        if (okay) okay_runs++;
+        if (!passed) failed_runs++;
+      end
+    end
+    if (failed_runs == 0)
+      $display("case d: reads with a core reset 0 to %0d core_clk cycles after the acknowledge end with ERROR or their own data in %0d runs, OKAY in %0d",
+               RESET_DELAYS - 1, runs, okay_runs);
+    else $display("case d: failed in %0d of %0d runs", failed_runs, runs);
 
     if (errors == 0) begin
       $display("UNIT PASS");

@@ -34,7 +34,7 @@ Open items:
 
 | Item | State |
 | --- | --- |
-| RTL weaknesses | the bench cases that place a core-register access in each of the first fab_clk cycles after a core reset or BIST entry cannot tell a slave that samples the core's reset without a synchronizer, because RTL simulation gives every register the same value at one edge, so only the slave's unit test (make unit) covers that; the ordering of the core's live flag ahead of its cleared acknowledge at the fabric side rests on the one core_clk cycle between them and on the crossing paths' one-period bound, with no tighter constraint on their skew; at fabric reset entry the core sees the reset before the cleared request toggle only while u_ahb_slave.live_q's path into the core's synchronizer stays 0.889 ns faster than the toggle's, which the SDC holds with a 0.8 ns bound (204 ps on r33); an address phase taken in IDLE at the edge at which live_q falls still loads the address fields, harmless within that bound since the toggle does not change until the next edge; live_q and field_live_q are scan flops, so in scan capture the request resets follow scan data; the memory BIST fail bits clear at the same core_clk edge as BIST done on a core reset or a new start, so a MBIST_STATUS capture in the tap_tck cycles before the TAP sees done fall can read fail bits while they change (not mended); the bench's check on the pace of drops allows 5 cycles for the report path, a figure that holds for the bench's 2 ns fab_clk, and does not judge a report that comes after the drop deadline; after tap_trst_n in mid-March the bench does not check that the ports stay closed until E5 |
+| RTL weaknesses | the bench cases that place a core-register access in each of the first fab_clk cycles after a core reset or BIST entry cannot tell a slave that samples the core's reset without a synchronizer, because RTL simulation gives every register the same value at one edge, so only the slave's unit test (make unit) covers that; the ordering of the core's live flag ahead of its cleared acknowledge at the fabric side rests on the one core_clk cycle between them and on the crossing paths' one-period bound, with no tighter constraint on their skew; at fabric reset entry the core sees the reset before the cleared request toggle only while u_ahb_slave.live_q's path into the core's synchronizer stays 0.889 ns faster than the toggle's, which the SDC holds with a 0.8 ns bound (204 ps on r33); an address phase taken in IDLE at the edge at which live_q falls still loads the address fields, harmless within that bound since the toggle does not change until the next edge; live_q and field_live_q are scan flops, so in scan capture the request resets follow scan data; the bench's check on the pace of drops allows 5 cycles for the report path, a figure that holds for the bench's 2 ns fab_clk, and does not judge a report that comes after the drop deadline; after tap_trst_n in mid-March the bench does not check that the ports stay closed until E5 |
 | Top layout | r33: laid out from synthesis, routed with 0 violations in 52 minutes at 12 threads, and taken through the ECO stage, whose two rounds each route the whole top from guides with every signal wire removed (clock round 173 cells, timing round 60 cells, 0 markers after each, 112 minutes together), and through the final stage with no hold swap; 48,348 cells with taps, 71.56% of the core with the slices |
 | Top sign-off | SIGNOFF FAIL, recorded (r33): ir fails on VDD (1.885% against 1.8%); slack, clocks (clock slew 56.1 ps at TT against 60), electrical, crossings 13 of 13, drc on 287 of 1,431 windows, lvs, routing, grid, levels and goals among the 28 that pass |
 | Top timing | met at sign-off in every mode and corner (r33). Flat timing of both final netlists (make phys-timing) meets setup and hold in func, shift and mbist at SS and FF: setup +19.3 ps at SS in func, hold +0.7 ps at FF on the top's payload chain and +4.3 ps at FF on paths inside the slices, where the slice alone keeps +8.1 ps |
@@ -57,7 +57,7 @@ Open items:
 | --- | --- |
 | `bash .ci/run` | the test command, which runs `make ci` and ends with a line `N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench,coverage` on both levels |
-| `make unit` | the unit tests in Icarus, in build/unit/: the AHB-Lite slave alone, and the slave with the register core across delayed crossing wires at fabric reset entry |
+| `make unit` | the unit tests in Icarus, in build/unit/: the AHB-Lite slave alone, the slave with the register core across delayed crossing wires at fabric and core reset entry, and the MBIST sequencer with the TAP at a reset, abort or restart after a finished run |
 | `make slice-place`, `make top-place` | the flow through placement, with a checkpoint after every stage in build/ |
 | `make slice-final`, `make top-gds` | each level through the clock tree, routing, ECO and fill to its final database, DEF, netlist and GDS |
 | `make slice-views` | the slice's abstract LEF, netlist, SDC, and a Liberty view and SPEF a corner, from the final slice (from placement in CI) |
