@@ -55,12 +55,49 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 # An SRAM draws its 4 to 5 mW through M4 pins. On the core's M5 straps, 0.12 um wide, every V5
 # crossing is one cut, and at the descriptor SRAM those cuts alone took 10 mV. Over each SRAM the
 # grid has M5 and M6 straps of its own, wide enough for cut arrays, joined to the core's M7.
-define_pdn_grid -name memories -macro -cells {fakeram7_128x64 fakeram7_64x256} -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.54
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.54
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+# The core's M5 straps stop at the halo's edge, and an edge just below a rail left the strap's end
+# too short for the rail's via stack, so the first rail above the control-queue SRAM reached the
+# straps only at its east end. Each SRAM's halo therefore ends half a row short of the nearest
+# rows above and below it that the floorplan kept.
+set memories 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeram7_128x64 fakeram7_64x256}} continue
+  incr memories
+  set box [$inst getBBox]
+  set row_above [[[ord::get_db_block] getDieArea] yMax]
+  set row_below 0
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    set half_row [expr {[$row_box dy] / 2}]
+    if {[$row_box yMin] >= [$box yMax] && [$row_box yMin] < $row_above} {
+      set row_above [$row_box yMin]
+    }
+    if {[$row_box yMax] <= [$box yMin] && [$row_box yMax] > $row_below} {
+      set row_below [$row_box yMax]
+    }
+  }
+  set top_halo [ord::dbu_to_microns [expr {$row_above - $half_row - [$box yMax]}]]
+  set bottom_halo [ord::dbu_to_microns [expr {[$box yMin] - $row_below - $half_row}]]
+  if {$top_halo < 1.0 || $bottom_halo < 1.0} {
+    fail "rows within 1 um of [$inst getName]"
+  }
+  # a side that faces a slice, with no rows between, keeps 2 um
+  set top_halo [expr {$top_halo > 3.0 ? 2.0 : $top_halo}]
+  set bottom_halo [expr {$bottom_halo > 3.0 ? 2.0 : $bottom_halo}]
+  set halo [list 2.0 $bottom_halo 2.0 $top_halo]
+  puts "[$inst getName] halo $halo"
+  set grid memory$memories
+  define_pdn_grid -name $grid -macro -instances [$inst getName] -voltage_domains CORE -halo $halo
+  add_pdn_stripe -grid $grid -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.54
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.54
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+}
+if {$memories != 2} {
+  fail "found $memories of the two top SRAMs"
+}
 
 # PLL bump
 # The pad that lies over the keep-out feeds the PLL, so no core strap may run under it. M8 and M9
@@ -106,6 +143,55 @@ pdngen
 check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals -error_file $build/reports/pdn_$net.rpt
+}
+
+# A rail that meets M5 only at one end passes check_power_grid but carries its row's current
+# along its whole length. No M2 rail may run more than two M5 strap pitches without a via to M5.
+set longest_allowed [ord::microns_to_dbu 10.8]
+set starved 0
+foreach net {VDD VSS} {
+  set rails {}
+  set via_x [dict create]
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M4"} {
+          dict lappend via_x [expr {([$wire yMin] + [$wire yMax]) / 2}] [$wire xMin] [$wire xMax]
+        }
+      } elseif {[[$wire getTechLayer] getName] eq "M2"} {
+        lappend rails [list [$wire xMin] [expr {([$wire yMin] + [$wire yMax]) / 2}] [$wire xMax]]
+      }
+    }
+  }
+  foreach rail $rails {
+    lassign $rail x1 y x2
+    set edges [list $x1]
+    if {[dict exists $via_x $y]} {
+      foreach {via_x1 via_x2} [dict get $via_x $y] {
+        if {$via_x1 >= $x1 && $via_x2 <= $x2} {
+          lappend edges $via_x1
+        }
+      }
+    }
+    lappend edges $x2
+    set edges [lsort -integer $edges]
+    set gap 0
+    for {set i 1} {$i < [llength $edges]} {incr i} {
+      set gap [expr {max($gap, [lindex $edges $i] - [lindex $edges [expr {$i - 1}]])}]
+    }
+    if {$gap > $longest_allowed} {
+      puts [format "%s rail at y %.3f from x %.2f to %.2f: %.2f um without a via to M5" $net \
+        [ord::dbu_to_microns $y] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $x2] [ord::dbu_to_microns $gap]]
+      incr starved
+    }
+  }
+}
+if {$starved > 0} {
+  fail "$starved rails run more than 10.8 um without a via to M5"
 }
 
 write_db $build/pdn.odb
