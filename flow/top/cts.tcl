@@ -579,10 +579,14 @@ for {set round 1} {$round <= 3} {incr round} {
   set arrivals [branch_arrivals $round_branches]
 
   # A late branch cannot be mended by stages or sizes, so it is laid again from the taps as they
-  # arrive once the round is built.
+  # arrive once the round is built, aimed early by its own lateness, since an early branch is
+  # mended below. Aimed at its target again, u_slice0's branch came out 33 ps late a second time
+  # from the same tap. A slice's branch counts as late from 8 ps, because the top's registers that
+  # face several slices can meet only one boundary time.
   set late {}
   dict for {name branch} $round_branches {
-    if {[dict get $arrivals $name] > [lindex $branch 1] + 0.6 * $sink_stage} {
+    set margin [expr {[[[[lindex $branch 0] getInst] getMaster] getName] eq "txs_slice" ? 8.0 : 0.6 * $sink_stage}]
+    if {[dict get $arrivals $name] > [lindex $branch 1] + $margin} {
       lappend late $name
     }
   }
@@ -599,7 +603,8 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       dict incr uses $tap -1
       set least [expr {[[[$pin getInst] getMaster] isBlock]}]
-      lassign [pick_tap $pin_x $pin_y $target $least $taps $uses] net x y stages
+      set aim [expr {2.0 * $target - [dict get $arrivals $name]}]
+      lassign [pick_tap $pin_x $pin_y $aim $least $taps $uses] net x y stages
       if {$net eq ""} {
         fail "no clock tap on the side of [iterm_name $pin]"
       }
