@@ -128,6 +128,7 @@ set delayed 0
 set delay_count 0
 set slew_repeaters 0
 set window_buffers 0
+set late_stages 0
 # threshold swaps
 # Every flavour of a cell shares its layout, so a swap keeps the wires. A cell on a failing path
 # takes a faster or slower flavour.
@@ -420,6 +421,55 @@ dict for {name group} $window_groups {
   incr window_buffers
   puts "eco: [dict size $group] facing registers on $name delayed"
 }
+
+# late facing registers
+# The late side of a window has no such mend by delay. After routing, u_register_core's cfg_
+# registers in the west column came out up to 57 ps after the u_slice1 boundary's mean (r33),
+# 2.3 ps over the limit, because their leaves lie far from the slices that they face. A facing
+# register later than the limit less 8 ps after its boundary's mean has the buffer that drives its
+# leaf, and each branch stage ahead of it that drives that buffer alone, take their SLVT flavour.
+# The flavours share one layout, so the wires and their parasitics stay. Moving such registers
+# one stage up the tree instead put them on branch wires with 46 to 72 ps of slew at SS.
+set faster_stages {}
+set late_registers {}
+dict for {slice entry} $boundaries {
+  lassign $entry facing estimate
+  set mean [expr {([tcl::mathop::+ {*}[dict values $facing]] + $slice_port_count * $estimate) / \
+    ([dict size $facing] + $slice_port_count)}]
+  dict for {name time} $facing {
+    if {$time <= $mean + $limit - 8.0} continue
+    set pin [get_pins $name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -quiet -of_objects $driver]
+    set stages {}
+    while {[llength $cell] == 1 && [string match BUF* [get_property $cell ref_name]]} {
+      lappend stages [get_full_name $cell]
+      set cell [clock_buffer [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    puts [format "eco: late facing register %s %.1f ps after the %s boundary mean, %d stages to SLVT" \
+      $name [expr {$time - $mean}] $slice [llength $stages]]
+    lappend late_registers [list $name $mean]
+    foreach stage $stages {
+      dict set faster_stages $stage 1
+    }
+  }
+}
+foreach name [dict keys $faster_stages] {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  set faster [flavour $master SL]
+  if {$faster ne $master && [[ord::get_db] findMaster $faster] ne "NULL"} {
+    swap $inst $faster
+  }
+}
+set late_stages [dict size $faster_stages]
+set latest 0.0
+foreach entry $late_registers {
+  lassign $entry name mean
+  set latest [expr {max($latest, [clock_time [get_pins $name] SS] - $mean)}]
+}
+puts [format "eco: %d clock stages to SLVT, late facing registers now at most %.1f ps after their boundary mean" \
+  $late_stages $latest]
 free_scan_controls
 
 # late port registers
@@ -857,6 +907,7 @@ puts "round $eco_round"
 puts "threshold_swaps $swaps"
 puts "clock_stages_skipped $skipped_stages"
 puts "boundary_window_buffers $window_buffers"
+puts "late_facing_clock_stages $late_stages"
 puts "clock_leaf_buffers $clock_buffers"
 puts "port_registers_delayed $delayed"
 puts "slew_repeaters $slew_repeaters"
