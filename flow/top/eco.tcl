@@ -463,6 +463,8 @@ foreach name [dict keys $faster_stages] {
   }
 }
 set late_stages [dict size $faster_stages]
+# the measure brings the arrivals up to date after the swaps
+::clock_arrival::measure core_clk
 set latest 0.0
 foreach entry $late_registers {
   lassign $entry name mean
@@ -606,6 +608,10 @@ foreach name [slew_violators] {
   if {![llength $pin] || [get_property $pin direction] ne "input"} continue
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   if {[llength $driver] != 1} continue
+  if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] isDoNotTouch]} {
+    puts "eco: $name over the slew limit on a row-crossing net, which takes no repeater"
+    continue
+  }
   set from [[sta::sta_to_db_pin $driver] getBBox]
   set to [[sta::sta_to_db_pin $pin] getBBox]
   set x1 [$from xCenter]
