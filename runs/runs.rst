@@ -366,3 +366,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0 routed and after each ECO round
      - 48,348 cells with taps, 71.56% of the core with the slices; SIGNOFF FAIL, 28 checks passed, IR VDD 1.885% against 1.8%
      - r33_crossing_reset_mend_relayout.rst
+   * - r34
+     - top
+     - whole flow from synthesis with the held crossing data, the SRAM grid halos and the slice clock branches, ECO stage (timing round run again by hand after a repeater stop), final stage, GDS, views and a recorded whole sign-off
+     - +12.3 ps at SS, sign-off
+     - 0
+     - +3.4 ps at FF, sign-off
+     - 0
+     - 0 routed and after each ECO round
+     - 48,059 cells with taps, 71.57% of the core with the slices; SIGNOFF FAIL, 25 passed, port skew 62.3 ps at SS, one slew pin 322.5 ps, IR VDD 1.487%
+     - r34_held_crossing_data_grid_halo_relayout.rst
