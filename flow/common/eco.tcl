@@ -18,7 +18,7 @@ proc eco_swap_slew_drivers {} {
   set block [ord::get_db_block]
   set swaps {}
   foreach name [slew_violators] {
-    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]

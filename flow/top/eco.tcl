@@ -443,19 +443,18 @@ dict for {slice entry} $boundaries {
     set cell [get_cells -quiet -of_objects $driver]
     set stages {}
     while {[llength $cell] == 1 && [string match BUF* [get_property $cell ref_name]]} {
-      lappend stages [get_full_name $cell]
+      lappend stages [sta::sta_to_db_inst $cell]
       set cell [clock_buffer [get_pins -of_objects $cell -filter "direction == input"]]
     }
     puts [format "eco: late facing register %s %.1f ps after the %s boundary mean, %d stages to SLVT" \
       $name [expr {$time - $mean}] $slice [llength $stages]]
     lappend late_registers [list $name $mean]
     foreach stage $stages {
-      dict set faster_stages $stage 1
+      dict set faster_stages [$stage getName] $stage
     }
   }
 }
-foreach name [dict keys $faster_stages] {
-  set inst [[ord::get_db_block] findInst $name]
+dict for {name inst} $faster_stages {
   set master [[$inst getMaster] getName]
   set faster [flavour $master SL]
   if {$faster ne $master && [[ord::get_db] findMaster $faster] ne "NULL"} {
