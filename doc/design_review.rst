@@ -106,7 +106,7 @@ Each row is a case that was worked through the plan step by step and broke it, w
      - All 24 streams of one slice backlogged with WEIGHT 0. The slice pointer used by pick n+1 was sampled before pick n's service, so the equal-priority streams were served as two interleaved sequences (7, 22, 8, 23, ...) instead of 0, 1, 2, ...
      - minor
      - Tree stage 1 keeps two winners a group, one ordered from the last served stream and one from the stream offered in the pick in flight, and stage 2 chooses between them once the grant is known. At the merge a held stream that lost goes first among equal keys, except after streams that lie between it and the last served stream.
-     - bench run one_slice (order 0, 1, ..., 23, 0), its case rotation_late_streams (streams that become eligible late and offers lost to another slice, every slot compared with the rotating order), slice_spread for the order among slices, and the pick_rotation setup of pick.m with its failing pick_one_order variant.
+     - bench run one_slice (order 0, 1, ..., 23, 0), its case rotation_late_streams (streams that become eligible late and offers lost to another slice, every slot compared with the rotating order), its case moved_order_groups (in every group of four, the stream after pick n's winner against one before it that turned eligible a pick later), slice_spread for the order among slices, and the pick_rotation setup of pick.m with its failing pick_one_order variant.
    * - MR-1
      - Variant pick_post_service of pick.m. A pending stream enters the next pick with its post-service state. A stream with two flits and one credit loses pick n to a control flit, pick n+1 judges it as served with no credit left, and frame n+1 is empty while the stream is eligible.
      - serious

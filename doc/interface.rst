@@ -241,6 +241,8 @@ Requests that meet
      - The read goes first and the beat waits in the slice's ingress buffer. No beat is lost.
    * - A round tick together with a grant
      - As the service and the round reload above.
+   * - Pick n+1 with streams of equal priority in one slice on both sides of the stream that won pick n in that slice
+     - Pick n+1's rotating order starts after pick n's winner, although pick n+1 captures its candidates before that outcome is known. The stream nearest after pick n's winner wins.
    * - A control flit complete and eligible streams waiting
      - The control flit wins the pick.
    * - The control queue full and a control beat offered

@@ -1033,7 +1033,7 @@ The self-checking bench txs_tb instantiates txs_top as dut and runs once per plu
    * - disable_overfill
      - a fifth flit without a credit is discarded and counted, a stream holding four flits is disabled under traffic and returns each slot credit once, a stream is disabled while its flit is in a pick, flits held at a disable are dropped without a count, a flit to a disabled stream is counted and returns its credit, link credits survive disable and enable. Flits for the disabled streams of each slice return their slot credits in round-robin order. Streams that hold four flits and no link credits are enabled again 0, 15, 30 and 60 cycles after their disable, and each still drops its four flits with four slot credits and sends only the flits written after the enable. Every valid stream then holds four flits as a QOS stream with no remainder, is disabled and enabled again at once as a best-effort stream with link credits, and must drop the four flits at their pace and send none of them
    * - one_slice
-     - all traffic in the 24 streams of u_slice0 with WEIGHT 0, served in the order 0, 1, ..., 23, 0, at most 6.0 cycles per flit. In every slice, each group of four streams turns eligible in one pick and leaves in the rotating order from the last served stream, and late streams are checked in all four slices
+     - all traffic in the 24 streams of u_slice0 with WEIGHT 0, served in the order 0, 1, ..., 23, 0, at most 6.0 cycles per flit. In every slice, each group of four streams turns eligible in one pick and leaves in the rotating order from the last served stream. In every group, a stream of the group wins a pick, and in the next pick the stream after it in the group must win over one before it that turned eligible a pick later. Late streams are checked in all four slices
    * - core_reset
      - core_rst_n pulsed under host traffic and credit returns, ports fall in the cycle the reset arrives, a beat and a credit return at E6 are taken and a credit return at E5 is not, fab registers keep their values, a core-register access during reset gets ERROR. A core-register read and a descriptor write with the address phase in each of the first eight fab_clk cycles after core_rst_n falls, one for each reset, end with the two-cycle ERROR, and the descriptor keeps its contents
    * - fab_reset
@@ -1135,7 +1135,7 @@ The models take the timing of the pacing counter, the round reload and the prior
    * - pick_one_order
      - slice offer breaks the priority and rotating order
      - Derived from pick_rotation with the earlier tree, which ranks every pick from the last served stream at its capture. After reset the order counts from stream 3. Pick n captures stream 2 alone as eligible and serves it. Streams 0, 1 and 3 are eligible at pick n+1's capture. Ranked from stream 3 at the capture, the tree offers stream 0, whereas the rule, counted from stream 2, gives stream 3.
-     - rotation_late_streams: in one slice with WEIGHT 0, two streams become eligible just after the capture of a pick that serves a stream following them in the rotating order, and the next frame must carry the stream right after the served one. In the bench as part of one_slice, which compares every frame slot with the rotating order while streams become eligible late and offers are lost to another slice.
+     - rotation_late_streams: in one slice with WEIGHT 0, two streams become eligible just after the capture of a pick that serves a stream following them in the rotating order, and the next frame must carry the stream right after the served one. In the bench as part of one_slice, which compares every frame slot with the rotating order while streams become eligible late and offers are lost to another slice. Its case moved_order_groups repeats the failing case in every group of four streams of every slice, with the served stream and the streams on either side of it in one group, so that the group's winner in the order from the served stream decides the pick.
    * - credit_early_return
      - credit return arrives while the block is in reset and is lost
      - The partner returns credits before the block is live. A return sampled during core reset or at E5 is ignored.

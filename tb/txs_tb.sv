@@ -1807,6 +1807,7 @@ module txs_tb;
     longint first;
     int order[$];
     kept_order_groups();
+    moved_order_groups();
     for (int s = 0; s < STREAMS_PER_SLICE; s++) begin
       setup_stream(s, 0, 0, 0, 0, 15);
       feed[s] = -1;
@@ -1877,6 +1878,68 @@ module txs_tb;
     if (watch_judged < 150 || watch_crowded < 40)
       fail($sformatf("case kept_order_groups: %0d slots judged, %0d with two or more eligible in a slice", watch_judged, watch_crowded));
     if (model.errors == errors) $display("case kept_order_groups: pass");
+  endtask
+
+  // In every group of four streams of every slice, a stream of the group wins pick n, two picks
+  // after the slice's last served stream. Pick n+1 is captured before pick n's grant is known and
+  // finds two streams of the group eligible, one after the winner and one between the last served
+  // stream and the winner that turned eligible a pick later. The stream after the winner must go
+  // first.
+  task automatic moved_order_groups();
+    int errors = model.errors;
+    int members[$];
+    // group positions of the last served stream, the late stream, the winner and the one after it
+    int layouts[3][4] = '{'{-1, 0, 1, 3}, '{3, 0, 1, 2}, '{0, 1, 2, 3}};
+    int checked = 0;
+
+    for (int s = 0; s < STREAMS; s++) if (valid_stream(s)) members.push_back(s);
+    watch_start("moved_order_groups", WATCH_ORDER, members);
+    foreach (layouts[layout]) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int group = 0; group < STREAMS_PER_SLICE / 4; group++) begin
+          int last;
+          int late;
+          int winner;
+          int next;
+          int expected[5];
+          int seen[5];
+          longint slot;
+
+          last = slice * LOCAL_NUMBERS + (4 * group + layouts[layout][0] + STREAMS_PER_SLICE) % STREAMS_PER_SLICE;
+          late = slice * LOCAL_NUMBERS + 4 * group + layouts[layout][1];
+          winner = slice * LOCAL_NUMBERS + 4 * group + layouts[layout][2];
+          next = slice * LOCAL_NUMBERS + 4 * group + layouts[layout][3];
+
+          // credits in the windows of slots n-2, n, n and n+1
+          slot = last_frame_of(-2) + FRAME_CYCLES * ((cycle - last_frame_of(-2) + credit_delay + 24) / FRAME_CYCLES + 1);
+          crd_timed_cycle.push_back(slot - 2 * FRAME_CYCLES - credit_delay - 3);
+          crd_timed_value.push_back({7'(last), 4'd1});
+          crd_timed_cycle.push_back(slot - credit_delay - 3);
+          crd_timed_value.push_back({7'(winner), 4'd1});
+          crd_timed_cycle.push_back(slot - credit_delay - 2);
+          crd_timed_value.push_back({7'(next), 4'd1});
+          crd_timed_cycle.push_back(slot + FRAME_CYCLES - credit_delay - 3);
+          crd_timed_value.push_back({7'(late), 4'd1});
+          while (cycle < slot + 2 * FRAME_CYCLES + FRAME_BEATS + 2) @(posedge core_clk);
+
+          expected = '{last, -1, winner, next, late};
+          seen = '{-1, -1, -1, -1, -1};
+          for (int i = frame_cycle.size() - 1; i >= 0 && frame_cycle[i] >= slot - 2 * FRAME_CYCLES; i--)
+            if (frame_cycle[i] <= slot + 2 * FRAME_CYCLES && (frame_cycle[i] - slot) % FRAME_CYCLES == 0)
+              seen[(frame_cycle[i] - slot) / FRAME_CYCLES + 2] = frame_stream[i];
+          if (seen != expected) begin
+            string carried = "";
+            foreach (seen[k]) carried = {carried, k > 0 ? ", " : "", seen[k] < 0 ? "none" : $sformatf("%0d", seen[k])};
+            fail($sformatf("case moved_order_groups: slots n-2 to n+2 from cycle %0d carry %s, expected %0d, none, %0d, %0d, %0d",
+                           slot - 2 * FRAME_CYCLES, carried, last, winner, next, late));
+          end
+          checked++;
+        end
+      end
+    end
+    watch_on = 0;
+    $display("case moved_order_groups: %0d group layouts checked, %0d slots judged", checked, watch_judged);
+    if (model.errors == errors) $display("case moved_order_groups: pass");
   endtask
 
   // until every listed stream has sent a frame from now on
