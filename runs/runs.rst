@@ -376,3 +376,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0 routed and after each ECO round
      - 48,059 cells with taps, 71.57% of the core with the slices; SIGNOFF FAIL, 25 passed, port skew 62.3 ps at SS, one slew pin 322.5 ps, IR VDD 1.487%
      - r34_held_crossing_data_grid_halo_relayout.rst
+   * - r35
+     - slice, top
+     - both levels from the RTL at make's default 4 threads (12 for routing), ECO stage in one piece past the bracketed clock stage names, final stage, GDS, views and recorded sign-off of both levels
+     - slice +15.8 ps, top +18.4 ps at SS, sign-off
+     - 0
+     - slice +8.1 ps, top +3.3 ps at FF, sign-off
+     - 0
+     - 0 routed and after each ECO round
+     - slice 45,519 cells with taps, 53.45%, SIGNOFF PASS, 28 passed; top 48,203 cells with taps, 71.58% of the core with the slices, SIGNOFF FAIL, 27 passed, port skew 60.6 ps at SS (pending) and a stale electrical pending row
+     - r35_clean_rebuild_eco_stage_names.rst
