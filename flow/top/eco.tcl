@@ -129,6 +129,7 @@ set delay_count 0
 set slew_repeaters 0
 set window_buffers 0
 set late_stages 0
+set branch_taps 0
 # threshold swaps
 # Every flavour of a cell shares its layout, so a swap keeps the wires. A cell on a failing path
 # takes a faster or slower flavour.
@@ -269,6 +270,178 @@ proc eco_misses {corners} {
     lappend misses "slew $pin"
   }
   return $misses
+}
+
+# port register clocks
+# The timing round delays each early group of port registers by one clock buffer, about 15 ps,
+# and after its route the distributor's ingress entries stayed up to 62.5 ps before the mean at SS
+# (r35). On the round's extraction, each port register outside the limit less 6 ps at some corner
+# has the clock stage nearest its leaf that can still move that way take R to delay it or SLVT to
+# advance it, unless that would push another port register under the stage beyond the same bound,
+# and rounds repeat until none is left. One swap moves a leaf about 4.5 ps at SS. A stage above a
+# port register with 45 ps of clock slew keeps its flavour, since R slows the edge and sign-off
+# holds clock pins to 60 ps at TT. The flavours share one layout, so the routing and its parasitics stay.
+proc clock_stages {net} {
+  global stage_cache stage_cells
+  set name [get_full_name $net]
+  if {[dict exists $stage_cache $name]} {
+    return [dict get $stage_cache $name]
+  }
+  set stages {}
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    set cell [get_cells -quiet -of_objects $driver]
+    if {[llength $cell] && [regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      dict set stage_cells [get_full_name $cell] $cell
+      set stages [concat [list [get_full_name $cell]] [clock_stages [get_nets -of_objects $input]]]
+    }
+  }
+  dict set stage_cache $name $stages
+  return $stages
+}
+
+proc pin_slew {pin} {
+  set value [get_property $pin slew_max]
+  return [expr {[string is double -strict $value] ? $value : 0.0}]
+}
+
+proc port_clock_swaps {corners report} {
+  global stage_cache stage_cells
+  set stage_cache {}
+  set stage_cells {}
+  hold_scan_controls
+  set port_cells [port_register_cells]
+  set limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock core_clk] period]]}]
+  set bound [expr {$limit - 6.0}]
+  set step 6.0
+  set swaps {}
+  set swapped {}
+  for {set round 1} {$round <= 6} {incr round} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set offsets {}
+    set chains {}
+    set slews {}
+    dict for {pin latencies} $pins {
+      if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+      set values [lmap corner $corners {
+        expr {[sta::time_sta_ui [dict get $latencies $corner]] - [sta::time_sta_ui [dict get $means $corner]]}
+      }]
+      set key [get_full_name $pin]
+      dict set offsets $key [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      dict set chains $key [clock_stages [get_nets -of_objects $pin]]
+      dict set slews $key [pin_slew $pin]
+    }
+
+    # earliest and latest port register under each stage, and its slowest clock edge
+    set lowest {}
+    set highest {}
+    set slowest {}
+    dict for {key range} $offsets {
+      lassign $range low high
+      foreach stage [dict get $chains $key] {
+        if {![dict exists $slowest $stage] || [dict get $slews $key] > [dict get $slowest $stage]} {
+          dict set slowest $stage [dict get $slews $key]
+        }
+        if {![dict exists $lowest $stage] || $low < [dict get $lowest $stage]} {
+          dict set lowest $stage $low
+        }
+        if {![dict exists $highest $stage] || $high > [dict get $highest $stage]} {
+          dict set highest $stage $high
+        }
+      }
+    }
+
+    set chosen {}
+    set outside 0
+    dict for {key range} $offsets {
+      lassign $range low high
+      if {$low >= -$bound && $high <= $bound} continue
+      incr outside
+      set vt [expr {$low < -$bound ? "R" : "SL"}]
+      foreach stage [dict get $chains $key] {
+        if {[dict exists $chosen $stage]} break
+        set cell [dict get $stage_cells $stage]
+        set master [get_property $cell ref_name]
+        set target [flavour $master $vt]
+        if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} continue
+        if {$vt eq "R" && ([dict get $highest $stage] + $step > $bound || [dict get $slowest $stage] > 45.0)} continue
+        if {$vt eq "SL" && [dict get $lowest $stage] - $step < -$bound} continue
+        dict set chosen $stage [list $cell $target]
+        break
+      }
+    }
+    puts [format "eco: port clock round %d, %d port registers outside %.2f ps, %d clock stages swapped" $round \
+      $outside $bound [dict size $chosen]]
+    if {![dict size $chosen]} break
+    dict for {stage entry} $chosen {
+      lassign $entry cell target
+      set inst [sta::sta_to_db_inst $cell]
+      puts "eco:   $stage [[$inst getMaster] getName] to $target"
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      dict set swaps [$inst getName] $target
+      dict set swapped $stage 1
+    }
+  }
+  ::clock_arrival::measure core_clk
+  set clock_swaps [dict size $swaps]
+  set slew 0.0
+  dict for {pin latencies} $pins {
+    set key [get_full_name $pin]
+    if {![dict exists $chains $key]} continue
+    foreach stage [dict get $chains $key] {
+      if {[dict exists $swapped $stage]} {
+        set slew [expr {max($slew, [pin_slew $pin])}]
+        break
+      }
+    }
+  }
+
+  # The data cells of a path under 3 ps of hold at SS or FF take R where their setup at SS keeps
+  # 30 ps, and those of a path that misses setup at SS take SLVT where their hold keeps 20 ps.
+  set data_swaps 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set chosen {}
+    foreach {corner side bound} {SS min 3.0 FF min 3.0 SS max 0.0} {
+      # the cells are gathered first, since a slack query renews the timing and frees the paths
+      set candidates {}
+      foreach end [find_timing_paths -scenes $corner -path_delay $side -group_path_count 500 -endpoint_path_count 1 \
+          -slack_max $bound] {
+        foreach pin [[$end path] pins] {
+          if {[sta::is_clock $pin] || ![$pin is_driver]} continue
+          set cell [get_cells -quiet -of_objects $pin]
+          if {[llength $cell]} {
+            lappend candidates $cell $pin
+          }
+        }
+      }
+      foreach {cell pin} $candidates {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $chosen [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        set target [flavour $master [expr {$side eq "min" ? "R" : "SL"}]]
+        if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} continue
+        set other [get_property $pin [expr {$side eq "min" ? "slack_max" : "slack_min"}]]
+        if {![string is double -strict $other] || $other < ($side eq "min" ? 30.0 : 20.0)} continue
+        dict set chosen [$inst getName] [list $inst $target]
+      }
+    }
+    puts "eco: port clock timing round $round, [dict size $chosen] data cells swapped"
+    if {![dict size $chosen]} break
+    dict for {name entry} $chosen {
+      lassign $entry inst target
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      dict set swaps $name $target
+      incr data_swaps
+    }
+  }
+  set file [open $report a]
+  puts $file "port_clock_stage_swaps $clock_swaps"
+  puts $file [format "port_clock_swapped_register_slew_max_ps %.1f" $slew]
+  puts $file "port_clock_data_swaps $data_swaps"
+  close $file
+  free_scan_controls
+  return $swaps
 }
 
 set swap_list {}
@@ -471,6 +644,68 @@ foreach entry $late_registers {
 }
 puts [format "eco: %d clock stages to SLVT, late facing registers now at most %.1f ps after their boundary mean" \
   $late_stages $latest]
+
+# late facing registers, branch taps
+# A facing register still later than the limit less 8 ps after a boundary's mean after the swaps
+# has the first stage of its own branch take its clock from the net ahead of the shared buffer
+# that drives that stage, one buffer at a time, while the buffer lies within 15 um of the stage and
+# the register stays within the limit less 8 ps of the mean of every boundary that it faces. On
+# r35 the u_register_core.cfg_wdata_q branches left the core_clk delay line at its last buffer and
+# stayed up to 80 ps after the u_slice2 boundary's mean after the swaps, and each buffer of the
+# line adds about 30 ps at SS.
+set facing_means {}
+dict for {slice entry} $boundaries {
+  lassign $entry facing estimate
+  set mean [expr {([tcl::mathop::+ {*}[dict values $facing]] + $slice_port_count * $estimate) / \
+    ([dict size $facing] + $slice_port_count)}]
+  dict for {name time} $facing {
+    dict lappend facing_means $name $mean
+  }
+}
+set branch_taps 0
+foreach name [lsort -unique [lmap entry $late_registers {lindex $entry 0}]] {
+  set pin [get_pins $name]
+  set time [clock_time $pin SS]
+  set earliest [tcl::mathfunc::min {*}[dict get $facing_means $name]]
+  set latest [tcl::mathfunc::max {*}[dict get $facing_means $name]]
+  if {$time <= $earliest + $limit - 8.0} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -quiet -of_objects $driver]
+  set first ""
+  while {[llength $cell] == 1 && [string match BUF* [get_property $cell ref_name]]} {
+    set first $cell
+    set cell [clock_buffer [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  if {$first eq ""} continue
+  set input [get_pins -of_objects $first -filter "direction == input"]
+  set tap $input
+  set gain 0.0
+  set skipped {}
+  while {$time - $gain > $earliest + $limit - 8.0} {
+    set shared [get_pins -quiet -of_objects [get_nets -of_objects $tap] -filter "direction == output"]
+    if {[llength $shared] != 1} break
+    set buffer [get_cells -of_objects $shared]
+    if {![string match BUF* [get_property $buffer ref_name]]} break
+    set ahead [get_pins -of_objects $buffer -filter "direction == input"]
+    if {[pin_distance $ahead $input] > 15.0} break
+    set step [expr {[clock_time $tap SS] - [clock_time $ahead SS]}]
+    if {$time - $gain - $step < $latest - $limit + 8.0} break
+    set gain [expr {$gain + $step}]
+    set tap $ahead
+    lappend skipped [get_full_name $buffer]
+  }
+  if {![llength $skipped]} {
+    puts [format "eco: late facing register %s, %.1f ps after the earliest boundary mean, keeps its branch tap" \
+      $name [expr {$time - $earliest}]]
+    continue
+  }
+  set stage_input [sta::sta_to_db_pin $input]
+  $stage_input disconnect
+  $stage_input connect [sta::sta_to_db_net [get_nets -of_objects $tap]]
+  incr branch_taps
+  puts [format "eco: late facing register %s, %.1f ps after the earliest boundary mean, branch %s taps ahead of %s, %.1f ps" \
+    $name [expr {$time - $earliest}] [get_full_name $first] [join $skipped {, }] $gain]
+}
 free_scan_controls
 
 # late port registers
@@ -563,15 +798,19 @@ puts "eco: $restored cells sized by repair take their own size again"
 threshold_swaps
 set misses [eco_misses $corners]
 if {![llength $misses]} {
+  set file [open $reports/${prefix}_changes.rpt w]
+  puts $file "round $eco_round"
+  close $file
+  lappend swap_list {*}[port_clock_swaps $corners $reports/${prefix}_changes.rpt]
   eco_write_swapped $build/$source.odb $swap_list $build/$target.odb
+  check_slvt 35
   file copy -force $build/$source.spef $build/$target.spef
   hold_scan_controls
   report_corners $reports/${prefix}_timing.rpt $corners
   report_endpoints $reports/${prefix}_paths.rpt SS max 20
   report_endpoints $reports/${prefix}_hold_paths.rpt FF min 20
   report_port_skew $reports/${prefix}_port_skew.rpt core_clk 0.05
-  set file [open $reports/${prefix}_changes.rpt w]
-  puts $file "round $eco_round"
+  set file [open $reports/${prefix}_changes.rpt a]
   puts $file "threshold_swaps $swaps"
   puts $file "cells_added 0"
   puts $file "routed no"
@@ -913,6 +1152,7 @@ puts "threshold_swaps $swaps"
 puts "clock_stages_skipped $skipped_stages"
 puts "boundary_window_buffers $window_buffers"
 puts "late_facing_clock_stages $late_stages"
+puts "late_facing_branch_taps $branch_taps"
 puts "clock_leaf_buffers $clock_buffers"
 puts "port_registers_delayed $delayed"
 puts "slew_repeaters $slew_repeaters"
@@ -1034,5 +1274,19 @@ if {$eco_round eq "timing"} {
     report_corners $reports/${prefix}_timing_last.rpt $corners
     report_endpoints $reports/${prefix}_paths_last.rpt SS max 20
     report_port_skew $reports/${prefix}_port_skew_last.rpt core_clk 0.05
+  }
+}
+
+# port register clocks, last, on the round's own extraction
+if {$eco_round eq "timing"} {
+  set port_swaps [port_clock_swaps $corners $reports/${prefix}_changes.rpt]
+  if {[llength $port_swaps]} {
+    eco_write_swapped $build/$target.odb $port_swaps $build/$target.odb
+    check_slvt 35
+    hold_scan_controls
+    report_corners $reports/${prefix}_timing_port_clocks.rpt $corners
+    report_endpoints $reports/${prefix}_paths_port_clocks.rpt SS max 20
+    report_endpoints $reports/${prefix}_hold_paths_port_clocks.rpt FF min 20
+    report_port_skew $reports/${prefix}_port_skew_port_clocks.rpt core_clk 0.05
   }
 }
