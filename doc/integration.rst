@@ -3,7 +3,7 @@ Hwange-TXS integration notes
 
 Hwange-TXS is the transmit QoS flit scheduler of one network port. It serves 96 connection streams held in four instances of the slice partition txs_slice, and its top, txs_top, picks one stream or host control flit every six cycles of core_clk and sends a six-beat frame of 256-bit beats to the link layer, 153.6 Gb/s of payload at 900 MHz. The design is given in the Hwange-TXS specification and what is seen at its ports and registers in the Hwange-TXS interface. These notes give what the chip needs to place, clock, power and test it.
 
-The slice passes sign-off on its frozen outline with 28 checks (r33). The top passes 28 checks and fails static IR drop, VDD 1.885% against its share of 1.8% on one rail of the west column (r33). Both runs are recorded in runs/signoff.csv, and the design is not signed off. The port-register clock window at the slice boundaries and the flat timing of both netlists are checks of the project's own, outside sign-off (see Open items). Top figures are those of the run named beside each; the clock arrivals, budgets and macro figures below are still r28's, on the RTL before the mends, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
+The slice passes sign-off on its frozen outline with 28 checks (r35), and the top with 29 checks (r36). Both runs are recorded in runs/signoff.csv. The design is not signed off, because no `make signoff` has run in one piece from a clean checkout and the port-register clock window at the u_slice1 and u_slice2 boundaries is missed. That window and the flat timing of both netlists are checks of the project's own, outside sign-off (see Open items). Top figures are those of the run named beside each; the clock arrivals, budgets and macro figures below are still r28's, on the RTL before the mends, and they are replaced by the release run's figures. Every timing figure through an SRAM rests on typical-only models and every power and IR figure on estimated SRAM power, and both kinds are estimates.
 
 Clocks
 ------
@@ -70,25 +70,25 @@ The top meets setup and hold in func, shift and mbist at all three corners, and 
      - Limit
      - Run
    * - setup at SS
-     - +5.3 ps, into the clock-gate enable of the control queue copy (u_distributor.g_copy[4].u_copy_gate)
+     - +18.4 ps, into the control queue copy (u_distributor.g_copy[4].data_q[14])
      - no violation
-     - r28
+     - r36
    * - hold
-     - +4.4 ps at SS, +8.1 ps at TT, +2.9 ps at FF
+     - +3.5 ps at SS, +6.5 ps at TT, +4.0 ps at FF
      - no violation
-     - r28
+     - r36
    * - port skew, core_clk
-     - 53.2 ps at SS, 47.6 ps at TT, 47.1 ps at FF, over 871 port registers
+     - 48.0 ps at SS, 40.8 ps at TT, 36.8 ps at FF, over 867 port registers
      - 55.55 ps
-     - r28
+     - r36
    * - port skew, fab_clk
-     - 45.2 ps at SS, 39.2 ps at TT, 34.9 ps at FF, over 119 port registers
+     - 95.4 ps at SS, 81.9 ps at TT, 73.4 ps at FF, over 120 port registers
      - 100 ps
-     - r28
+     - r36
    * - clock slew at TT
-     - 59.86 ps at worst (u_register_core.cfg_rdata_q[80]), none of 9,819 register clock pins over
+     - 49.1 ps at worst (u_register_core.cfg_rdata_q[90]), none of 9,821 register clock pins over
      - 60 ps
-     - r28
+     - r36
 
 The worst clock leaf meets its limit because the ECO stage ends by giving the driver of any register clock leaf over 57 ps its SLVT flavour (r28).
 

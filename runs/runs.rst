@@ -386,3 +386,13 @@ Every run was made on this repository's flow with 3 to 8 threads (12 for the top
      - 0 routed and after each ECO round
      - slice 45,519 cells with taps, 53.45%, SIGNOFF PASS, 28 passed; top 48,203 cells with taps, 71.58% of the core with the slices, SIGNOFF FAIL, 27 passed, port skew 60.6 ps at SS (pending) and a stale electrical pending row
      - r35_clean_rebuild_eco_stage_names.rst
+   * - r36
+     - top
+     - ECO stage run again from r35's route with earlier branch taps for late facing registers and the port-clock step, final stage, GDS, views and a recorded whole sign-off
+     - +18.4 ps at SS, sign-off
+     - 0
+     - +4.0 ps at FF, +3.5 ps at SS, sign-off
+     - 0
+     - 0 after each ECO round
+     - 48,209 cells with taps, 71.58% of the core with the slices; SIGNOFF PASS, 29 passed, port skew 48.0 ps at SS; make phys-floorplan 56.0 ps at u_slice1 and 58.9 ps at u_slice2 against 55.6 ps
+     - r36_port_clock_swaps_branch_taps.rst

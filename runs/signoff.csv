@@ -17,16 +17,16 @@ txs_slice,wire_length_um,322904
 txs_top,bench_cycles_per_flit,6
 txs_top,bench_power_from_ns,5368.4
 txs_top,bench_power_to_ns,8043.9
-txs_top,cell_area_um2,7154.65
+txs_top,cell_area_um2,7155.28
 txs_top,core_area_um2,135238
 txs_top,die_area_um2,136929
 txs_top,excepted_endpoints,1315
 txs_top,exceptions,18
-txs_top,hold_slack_ns,0.003281
+txs_top,hold_slack_ns,0.003522
 txs_top,max_delays_ns,11.911
 txs_top,period_ns,1.111
-txs_top,power_mw,171.128
-txs_top,setup_slack_ns,0.018359
+txs_top,power_mw,171.12
+txs_top,setup_slack_ns,0.018383
 txs_top,synth_cells,28571
 txs_top,timed_endpoints,64877
-txs_top,wire_length_um,722418
+txs_top,wire_length_um,722291
