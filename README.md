@@ -4,7 +4,7 @@ Hwange-TXS is the transmit QoS flit scheduler of one network port of a cluster i
 
 ![txs_top final (r36): four slices in a row, the control queue SRAM in the west column, the descriptor SRAM in the south band, PLL keep-out in the south-east corner](runs/img/txs_top_r36_final.png)
 
-Hwange-TXS is not signed off, because no `make signoff` has run in one piece from a clean checkout. Both levels were last built from the RTL at make's default thread count (r35), and the top's ECO stage was then run again from r35's routed top with the flow of commit 24ba9c1 (r36). Both levels pass sign-off on these databases: the slice with SIGNOFF PASS and 28 checks (r35, --record), the top with SIGNOFF PASS and 29 checks (r36, --record), its port skew now 48.0 ps at SS against 55.55 ps. make sim passes on r36's final netlists. make phys passes flat timing and static IR in every slice instance, and fails one check of the project's own: the port-register clocks at the u_slice1 boundary lie within 56.0 ps of their mean against 55.6 ps, and those at u_slice2 within 58.9 ps, while u_slice0 and u_slice3 pass (make phys-floorplan). That miss stands in signoff/pending with its figure. The RTL has changed since its freeze at commit 14c155b for the 34th scan port and for five mends (commits 6d1adde, 9e77611, 395d9b6, 4c15bff and 99fe82d).
+Hwange-TXS is not signed off, because no `make signoff` has run in one piece from a clean checkout. Both levels were last built from the RTL at make's default thread count (r35), and the top's ECO stage was then run again from r35's routed top with the flow of commit 24ba9c1 (r36). Both levels pass sign-off on these databases: the slice with SIGNOFF PASS and 28 checks (r35, --record), the top with SIGNOFF PASS and 29 checks (r36, --record), with port skew 48.0 ps at SS against 55.55 ps. make sim passes on r36's final netlists. make phys passes flat timing and static IR in every slice instance, and fails one check of the project's own: the port-register clocks at the u_slice1 boundary lie within 56.0 ps of their mean against 55.6 ps, and those at u_slice2 within 58.9 ps, while u_slice0 and u_slice3 pass (make phys-floorplan). That miss stands in signoff/pending with its figure. The RTL has changed since its freeze at commit 14c155b for the 34th scan port and for five mends (commits 6d1adde, 9e77611, 395d9b6, 4c15bff and 99fe82d).
 
 ## Targets
 
@@ -38,7 +38,7 @@ Open items:
 | Top layout | r35: both levels built from the RTL at make's default thread count and the top routed with 0 violations in 71 minutes at 12 threads. r36: the top's ECO stage run again from r35's route with commit 24ba9c1 (clock round 177 cells, 92 clock stages to SLVT and 7 earlier branch taps, 73 minutes; timing round 95 cells, 40 clock stages and 8 data cells in its port-clock step, 83 minutes; 0 markers after each), then the final stage; 48,209 cells with taps, 71.58% of the core with the slices (runs/r36_port_clock_swaps_branch_taps.rst) |
 | Top sign-off | SIGNOFF PASS, 29 checks, recorded (r36, commit b869025): slack, clocks (port skew 48.0 ps at SS, clock slew 49.1 ps at TT), electrical (worst slew 306.3 ps at SS against 320 ps), crossings 13 of 13, ir, levels, drc, lvs, routing, grid, mutants and goals among them |
 | Top timing | met at sign-off in every mode and corner (r36, setup +18.4 ps at SS, hold +3.5 ps at SS and +4.0 ps at FF). Flat timing of both final netlists (make phys-timing, r36) meets setup and hold in func, shift and mbist at SS and FF: setup +18.4 ps at SS in func, hold +3.5 ps at SS and +3.9 ps at FF, and +15.9 ps at FF across a slice boundary on u_register_core.cfg_rdata_q[46] |
-| Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss. r28 found 24 nets with pins in both bands; six break the slew limit at their far ends (open, see the pending list), because the router's guides add 60 to 106 um of M2 to M6 to their 200 um of M7; r30 found that the global router lays no M7 over a slice's interior, so every crossing reaches a channel, and r26's routing did so over up to 99 um of M2 to M6. The global routing stage now places each crossing's ends at the mouths of its nearest channel (22 repeater pairs moved, 2 pairs inserted, span nets kept from repair): r30's routing read at most 250.3 ps on the crossings at SS before the ECO (r26 472.0 ps), and r32's sign-off finds no pin over the 320 ps limit (worst 318.6 ps at SS, _26772_/Y) |
+| Slice-row crossings | the global routing stage closes M3 and M5 in the channels to the global router, so every crossing runs on M7, and detailed routing follows (r20, r23); r18 lists 27 crossing nets in 11 classes with scripts/phys/row_crossings.tcl; the distributor's control-queue counters and func_live_q's north loads still cross where moved logic would not, and func_live_q's is the r23 setup miss. r28 found 24 nets with pins in both bands; six broke the slew limit at their far ends, because the router's guides add 60 to 106 um of M2 to M6 to their 200 um of M7; r30 found that the global router lays no M7 over a slice's interior, so every crossing reaches a channel, and r26's routing did so over up to 99 um of M2 to M6. The global routing stage now places each crossing's ends at the mouths of its nearest channel (22 repeater pairs moved, 2 pairs inserted, span nets kept from repair): r30's routing read at most 250.3 ps on the crossings at SS before the ECO (r26 472.0 ps), and r32's sign-off finds no pin over the 320 ps limit (worst 318.6 ps at SS, _26772_/Y) |
 | Top clocks | r36 at sign-off: port skew 48.0, 40.8 and 36.8 ps at SS, TT and FF against 55.55 ps, the distributor's ingress entries earliest; clock slew at TT within 60 ps on every register clock pin (49.1 ps at worst). The clock tree lays a late branch again aimed early by its own lateness, and a slice's branch counts as late from 8 ps, so the four slice clock pins arrived within 3 ps after the tree. The third branch round gives the top's registers that face the slices branches aimed at each slice's boundary time, and the long ones came out 40 to 70 ps later after routing than the tree's estimate, which the ECO then mends (Top ECO). Sign-off's clock slew check counts register clock pins and not clock-gate clock pins |
 | Top IR | met at sign-off (r36): VDD 1.488% (10.4 mV), VSS 1.384% against the top's 1.8%. Each top SRAM's grid halo ends half a row short of the nearest rows, so the core's M5 straps reach the first rail beyond it, and the grid stage fails on an M2 rail that runs more than 10.8 um without a via to M5 |
 | Top ECO | two rounds, each a session of its own: the clock round (threshold swaps, slice-boundary window buffers, SLVT clock stages for facing registers late against their boundary, an earlier tap on the core_clk tree for the branch of a facing register still late after them, SLVT leaf drivers for late port registers, clock-leaf buffers, slew repair with new buffers) as a stage with its own digest, and the timing round on its extraction (threshold swaps, delayed early port registers, a repeater halfway along any wire still over the slew limit, hold repair, last swaps, and last the port-clock step, which moves port registers towards the clock mean by R and SLVT swaps on their clock stages with hold swaps after). Each round routes the whole top from guides with every signal wire removed, as long as a first detailed route (73 and 83 minutes at 12 threads, r36). Weaknesses: a row-crossing net over the slew limit takes no repeater; one clock buffer ahead of an early port register's group moves it about 15 ps, and the port-clock step's swaps about 4.5 ps each, so a register more than about 20 ps outside the limit after the route cannot be brought in; the earlier branch tap is estimated from the arrival at the shared buffer's input and leaves out the load that the new taps add to the net ahead and the new wire (r36: 32.2 ps estimated, 17.9 ps after the route on u_register_core.cfg_wdata_q[15]); the clock round sizes its new repeaters on estimated wires (one BUFx2 drove 178 um at 417.9 ps in r32, which the timing round's repeater took); hold repair reads SS, TT and FF in one session, whose input budgets differ from sign-off's one corner at a time; fill after the ECO moved one scan path's hold at SS by 4.9 ps, which the final stage's hold swap takes. The third round for the slice-row crossings tried on r28 is not in the flow. The stage's earlier route, which released only the nets over the changed cells, runs at commit c56d3f2 |
